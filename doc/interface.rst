@@ -1,0 +1,383 @@
+.. ============================================================================
+.. interface.rst   Ports, registers and behaviour seen at the ports
+.. ============================================================================
+
+=====================================
+Chixoy-DPR interface specification
+=====================================
+
+1. Scope
+========
+
+Chixoy-DPR is the egress deparser of one quarter of a data-center switch. The
+subsystem ``chixoy_dpr`` holds four copies of the pipe partition ``dpr_pipe``
+around a spine. Each partition takes packet header vectors (PHVs) from the
+match-action pipeline, follows the tenant's emit graph, and sends the selected
+header bytes out as 64-byte bursts. This document specifies what is seen at the
+ports of both levels and at the configuration registers, to the depth needed to
+verify the design from it.
+
+All ports of ``dpr_pipe`` are synchronous to ``clk``. At ``chixoy_dpr`` the
+PHV links, burst links, ``rst_n`` and the scan ports belong to ``clk`` and the
+AXI4-Lite slave to ``axi_clk``.
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+=============  ==========  ===========  =============================================
+Clock          Port        Period       Notes
+=============  ==========  ===========  =============================================
+``core_clk``   ``clk``     0.709 ns     All pipe logic and the spine stations
+``axi_clk``    ``axi_clk`` 1.418 ns     ``clk`` divided by two by the chip's clock
+                                        controller; each rising edge coincides with
+                                        a rising edge of ``clk``
+``scan_clk``   ``clk``,    10.0 ns      Shift mode only
+               ``axi_clk``
+=============  ==========  ===========  =============================================
+
+Transfers between ``core_clk`` and ``axi_clk`` are synchronous and timed at
+0.709 ns. No synchronizer sits between the two domains.
+
+2.2 Resets
+----------
+
+The resets are listed in the following table. A reset shorter than its
+minimum length has an unspecified effect.
+
+==================  =========  ===================  ================  ============================
+Reset               Level      Kind                 Minimum length    Clears
+==================  =========  ===================  ================  ============================
+``rst_n`` (top)     low        asynchronous input   4 ``clk`` cycles  Spine stations, core side of
+                                                                      the AXI slave, all partitions
+``axi_aresetn``     low        asynchronous input   4 ``axi_clk``     AXI side of the slave
+                                                    cycles
+``rst_n`` (pipe)    low        synchronous to clk   2 ``clk`` cycles  The whole partition
+==================  =========  ===================  ================  ============================
+
+Each asynchronous reset passes through a two-stage synchronizer in its own
+domain. The core reset is then distributed through registers to the stations
+and to each partition, so the partition's ``rst_n`` is already synchronous. The
+contents of the container store and of the graph memories are not cleared by
+any reset. The tenant registers and counters are cleared by the core reset.
+
+While a partition's reset is asserted, ``phv_ready``, ``bo_valid``, ``bo_up``
+and ``cfg_rsp_valid`` are low, and ``phv_valid``, ``bo_credit`` and
+``cfg_req_valid`` are ignored. A PHV whose beat 0 was accepted before the reset
+is lost. A configuration request in flight at the reset gets no response from
+the partition.
+
+3. Partition ``dpr_pipe``
+=========================
+
+3.1 Parameter
+-------------
+
+``LANES`` is the number of byte-packing lanes. It lies between 16 and 36 and
+sets the bytes moved per row read. Section 3.9 states the value built.
+
+3.2 Ports
+---------
+
+The ports of ``dpr_pipe`` are listed in the following table.
+
+=====================  =====  =====  =================================================
+Port                   Dir    Width  Function
+=====================  =====  =====  =================================================
+``clk``                in     1      Core clock
+``rst_n``              in     1      Synchronous reset, active low
+``test_mode``          in     1      Holds clock gates open for scan
+``scan_en``            in     1      Scan shift enable
+``scan_in``            in     4      Scan chain inputs
+``scan_out``           out    4      Scan chain outputs (0 in the RTL)
+``phv_valid``          in     1      PHV beat valid
+``phv_ready``          out    1      PHV beat ready
+``phv_last``           in     1      0 for beat 0, 1 for beat 1
+``phv_data``           in     512    16 containers of the beat
+``phv_hv``             in     32     Header-validity bits, sampled with beat 1
+``phv_tenant``         in     6      Tenant ID, sampled with beat 1
+``phv_tag``            in     16     Tag, sampled with beat 1
+``bo_valid``           out    1      Burst valid, one cycle per burst
+``bo_last``            out    1      Last burst of the stream
+``bo_bytes``           out    7      Valid bytes in the burst, 0 to 64
+``bo_tag``             out    16     Tag of the PHV
+``bo_data``            out    512    Burst bytes, stream byte 0 in bits 511:504
+``bo_up``              out    1      Burst link up
+``bo_credit``          in     1      One burst buffer returned per cycle high
+``cfg_req_valid``      in     1      Configuration request, one cycle
+``cfg_req_write``      in     1      1 for a write
+``cfg_req_addr``       in     11     Word address
+``cfg_req_wdata``      in     32     Write data
+``cfg_rsp_valid``      out    1      Configuration response, one cycle
+``cfg_rsp_rdata``      out    32     Read data, 0 on a write or an error
+``cfg_rsp_err``        out    1      Request refused
+=====================  =====  =====  =================================================
+
+3.3 PHV link
+------------
+
+A beat is transferred at a rising edge of ``clk`` where ``phv_valid`` and
+``phv_ready`` are both high. A PHV is two beats: beat 0 (``phv_last`` = 0)
+carries containers 0 to 15 and beat 1 (``phv_last`` = 1) containers 16 to 31.
+Container ``j`` of a beat lies in ``phv_data[511-32*j -: 32]``, and byte 0 of a
+container is its most significant byte. Byte ``y`` of container ``c`` is byte
+``4*c+y`` of the PHV's 128-byte row. The sideband (``phv_hv``, ``phv_tenant``,
+``phv_tag``) is taken from beat 1. Bit ``h`` of ``phv_hv`` is the validity bit
+of header ``h``.
+
+``phv_ready`` comes from a register and never depends on ``phv_valid`` in the
+same cycle. It is high while the store can take the next beat: a beat 0 needs
+one free slot of the 64, and a beat 1 always finds the slot that its beat 0
+opened. The upstream may hold ``phv_valid`` low between or within PHVs.
+
+The partition keeps its own beat phase, cleared by reset. A beat 1 with no
+accepted beat 0 before it is discarded and counted in ``BEAT_DISCARD``. A
+second beat 0 replaces the first, which is discarded and counted the same way.
+A PHV is accepted, and counted in ``PHV_IN``, at the transfer of its beat 1.
+
+3.4 Emit graphs and the walk
+----------------------------
+
+Each tenant ``t`` (0 to 63) owns 16 graph nodes. A node holds 27 bits, listed
+in the following table.
+
+=========  ============  ======================================================
+Bits       Field         Meaning
+=========  ============  ======================================================
+4:0        ``hv_sel``    Header-validity bit tested at this node
+9:5        ``first``     First container of the span
+14:10      ``last``      Last container of the span
+16:15      ``tail``      Bytes taken from container ``last``, minus one
+20:17      ``next_valid`` Successor when the tested bit is 1
+24:21      ``next_skip`` Successor when the tested bit is 0
+26:25      reserved      Stored and read back, not used
+=========  ============  ======================================================
+
+The tenant register gives ``enable`` and ``groups``, the number of four-node
+groups in use (1 to 4), so nodes 0 to ``4*groups-1`` exist.
+
+For each accepted PHV the walker visits nodes as follows. It starts at node 0.
+At node ``n``, if ``phv_hv[hv_sel]`` is 1 the node emits its span and the walk
+moves to ``next_valid``, otherwise it emits nothing and moves to
+``next_skip``. The walk ends when the successor is not greater than ``n``, or
+is not below ``4*groups``. Nodes are therefore visited in increasing order, at
+most 16 of them.
+
+A node's span is the PHV row bytes ``4*first`` to ``4*last + tail``, so its
+length is ``4*(last-first) + tail + 1`` bytes. A node with ``last`` below
+``first`` emits no byte. The spans of the emitting nodes, in walk order, form
+the stream of ``T`` bytes.
+
+A PHV is dropped, with no burst, when its tenant is disabled at the start of
+its walk (counted in ``DROP_DISABLED``), or when its walk visits a node with an
+uncorrectable error (counted in ``DROP_ECC``). A PHV whose stream has no byte
+sends one burst with ``bo_bytes`` = 0 and ``bo_last`` = 1.
+
+3.5 Burst link
+--------------
+
+Burst ``m`` of a stream (from 0) carries stream bytes ``64*m`` to
+``64*m+63``, byte ``64*m+i`` in ``bo_data[511-8*i -: 8]``. ``bo_bytes`` is 64
+for every burst but the last, which carries the remaining 1 to 64 bytes and has
+``bo_last`` = 1. Bytes past ``bo_bytes`` are unspecified. ``bo_tag`` is the
+PHV's tag on every burst. Streams leave in PHV arrival order and the bursts of
+two streams never interleave. ``bo_valid`` is high for exactly one cycle per
+burst and may be high in consecutive cycles.
+
+Each burst spends one credit. The credit counter is 0 after reset, adds one for
+each cycle with ``bo_credit`` high, and holds at most 31. A credit that would
+take it past 31 is dropped and counted in ``CREDIT_OVERFLOW``. The walker starts
+a row read only when it holds a credit for every burst that the read completes,
+so a burst is never sent without a credit.
+
+``bo_up`` is registered and is high from the second rising edge after
+``rst_n`` goes high until ``rst_n`` goes low again. While it is low the
+partition sends no burst and ignores ``bo_credit``. The receiver grants all its
+buffers as credits once ``bo_up`` is high, and drops a stream that has no
+``bo_last`` when ``bo_up`` falls.
+
+3.6 Configuration port
+----------------------
+
+The spine sends at most one request at a time and waits for its response. A
+request is a one-cycle pulse on ``cfg_req_valid`` with ``cfg_req_write``,
+``cfg_req_addr`` and ``cfg_req_wdata``. The response is a one-cycle pulse on
+``cfg_rsp_valid`` at most 16 cycles later. A request arriving while a response
+is still owed is a protocol error with an unspecified outcome.
+
+Node accesses need a cycle of the graph memories. They take the first cycle in
+which the walker does not fetch, and after four cycles of waiting they take the
+next cycle anyway, which costs the walker that cycle.
+
+3.7 Registers
+-------------
+
+The word addresses of the partition are listed in the following table. Every
+register is 32 bits. A read of an unlisted address, or a write to one or to
+``CREDIT_LEVEL``, answers with ``cfg_rsp_err`` = 1 and changes nothing.
+
+===============  =============  ======  ===========================================
+Address          Name           Access  Content
+===============  =============  ======  ===========================================
+0x000 to 0x3FF   ``NODE``       RW      Node ``addr[3:0]`` of tenant ``addr[9:4]``
+0x400 to 0x43F   ``TENANT``     RW      Tenant ``addr[5:0]``: bit 0 ``enable``,
+                                        bits 5:4 ``groups`` minus one
+0x440            ``PHV_IN``     RW      PHVs accepted
+0x441            ``BURST_OUT``  RW      Bursts sent
+0x442            ``DROP_DISABLED`` RW   PHVs dropped, tenant disabled
+0x443            ``DROP_ECC``   RW      PHVs dropped, uncorrectable node
+0x444            ``ECC_CORRECTED`` RW   Nodes fetched with a corrected error
+0x445            ``CREDIT_OVERFLOW`` RW Credits returned past 31
+0x446            ``BEAT_DISCARD`` RW    Beats discarded by the beat phase
+0x447            ``CREDIT_LEVEL`` RO    Credits held, bits 4:0
+0x448            ``ERR_INJECT`` RW      Code bits to flip at the next node write
+===============  =============  ======  ===========================================
+
+A node write stores bits 26:0 of the write data under the check bits that the
+partition computes; bits 31:27 are ignored. A node read returns the corrected
+node in bits 26:0, 1 in bit 30 when a single-bit error was corrected and 1 in
+bit 31 when an uncorrectable error was found (bits 26:0 are then the stored
+data bits), and 0 in bits 29:27.
+
+The counters are 32 bits and wrap. A write of any value clears a counter. A
+counter event in the same cycle as the clearing write is lost.
+
+``TENANT`` reads back bits 0 and 5:4 and 0 elsewhere; the other bits of a write
+are ignored. All tenants are disabled with ``groups`` = 1 after reset.
+
+``ERR_INJECT`` holds two code-bit positions: bits 5:0 position A with enable in
+bit 7, bits 13:8 position B with enable in bit 15. The next node write flips
+each enabled position of the stored code word and then clears the register.
+The other bits read 0.
+
+3.8 Node code
+-------------
+
+A node is stored as a 34-bit extended Hamming code word. Code bit ``k`` (0 to
+32) is Hamming position ``k+1``. The check bits sit at positions 1, 2, 4, 8, 16
+and 32, and data bits 0 to 26 fill the other positions from 3 to 33 in order.
+The check bit at position ``2^j`` is the exclusive OR of the data positions
+whose index has bit ``j`` set. Code bit 33 makes the parity of all 34 bits
+even. Any single flipped code bit is corrected and any two are reported as
+uncorrectable.
+
+3.9 Ordering, timing and rate
+-----------------------------
+
+Requests that can meet on one resource have the outcomes listed in the
+following table.
+
+==============================================  =====================================
+Case                                            Outcome
+==============================================  =====================================
+Node or ``TENANT`` write to the tenant whose    The walker's copy of that graph is
+graph the walker holds                          invalidated; PHVs that begin their
+                                                walk after the response use the new
+                                                values
+Node write while a PHV of that tenant is        The order is free: the PHV can use
+being fetched                                   the old or the new node
+Counter event and clearing write, same cycle    The write wins
+Credit return with the counter at 31            Dropped and counted
+==============================================  =====================================
+
+The rate is one PHV every two cycles, sustained, when each stream has at most
+``2*LANES`` bytes and each tenant either has ``groups`` at most 2 or follows a
+PHV of the same tenant. A PHV of another tenant with ``groups`` of 3 or 4
+needs ``groups`` graph-memory cycles, so alternating 16-node tenants run at one
+PHV every four cycles. This is a conflict between the requirements' emit-graph
+memories and their rate, and it is recorded, not met.
+
+A container row read reaches the staging register six cycles after it is
+issued, for every bank. The port latency, from the edge that accepts beat 1 to
+the edge that first shows the PHV's burst on ``bo_valid``, is fixed for an idle
+pipe with credits available, and is listed in the following table.
+
+===============================================  ===========================
+Case                                             Port latency (cycles)
+===============================================  ===========================
+Tenant graph held by the walker                  ``ISSUE_HELD`` + 6 + 1
+Tenant graph fetched, ``groups`` = g             ``ISSUE_HELD`` + g + 6 + 1
+===============================================  ===========================
+
+``ISSUE_HELD`` is the number of cycles from the acceptance of beat 1 to the
+issue of the PHV's first row read.
+
+4. Subsystem ``chixoy_dpr``
+===========================
+
+4.1 Ports
+---------
+
+Pipe ``p`` (0 to 3) has the partition's PHV and burst ports under the names
+``phv<p>_*`` and ``bo<p>_*``, with the same meaning. The other ports are listed
+in the following table.
+
+====================  =====  =====  ============================================
+Port                  Dir    Width  Function
+====================  =====  =====  ============================================
+``clk``               in     1      Core clock
+``axi_clk``           in     1      AXI clock, ``clk`` divided by two
+``rst_n``             in     1      Core reset, asynchronous, active low
+``axi_aresetn``       in     1      AXI reset, asynchronous, active low
+``test_mode``         in     1      Holds clock gates open for scan
+``scan_en``           in     1      Scan shift enable
+``scan_in``           in     16     Chain ``4*p+c`` enters chain ``c`` of pipe ``p``
+``scan_out``          out    16     Chain outputs (0 in the RTL)
+``s_axi_aw*``         --     --     Write address: ``awvalid``, ``awready``,
+                                    ``awaddr[15:0]``, ``awprot[2:0]``
+``s_axi_w*``          --     --     Write data: ``wvalid``, ``wready``,
+                                    ``wdata[31:0]``, ``wstrb[3:0]``
+``s_axi_b*``          --     --     Write response: ``bvalid``, ``bready``,
+                                    ``bresp[1:0]``
+``s_axi_ar*``         --     --     Read address: ``arvalid``, ``arready``,
+                                    ``araddr[15:0]``, ``arprot[2:0]``
+``s_axi_r*``          --     --     Read data: ``rvalid``, ``rready``,
+                                    ``rdata[31:0]``, ``rresp[1:0]``
+====================  =====  =====  ============================================
+
+4.2 PHV and burst links through the spine
+-----------------------------------------
+
+The spine adds pipeline stations between the pins and each partition. The PHV
+link keeps valid/ready end to end: ``phv<p>_ready`` is registered at the pin and
+never depends on ``phv<p>_valid`` in the same cycle, and no beat is lost or
+repeated. Bursts, ``bo<p>_up`` and credits pass through plain registers, so the
+credit loop is longer than at the partition by the stations on both paths.
+
+4.3 AXI4-Lite slave
+-------------------
+
+The slave serves one transfer at a time. When a read and a write are both
+waiting, the write is served first. Address bits 1:0 are ignored. The address
+map is given in the following table.
+
+===================  ===================================================
+Address bits         Target
+===================  ===================================================
+``15`` = 0           Pipe ``addr[14:13]``, word ``addr[12:2]`` of its map
+``15`` = 1, write    All four pipes, word ``addr[12:2]`` (broadcast)
+``15`` = 1, read     Error
+===================  ===================================================
+
+The responses are given in the following table.
+
+===================================================  ==========================
+Case                                                 Response
+===================================================  ==========================
+Partition answers without error                      OKAY, read data
+Partition answers ``cfg_rsp_err``                    SLVERR
+Broadcast write, any pipe answers ``cfg_rsp_err``    SLVERR
+Write with ``wstrb`` not ``4'b1111``                 SLVERR, nothing written
+Read with address bit 15 set                         SLVERR
+Transfer outstanding when ``rst_n`` asserts          SLVERR
+===================================================  ==========================
+
+The slave accepts an address or write data only while ``axi_aresetn`` and
+``rst_n`` have both been released through their synchronizers and every
+partition is out of reset. A transfer that is outstanding when ``axi_aresetn``
+asserts is abandoned, and a partition response to it is dropped, so the first
+transfer after the reset gets its own response.

@@ -1,0 +1,101 @@
+// ============================================================================
+// chixoy_dpr.v   Deparser subsystem: spine and four pipe partitions
+// ============================================================================
+
+module chixoy_dpr (
+    input  wire         clk,
+    input  wire         axi_clk,
+    input  wire         rst_n,
+    input  wire         axi_aresetn,
+    input  wire         test_mode,
+    input  wire         scan_en,
+    input  wire [15:0]  scan_in,
+    output wire [15:0]  scan_out,
+
+    // AXI4-Lite slave
+    input  wire         s_axi_awvalid,
+    output wire         s_axi_awready,
+    input  wire [15:0]  s_axi_awaddr,
+    input  wire [2:0]   s_axi_awprot,
+    input  wire         s_axi_wvalid,
+    output wire         s_axi_wready,
+    input  wire [31:0]  s_axi_wdata,
+    input  wire [3:0]   s_axi_wstrb,
+    output wire         s_axi_bvalid,
+    input  wire         s_axi_bready,
+    output wire [1:0]   s_axi_bresp,
+    input  wire         s_axi_arvalid,
+    output wire         s_axi_arready,
+    input  wire [15:0]  s_axi_araddr,
+    input  wire [2:0]   s_axi_arprot,
+    output wire         s_axi_rvalid,
+    input  wire         s_axi_rready,
+    output wire [31:0]  s_axi_rdata,
+    output wire [1:0]   s_axi_rresp,
+
+    // Pipe 0
+    input  wire         phv0_valid,
+    output wire         phv0_ready,
+    input  wire         phv0_last,
+    input  wire [511:0] phv0_data,
+    input  wire [31:0]  phv0_hv,
+    input  wire [5:0]   phv0_tenant,
+    input  wire [15:0]  phv0_tag,
+    output wire         bo0_valid,
+    output wire         bo0_last,
+    output wire [6:0]   bo0_bytes,
+    output wire [15:0]  bo0_tag,
+    output wire [511:0] bo0_data,
+    output wire         bo0_up,
+    input  wire         bo0_credit,
+
+    // Pipe 1
+    input  wire         phv1_valid,
+    output wire         phv1_ready,
+    input  wire         phv1_last,
+    input  wire [511:0] phv1_data,
+    input  wire [31:0]  phv1_hv,
+    input  wire [5:0]   phv1_tenant,
+    input  wire [15:0]  phv1_tag,
+    output wire         bo1_valid,
+    output wire         bo1_last,
+    output wire [6:0]   bo1_bytes,
+    output wire [15:0]  bo1_tag,
+    output wire [511:0] bo1_data,
+    output wire         bo1_up,
+    input  wire         bo1_credit,
+
+    // Pipe 2
+    input  wire         phv2_valid,
+    output wire         phv2_ready,
+    input  wire         phv2_last,
+    input  wire [511:0] phv2_data,
+    input  wire [31:0]  phv2_hv,
+    input  wire [5:0]   phv2_tenant,
+    input  wire [15:0]  phv2_tag,
+    output wire         bo2_valid,
+    output wire         bo2_last,
+    output wire [6:0]   bo2_bytes,
+    output wire [15:0]  bo2_tag,
+    output wire [511:0] bo2_data,
+    output wire         bo2_up,
+    input  wire         bo2_credit,
+
+    // Pipe 3
+    input  wire         phv3_valid,
+    output wire         phv3_ready,
+    input  wire         phv3_last,
+    input  wire [511:0] phv3_data,
+    input  wire [31:0]  phv3_hv,
+    input  wire [5:0]   phv3_tenant,
+    input  wire [15:0]  phv3_tag,
+    output wire         bo3_valid,
+    output wire         bo3_last,
+    output wire [6:0]   bo3_bytes,
+    output wire [15:0]  bo3_tag,
+    output wire [511:0] bo3_data,
+    output wire         bo3_up,
+    input  wire         bo3_credit
+);
+
+endmodule
