@@ -1,0 +1,105 @@
+.. ============================================================================
+.. design_review.rst   Review findings on the plan and their answers
+.. ============================================================================
+
+==========================
+Chixoy-DPR design review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed against the Chixoy-DPR requirements before design work
+began, by working concrete cases through it. Each finding below gives the
+failing case, its severity, the fix taken into the plan, and the test or run
+that answers it. The result column states what that test or run showed in the
+run named in runs/ (section 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-1
+     - LANES = 32, alternating tenants whose graphs use all 16 nodes: four
+       single-port graph memories give four nodes a cycle, so one PHV every
+       four cycles against the required two.
+     - high
+     - The walker keeps the last tenant's decoded graph; the rate holds for
+       graphs of up to eight nodes and for repeated tenants. The remaining
+       case is a conflict between requirements 2 and 5, stated in the
+       interface specification, section 3.9, and recorded as not met.
+     - Partition bench runs ``test=workload`` (figure ``phv_per_kcycle``,
+       goal 500) and ``test=large`` (figure ``phv_per_kcycle_large``,
+       recorded).
+   * - DR-2
+     - AXI ports on a clock divided inside the block: the master's divided
+       clock can land a core cycle off, and the slave runs at 709 ps during
+       its reset while timed at 1,418 ps.
+     - high
+     - ``axi_clk`` is an input, divided by the chip's clock controller and
+       shared with the master; the SDC defines it as a clock generated from
+       ``clk``; the AXI tree is balanced to the core tree.
+     - Sign-off timing of the AXI ports in ``func`` at SS and FF; top bench
+       runs with AXI traffic on the derived clock.
+   * - DR-3
+     - ``rst_n`` alone mid-traffic: the credit counter returns to 0 while the
+       receiver holds its buffers granted, so no beat issues again; credits
+       granted at release are lost in stations still in reset.
+     - high
+     - ``bo<p>_up``, registered at the pin, rises only when the counter and
+       its credit path are out of reset; credits are ignored while it is
+       low; the receiver regrants on its rise and drops an open stream on its
+       fall.
+     - Partition bench run ``test=reset`` and top bench run ``test=reset``:
+       reset in every cycle of a burst and a credit return, credits in each
+       cycle around release, traffic checked after.
+   * - DR-4
+     - Transfers cut by one side's reset: a lone beat 1 mixing with an old
+       slot; a configuration request in flight at ``rst_n``; a response to a
+       request made before ``axi_aresetn``.
+     - high
+     - The partition's own beat phase discards and counts a lone beat 1; the
+       slave ends an outstanding transfer with SLVERR at ``rst_n``, accepts
+       only with every partition out of reset, and drops responses from
+       before an AXI reset.
+     - Partition bench run ``test=beats``; top bench runs ``test=reset`` and
+       ``test=axi_reset``.
+   * - DR-5
+     - LANES = 36, back-to-back 72-byte streams: a full burst and an 8-byte
+       tail are due together, and the next stream's first beat overwrites the
+       tail.
+     - medium
+     - A 64-byte tail register behind the staging register; the walker
+       reserves a burst-link cycle for each burst with its credit.
+     - Partition bench run ``test=streams`` (64k-1, 64k, 64k+1 bytes and
+       just over a multiple of LANES, back to back).
+   * - DR-6
+     - The kit's memory models: the register file's model has single-port
+       names, and both OR a write into the old word, so reused slots and
+       rewritten nodes show old OR new data.
+     - medium
+     - The project's own models, written from the Liberty views: one read
+       and one write port, and a write replaces the word.
+     - Partition bench runs ``test=beats`` (every slot reused) and
+       ``test=ecc`` (nodes rewritten with other values).
+   * - DR-7
+     - 2,276 north pins in a 76 um spine with 20 um blocked by the monitor
+       keep-out: about 1,800 places.
+     - medium
+     - The spine is about 100 um wide at its north end and the partitions
+       are taller than wide.
+     - Top pin placement with its pin density per layer, and global route
+       without overflow at the north end.
+   * - DR-8
+     - West ports registered next to their pins in the centerline channel,
+       which holds only routing and repeaters.
+     - low
+     - West ports cross the channel on repeaters and are registered at the
+       spine's west side; clocks, resets, ``test_mode`` and ``scan_en`` are
+       not registered.
+     - Sign-off timing of the west ports in ``func`` and ``shift``.

@@ -1,0 +1,34 @@
+# ============================================================================
+# dpr_pipe.toml   Sign-off configuration of the pipe partition
+# ============================================================================
+
+include = "signoff/dpr_pipe.limits.toml"
+design  = "designs/dpr_pipe.json"
+patience = 3
+
+[files]
+synth = "build/dpr_pipe/synth/dpr_pipe.v"
+def   = "build/dpr_pipe/final/dpr_pipe.def"
+gds   = "build/dpr_pipe/final/dpr_pipe.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpr_pipe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpr_pipe.shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched after the floorplan"
