@@ -1,0 +1,282 @@
+.. ============================================================================
+.. plan.rst   Specification: architecture, floorplan, clocking and budgets
+.. ============================================================================
+
+=============================
+Chixoy-DPR design plan
+=============================
+
+1. Design
+=========
+
+Chixoy-DPR is the egress deparser of one quarter of a data-center switch, built
+in the ASAP7 kit for a 1.41 GHz core clock (709 ps). The subsystem
+``chixoy_dpr`` holds four placements of one hardened partition, ``dpr_pipe``,
+around a spine. Each partition serves one 400 Gb/s egress pipe. It stores the
+packet header vectors (PHVs) that arrive from the match-action pipeline, walks
+the tenant's emit graph to choose the headers to send, packs their bytes into a
+stream and sends the stream as 64-byte bursts over a credit-based link. The
+spine carries the links between the die edge and the partitions, and holds the
+AXI4-Lite slave through which the emit graphs and tenant settings are written.
+
+The ports, registers and the behaviour seen at them are specified in the
+Chixoy-DPR interface specification. This plan gives the structure behind them,
+the floorplan, the clocking, and the derivation of the main sizes and margins.
+
+The data flow of a partition is the following: PHV link, container store,
+walker, row read, crossbar, alignment, staging register, burst link.
+
+2. Partition structure
+======================
+
+2.1 Container store
+-------------------
+
+The store holds 64 PHVs in a ring of slots, read in arrival order. It is built
+from 17 register files of 64 words by 64 bits (``fakeregfile_64x64``), each
+with one read and one write port. Bank ``b`` (0 to 15) holds containers ``2b``
+and ``2b+1`` of every slot, so one read of all 16 banks at a slot returns the
+whole 128-byte row. Beat 0 writes banks 0 to 7 and beat 1 banks 8 to 15. Bank
+16 holds the sideband (32 validity bits, tenant and tag) and is read only by
+the walker. A slot is written again only after its last row read has been
+issued, so a read and a write never meet on one address.
+
+2.2 Emit graphs
+---------------
+
+Four single-port memories of 256 words by 34 bits (``fakeram7_256x34``) hold
+16 nodes for each of 64 tenants. Node ``n`` of tenant ``t`` is word
+``4t + n/4`` of memory ``n mod 4``, so one address read from the four memories
+returns a group of four nodes. Each node is a 27-bit record under a (34,27)
+single-error-correcting, double-error-detecting code.
+
+2.3 Walker
+----------
+
+The walker takes the PHV at the head of the ring. It reads the sideband bank,
+checks the tenant's enable, fetches ``groups`` node groups (one per cycle)
+unless it already holds the tenant's decoded graph, corrects the nodes, and
+evaluates the walk. Because successors must increase, the nodes are visited in
+index order, and each node's visit depends only on the visits of the nodes
+below it. The walk is therefore evaluated a few nodes per cycle in a short
+pipeline. The emitting spans, in node order, form the stream; their offsets in
+the stream are a prefix sum of the span lengths.
+
+The walker then plans beats. Beat ``k`` gives lane ``i`` the stream byte
+``k*LANES+i``, expressed as a source byte 0 to 127 in the row, and gives the
+fill offset ``(k*LANES) mod 64`` of the staging register. It issues one beat,
+a read of all 16 banks at the slot, per cycle. Several PHVs are in the walker
+at once, so the fetch and the walk of the next PHV overlap the beats of the
+current one.
+
+2.4 Read pipeline
+-----------------
+
+A container read reaches the staging register six edges after it is issued,
+from every bank. The stages are listed in the following table, counted from
+the edge E0 at which the banks capture the read address.
+
+======  ===========  ==========================================================
+Edge    Stage        Registered at the edge
+======  ===========  ==========================================================
+E0      issue        Read address and enable at all 16 banks
+E1      RD           1,024 row bits in registers beside the crossbar
+E2      XA           First crossbar stage
+E3      XB           Second crossbar stage
+E4      XC           Lane byte, 128 to 1 complete
+E5      AL           Lane bytes rotated to the staging positions
+E6      ST           Staging register, 64 + LANES - 1 bytes
+E7      out          Burst output register at the partition edge
+======  ===========  ==========================================================
+
+The lane selects and the fill offset are computed by the walker at issue and
+travel with the beat, so no stage computes a select from a register of its own
+stage. The pipeline does not stall. The walker issues a beat only when it holds
+a credit and a free burst-link cycle for each burst that the beat completes. A
+stream's last beat can complete two bursts when ``LANES`` does not divide 64;
+the second then waits one cycle in a 64-byte tail register.
+
+2.5 Rate
+--------
+
+A PHV arrives in two beats, so the link allows one PHV every two cycles. A
+stream of at most ``2*LANES`` bytes needs at most two row reads, and a tenant
+with ``groups`` at most 2 needs at most two graph-memory cycles, so both fit in
+two cycles. A PHV of the same tenant as the one before needs no fetch. The
+remaining case, alternating tenants with three or four groups, needs up to four
+graph-memory cycles. No schedule of four single-port memories delivers sixteen
+nodes in two cycles, and holding all graphs in registers would take 27,648 bits,
+more than the partition's logic. This conflict between requirements 2 and 5 is
+recorded, with the rate that the bench measures for it.
+
+3. Spine
+========
+
+The spine holds pipeline stations on each partition's PHV link, burst link,
+credit return and configuration port, the AXI4-Lite slave, the reset
+synchronizers and their distribution, and the clock roots. PHV stations are
+skid buffers with a registered ready, so the link keeps valid/ready from pin to
+partition without a combinational ready path across the spine. Burst and
+credit stations are plain registers, and their latency is part of the credit
+loop. Every pipe has the same number of stations.
+
+The AXI4-Lite slave runs on ``axi_clk`` and converts each transfer into a
+request on the partitions' configuration ports in the core domain. Because
+``axi_clk`` is ``clk`` divided by two with coincident rising edges, the
+transfer between the domains is timed at 709 ps, not synchronized, and uses
+level handshakes that a register of either domain samples without counting a
+request twice.
+
+4. Clocks and resets
+====================
+
+4.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+============  ==============  ============  ==================================
+Clock         Source          Period        Reaches
+============  ==============  ============  ==================================
+core_clk      port ``clk``    709 ps        Partitions, stations, core side
+axi_clk       port            1,418 ps      AXI side of the slave
+              ``axi_clk``
+scan_clk      ports ``clk``   10 ns         Every scan flop in shift mode
+              and ``axi_clk``
+============  ==============  ============  ==================================
+
+The chip's clock controller derives ``axi_clk`` from the source of ``clk`` by
+dividing by two and shares it with the AXI master. The constraints define it as
+a clock generated from ``clk`` at the ``axi_clk`` port, so the AXI ports are
+timed against the clock that the master uses. A divider inside the subsystem
+would place the slave's phase on either of two ``clk`` edges after its reset,
+and would clock the AXI logic at 709 ps while it was timed at 1,418 ps.
+
+Both clocks enter on the west edge at the centerline. The core root buffer sits
+at the spine's centre, with branches of equal length to the four partition
+clock pins, which are at the same height on every placement. The ``axi_clk``
+tree feeds only the AXI slave and is balanced to the core tree's insertion
+delay at the spine.
+
+4.2 Resets
+----------
+
+``rst_n`` and ``axi_aresetn`` are asynchronous inputs. Each passes a
+two-stage synchronizer in its own domain. The synchronized core reset is then
+distributed through registers to the stations and to each partition, whose
+``rst_n`` is therefore synchronous. Every other flop has a synchronous reset or
+none, since the kit's scan flops have no asynchronous reset. The minimum reset
+lengths, four cycles of the reset's own clock, cover the synchronizer and let
+the AXI side sample the core reset on its half-rate edges.
+
+5. Timing budgets
+=================
+
+5.1 Bank to crossbar
+--------------------
+
+The bank-to-RD path has one cycle for the memory's access and the wire from the
+farthest bank. The budget at the slow corner is the following.
+
+==============================================  ===========
+Item                                            ps
+==============================================  ===========
+Period                                          709
+Setup uncertainty                               -21
+Memory clock to output, 218 ps with 10% derate  -240
+Register setup and clock skew, allowance        -45
+Left for the wire and repeaters                 about 400
+==============================================  ===========
+
+About 400 ps of repeated wire covers roughly 250 um in the kit's middle layers
+at the slow corner. The banks are therefore arranged so that each lies within
+about half the partition's width of the crossbar band, and the RD registers of
+each bank's bytes are spread along the band, so that every bank's wire has
+about the same length.
+
+5.2 Top-level ports
+-------------------
+
+The port budgets of the top are the specification's. They count from the
+registers' mean clock arrival. North and south ports are registered next to
+their pins in the spine. West ports cross the centerline channel on repeaters
+and are registered at the spine's west side: about 150 ps of wire against about
+690 ps available. Clocks, resets, ``test_mode`` and ``scan_en`` are not
+registered.
+
+5.3 Partition ports
+-------------------
+
+Every partition port is driven or captured by a spine station register within
+one cycle of wire. The partition budgets are written from the top's routes in
+the partition constraints and leave the rest of the period to the spine's
+wire.
+
+6. Floorplan
+============
+
+6.1 Subsystem
+-------------
+
+The die is near square. The four partitions sit in a 2 by 2 array around a
+vertical spine at the die's centre. ``u_pipe0`` (north-west) is placed as
+drawn, ``u_pipe1`` mirrored about the spine axis, ``u_pipe2`` about the
+horizontal centerline and ``u_pipe3`` about both, so every partition's pins face
+the spine. Channels between partitions, and between partitions and the die
+edge, hold only routing and repeaters and are at most 12 um wide. The
+centerline channel on the west side carries the west-edge signals to the spine.
+
+The width of the spine is set by the north pins. The four PHV links need 2,276
+pins. At alternate tracks of M3, M5 and M7 (72, 96 and 128 nm) the north edge
+takes about 13.9, 10.4 and 7.8 pins per micron, 32 in all, so the pins need
+about 71 um of edge. The 20 um monitor keep-out, whose west side is 12 um east
+of the spine axis, lies among them, so the spine is about 100 um wide. The 2,156
+south pins need about 68 um. Every horizontal cut of the spine carries about
+2,200 bits north to south on M3, M5 and M7, and may run on M7 over the
+partitions.
+
+6.2 Partition
+-------------
+
+The partition is drawn in the ``u_pipe0`` orientation, with the spine to the
+east. Banks 0 to 7 stand in a row along the north edge and banks 8 to 15 along
+the south edge, so each beat writes one row of banks. Within a row the banks
+are in mirrored pairs whose pin edges face each other across a pin channel.
+Bank 16, the four graph memories and the walker sit at the west end. The RD
+registers, crossbar and alignment occupy the central band. The staging
+register, burst output register, PHV input register and configuration logic sit
+at the east end, at the pins. The pins sit in the middle of the east edge, the
+PHV and burst groups side by side, with the clock pin at the same height on
+every copy.
+
+The partition starts at 56% utilization (standard-cell area over the core area
+less the macros and their halos), since the crossbar is bound by wire. It is
+taller than wide to keep the die near square.
+
+7. Power grid
+=============
+
+The partition grid has rails on M1 and M2 and straps on M5 and M6. M5 straps
+cross every memory's M4 supply pins, and the partition's supply pins are its M6
+straps. The top's grid is a mesh on M8 and M9 that reaches the partitions'
+M6 pins through M7. The static IR-drop limit of 3% per rail is shared between
+the levels, since their drops add: at most 1.0% in the partition, from its
+pins, and at most 2.0% in the top, from the bumps. The memories count 1.5 mW
+each (64 by 64) and 1.2 mW each (256 by 34).
+
+8. Test structure
+=================
+
+Every flop is a scan flop except the first stage of each reset synchronizer,
+on which no chain ends. Each partition has four chains. ``scan_in[4p+c]``
+enters chain ``c`` of partition ``p`` through a share of the spine's flops, so
+the 16 chains at the west edge are balanced within 10%. A lockup latch
+(``DLLx1``) sits wherever a chain passes between two clock trees. Clock gates
+have their test enable on ``test_mode``, so gated registers shift. ``scan_en``
+has a buffer tree at each level.
+
+9. Threshold voltages
+=====================
+
+Cells are LVT and SLVT, with RVT where slack allows. SLVT cells are at most 28%
+of the cells of each level.
