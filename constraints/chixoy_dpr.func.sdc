@@ -1,0 +1,112 @@
+# ============================================================================
+# chixoy_dpr.func.sdc   Functional-mode constraints of the subsystem top
+# ============================================================================
+# Times in ps, capacitances in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 709 [get_ports clk]
+
+# The chip's clock controller divides the source of clk by two and drives the
+# axi_clk port, which the AXI master shares. Defining the clock at that port
+# times the AXI ports against the master's own clock and phase.
+create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_clk \
+    -divide_by 2 [get_ports axi_clk]
+
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The partition's memories have a typical view only. They are seen here only
+# when the partitions are read as netlists, for flat timing.
+foreach memory {fakeregfile_64x64 fakeram7_256x34} {
+    set cells [get_lib_cells -quiet */$memory]
+    if {[llength $cells]} {
+        set_timing_derate -early 0.90 -cell_delay $cells
+        set_timing_derate -late  1.10 -cell_delay $cells
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Sign-off holds scan_en and test_mode at their functional value. The flow
+# leaves them free, so that shift paths, timed here at core_clk, get hold
+# repair and scan_en gets a buffer tree.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets, counted from the registers' mean clock arrival
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set axi_outside  [at_mean_arrival axi_clk]
+
+# North edge: PHV links
+set north_inputs  [get_ports -filter "direction == input"  phv*]
+set north_outputs [get_ports -filter "direction == output" phv*]
+set_input_delay  {*}$core_outside -max 320 $north_inputs
+set_input_delay  {*}$core_outside -min 0   $north_inputs
+set_output_delay {*}$core_outside -max 320 $north_outputs
+set_output_delay {*}$core_outside -min 0   $north_outputs
+
+# South edge: burst links and credits
+set south_inputs  [get_ports -filter "direction == input"  bo*]
+set south_outputs [get_ports -filter "direction == output" bo*]
+set_input_delay  {*}$core_outside -max 250 $south_inputs
+set_input_delay  {*}$core_outside -min 0   $south_inputs
+set_output_delay {*}$core_outside -max 250 $south_outputs
+set_output_delay {*}$core_outside -min 0   $south_outputs
+
+# West edge: AXI4-Lite slave
+set axi_inputs  [get_ports -filter "direction == input"  s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay  {*}$axi_outside -max 700 $axi_inputs
+set_input_delay  {*}$axi_outside -min 0   $axi_inputs
+set_output_delay {*}$axi_outside -max 700 $axi_outputs
+set_output_delay {*}$axi_outside -min 0   $axi_outputs
+
+# West edge: scan and test controls. The scan ports are static in this mode
+# and have no budget here. A zero delay keeps the flow's shift paths timed;
+# the shift constraints hold these ports to their 700 ps budget.
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay  {*}$core_outside -max 0 $scan_inputs
+set_input_delay  {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk  [get_ports axi_aresetn]
+
+# Each reset input reaches only the first stage of its own synchronizer, with
+# no phase to its clock. A bound of one cycle of that clock from the pin keeps
+# the wire short, and hold has no meaning for an asynchronous input.
+set_max_delay 709  -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1418 -ignore_clock_latency -from [get_ports axi_aresetn]
+set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
