@@ -1,0 +1,192 @@
+# ============================================================================
+# floorplan.tcl   Die, partitions, keep-out, rows and pins of the top
+# ============================================================================
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+proc microns {dbu} { ord::dbu_to_microns $dbu }
+proc dbu {microns} { ord::microns_to_dbu $microns }
+
+# Alternate tracks of the given layers, per micron of edge
+proc slots_per_micron {layers} {
+    set total 0.0
+    foreach name $layers {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set total [expr {$total + 1.0 / (2 * [microns [$layer getPitch]])}]
+    }
+    return $total
+}
+
+proc bits_of {group} { llength [get_ports ${group}_*] }
+
+# ----------------------------------------------------------------------------
+# Partition size, from its abstract
+# ----------------------------------------------------------------------------
+
+set master [[ord::get_db] findMaster $partition]
+if {$master eq "NULL"} {
+    error "floorplan: no abstract of $partition is loaded"
+}
+set partition_width  [microns [$master getWidth]]
+set partition_height [microns [$master getHeight]]
+
+# ----------------------------------------------------------------------------
+# Spine width, from the north pins
+# ----------------------------------------------------------------------------
+
+# The link east of the keep-out sets the half width; the links west of it
+# and the south links are then checked against what that gives.
+set north_density [expr {[slots_per_micron $north_layers] * $pin_fill}]
+set south_density [expr {[slots_per_micron $south_layers] * $pin_fill}]
+
+set east_length [expr {[bits_of $north_east_group] / $north_density + 2 * $pin_guard}]
+set half_spine  [expr {$keepout_offset + $keepout_size + $east_length}]
+
+set west_bits 0
+foreach group $north_groups {
+    incr west_bits [bits_of $group]
+}
+set west_length [expr {$west_bits / $north_density + 2 * $pin_guard}]
+set half_spine  [expr {max($half_spine, $west_length - $keepout_offset)}]
+
+set south_bits 0
+foreach group $south_groups {
+    incr south_bits [bits_of $group]
+}
+set half_spine [expr {max($half_spine, ($south_bits / $south_density + 2 * $pin_guard) / 2)}]
+
+set spine_width [expr {2 * $half_spine}]
+
+# ----------------------------------------------------------------------------
+# Die
+# ----------------------------------------------------------------------------
+
+# The die's width is kept on a common multiple of the site and of every
+# vertical track pitch, and its height on the rows; the spine takes the
+# remainder of the width.
+set column_grid 1.728
+foreach lib [[ord::get_db] getLibs] {
+    set found_site [$lib findSite $site]
+    if {$found_site ne "NULL"} {
+        set row_height [microns [$found_site getHeight]]
+    }
+}
+set die_width   [expr {2 * $partition_width + $spine_width + 2 * $edge_channel}]
+set die_width   [expr {ceil($die_width / $column_grid - 1e-6) * $column_grid}]
+set die_height  [expr {2 * $partition_height + $centre_channel + 2 * $edge_channel}]
+set die_height  [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
+set spine_width [expr {$die_width - 2 * $partition_width - 2 * $edge_channel}]
+set half_spine  [expr {$spine_width / 2}]
+set aspect      [expr {$die_width / $die_height}]
+lassign $aspect_range aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+    error [format "floorplan: aspect %.3f is outside %s" $aspect $aspect_range]
+}
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The outermost rows go, since their outer rails would lie on the die edge
+# and lose their vias. The partitions fill the corners, so only the spine
+# loses a row at each end.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] == [[$block getDieArea] yMax]} {
+        odb::dbRow_destroy $row
+    }
+}
+
+set spine_axis [expr {$die_width / 2}]
+set centreline [expr {$die_height / 2}]
+
+puts [format "floorplan: partition %.3f x %.3f, spine %.3f, die %.3f x %.3f, aspect %.3f" \
+    $partition_width $partition_height $spine_width $die_width $die_height $aspect]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+set columns [dict create \
+    west $edge_channel \
+    east [expr {floor(($die_width - $edge_channel - $partition_width) / 0.054 + 1e-6) * 0.054}]]
+set rows [dict create \
+    north [expr {$die_height - $edge_channel - $partition_height}] \
+    south $edge_channel]
+
+set found {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} continue
+    set name [$inst getName]
+    if {![dict exists $placements $name]} {
+        error "floorplan: $name has no placement"
+    }
+    lassign [dict get $placements $name] column row orientation
+    place_macro -macro_name $name -orientation $orientation \
+        -location [list [dict get $columns $column] [dict get $rows $row]]
+    $inst setPlacementStatus FIRM
+    lappend found $name
+}
+if {[llength $found] != [dict size $placements]} {
+    error "floorplan: found partitions [lsort $found], expected [lsort [dict keys $placements]]"
+}
+
+# ----------------------------------------------------------------------------
+# Monitor keep-out
+# ----------------------------------------------------------------------------
+
+set keepout [list \
+    [expr {$spine_axis + $keepout_offset}] \
+    [expr {$die_height - $keepout_size}] \
+    [expr {$spine_axis + $keepout_offset + $keepout_size}] \
+    $die_height]
+create_blockage -region $keepout
+foreach name $keepout_layers {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+        {*}[lmap value $keepout { dbu $value }]
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# Rows that cross the keep-out are split around it, since the tap inserter
+# does not see placement blockages.
+lassign [lmap value $keepout { dbu $value }] keep_x1 keep_y1 keep_x2 keep_y2
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $keep_y2 || [$box yMax] <= $keep_y1 ||
+        [$box xMin] >= $keep_x2 || [$box xMax] <= $keep_x1} continue
+    set row_site  [$row getSite]
+    set step      [$row_site getWidth]
+    set east_x    [expr {$keep_x2 + ($step - ($keep_x2 - [$box xMin]) % $step) % $step}]
+    set west_run  [expr {($keep_x1 - [$box xMin]) / $step}]
+    set east_run  [expr {([$box xMax] - $east_x) / $step}]
+    set row_name  [$row getName]
+    set row_orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$west_run > 0} {
+        odb::dbRow_create $block ${row_name}_west $row_site [$box xMin] [$box yMin] \
+            $row_orient HORIZONTAL $west_run $step
+    }
+    if {$east_run > 0} {
+        odb::dbRow_create $block ${row_name}_east $row_site $east_x [$box yMin] \
+            $row_orient HORIZONTAL $east_run $step
+    }
+}
+
+lassign $partition_halo halo_x halo_y
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_cell \
+    -endcap_master  $tap_cell \
+    -halo_width_x   $halo_x \
+    -halo_width_y   $halo_y
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/pins.tcl
+source [file dirname [info script]]/pin_density.tcl
