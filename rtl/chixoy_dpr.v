@@ -301,14 +301,14 @@ module chixoy_dpr (
     // Credit return: pin station, then inner station
     dpr_credit_station u_credit0_pin (
         .clk        (clk),
-        .reset_n    (south_reset_n[0]),
+        .link_up    (bo0_up),
         .in_credit  (bo0_credit),
         .out_credit (credit0_mid)
     );
 
     dpr_credit_station u_credit0_inner (
         .clk        (clk),
-        .reset_n    (inner_reset_n[0]),
+        .link_up    (1'b1),
         .in_credit  (credit0_mid),
         .out_credit (pipe0_bo_credit)
     );
@@ -449,14 +449,14 @@ module chixoy_dpr (
     // Credit return: pin station, then inner station
     dpr_credit_station u_credit1_pin (
         .clk        (clk),
-        .reset_n    (south_reset_n[1]),
+        .link_up    (bo1_up),
         .in_credit  (bo1_credit),
         .out_credit (credit1_mid)
     );
 
     dpr_credit_station u_credit1_inner (
         .clk        (clk),
-        .reset_n    (inner_reset_n[1]),
+        .link_up    (1'b1),
         .in_credit  (credit1_mid),
         .out_credit (pipe1_bo_credit)
     );
@@ -597,14 +597,14 @@ module chixoy_dpr (
     // Credit return: pin station, then inner station
     dpr_credit_station u_credit2_pin (
         .clk        (clk),
-        .reset_n    (south_reset_n[2]),
+        .link_up    (bo2_up),
         .in_credit  (bo2_credit),
         .out_credit (credit2_mid)
     );
 
     dpr_credit_station u_credit2_inner (
         .clk        (clk),
-        .reset_n    (inner_reset_n[2]),
+        .link_up    (1'b1),
         .in_credit  (credit2_mid),
         .out_credit (pipe2_bo_credit)
     );
@@ -745,14 +745,14 @@ module chixoy_dpr (
     // Credit return: pin station, then inner station
     dpr_credit_station u_credit3_pin (
         .clk        (clk),
-        .reset_n    (south_reset_n[3]),
+        .link_up    (bo3_up),
         .in_credit  (bo3_credit),
         .out_credit (credit3_mid)
     );
 
     dpr_credit_station u_credit3_inner (
         .clk        (clk),
-        .reset_n    (inner_reset_n[3]),
+        .link_up    (1'b1),
         .in_credit  (credit3_mid),
         .out_credit (pipe3_bo_credit)
     );

@@ -4,19 +4,17 @@
 
 module dpr_credit_station (
     input  wire clk,
-    input  wire reset_n,
+    input  wire link_up,
     input  wire in_credit,
     output wire out_credit
 );
 
     reg credit_q;
 
+    // A credit counts only while the link is up. Link up is low through
+    // every reset, so the register needs no reset of its own.
     always @(posedge clk) begin
-        if (!reset_n) begin
-            credit_q <= 1'b0;
-        end else begin
-            credit_q <= in_credit;
-        end
+        credit_q <= in_credit & link_up;
     end
 
     assign out_credit = credit_q;
