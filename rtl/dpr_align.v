@@ -3,8 +3,9 @@
 // ============================================================================
 
 module dpr_align #(
-    parameter LANES      = 32,
-    parameter FILL_SHIFT = 5
+    parameter LANES         = 32,
+    parameter FILL_SHIFT    = 5,
+    parameter ALIGNED_BYTES = 32
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
@@ -18,7 +19,7 @@ module dpr_align #(
     input  wire [15:0]           beat_tag,
 
     // Aligned beat at E5
-    output reg  [511:0]          aligned,
+    output reg  [8*ALIGNED_BYTES-1:0] aligned,
     output reg                   aligned_valid,
     output reg                   aligned_last,
     output reg  [5-FILL_SHIFT:0] aligned_fill,
@@ -68,13 +69,14 @@ module dpr_align #(
         end
     endfunction
 
-    // Circular positions 0 to 63
+    // Circular positions
     // Lane i lands at (fill + i) mod 64. A position reached by one lane alone
     // is a plain wire, because the staging write mask ignores it for other
-    // fill offsets.
+    // fill offsets. Where every fill offset is a multiple of LANES, position
+    // p holds lane p mod LANES, so only LANES positions are registered.
     genvar position;
     generate
-        for (position = 0; position < 64; position = position + 1) begin : g_position
+        for (position = 0; position < ALIGNED_BYTES; position = position + 1) begin : g_position
             wire [7:0] rotated;
 
             if (fills_at(position) == 1) begin : g_wire

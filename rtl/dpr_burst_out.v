@@ -30,22 +30,35 @@ module dpr_burst_out #(
     localparam OVERHANG = LANES - (1 << FILL_SHIFT);
 
     reg         valid;
-    reg         tail_wait;
-    reg  [5:0]  tail_count;
+    wire        tail_wait;
+    wire [5:0]  tail_count;
     reg  [7:0]  data [0:63];
 
     // Tail held one cycle
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            tail_wait <= 1'b0;
-        end else begin
-            tail_wait <= tail_due;
-        end
-    end
+    generate
+        if (OVERHANG > 0) begin : g_tail
+            reg       wait_flag;
+            reg [5:0] wait_count;
 
-    always @(posedge clk) begin
-        tail_count <= tail_bytes;
-    end
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    wait_flag <= 1'b0;
+                end else begin
+                    wait_flag <= tail_due;
+                end
+            end
+
+            always @(posedge clk) begin
+                wait_count <= tail_bytes;
+            end
+
+            assign tail_wait  = wait_flag;
+            assign tail_count = wait_count;
+        end else begin : g_no_tail
+            assign tail_wait  = 1'b0;
+            assign tail_count = 6'd0;
+        end
+    endgenerate
 
     // Burst valid, length and last
     // The length and last are reset so that no control output of the link is

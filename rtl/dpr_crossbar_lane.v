@@ -16,7 +16,7 @@ module dpr_crossbar_lane (
     reg  [7:0]  xb_byte;
     reg  [7:0]  xc_byte;
 
-    reg  [7:0]  bank_byte [0:15];
+    reg  [7:0]  offset_byte [0:7];
     reg  [7:0]  row_byte;
 
     integer bank;
@@ -37,21 +37,23 @@ module dpr_crossbar_lane (
         end
     end
 
-    // Byte within each bank word
+    // Bank at each byte offset
+    // The bank select comes first because it drives 64 gates, where the
+    // offset select would drive 128.
     always @(*) begin
-        for (bank = 0; bank < 16; bank = bank + 1) begin
-            bank_byte[bank] = 8'h00;
-            for (offset = 0; offset < 8; offset = offset + 1) begin
-                bank_byte[bank] = bank_byte[bank] | ({8{byte_select[offset]}} & row[1023 - 64 * bank - 8 * offset -: 8]);
+        for (offset = 0; offset < 8; offset = offset + 1) begin
+            offset_byte[offset] = 8'h00;
+            for (bank = 0; bank < 16; bank = bank + 1) begin
+                offset_byte[offset] = offset_byte[offset] | ({8{bank_select[bank]}} & row[1023 - 64 * bank - 8 * offset -: 8]);
             end
         end
     end
 
-    // Bank select
+    // Offset select
     always @(*) begin
         row_byte = 8'h00;
-        for (bank = 0; bank < 16; bank = bank + 1) begin
-            row_byte = row_byte | ({8{bank_select[bank]}} & bank_byte[bank]);
+        for (offset = 0; offset < 8; offset = offset + 1) begin
+            row_byte = row_byte | ({8{byte_select[offset]}} & offset_byte[offset]);
         end
     end
 

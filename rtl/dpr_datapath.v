@@ -59,6 +59,7 @@ module dpr_datapath #(
 
     localparam FILL_SHIFT    = fill_shift_of(LANES);
     localparam STAGING_BYTES = 64 + LANES - (1 << FILL_SHIFT);
+    localparam ALIGNED_BYTES = ((1 << FILL_SHIFT) == LANES) ? LANES : 64;
 
     wire                         low_write_enable;
     wire                         high_write_enable;
@@ -73,7 +74,7 @@ module dpr_datapath #(
     wire [6:0]                   beat_end;
     wire [15:0]                  beat_tag;
 
-    wire [511:0]                 aligned;
+    wire [8*ALIGNED_BYTES-1:0]   aligned;
     wire                         aligned_valid;
     wire                         aligned_last;
     wire [5-FILL_SHIFT:0]        aligned_fill;
@@ -152,8 +153,9 @@ module dpr_datapath #(
 
     // Alignment, E5
     dpr_align #(
-        .LANES      (LANES),
-        .FILL_SHIFT (FILL_SHIFT)
+        .LANES         (LANES),
+        .FILL_SHIFT    (FILL_SHIFT),
+        .ALIGNED_BYTES (ALIGNED_BYTES)
     ) u_align (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -173,8 +175,9 @@ module dpr_datapath #(
 
     // Staging, E6
     dpr_staging #(
-        .LANES      (LANES),
-        .FILL_SHIFT (FILL_SHIFT)
+        .LANES         (LANES),
+        .FILL_SHIFT    (FILL_SHIFT),
+        .ALIGNED_BYTES (ALIGNED_BYTES)
     ) u_staging (
         .clk           (clk),
         .rst_n         (rst_n),

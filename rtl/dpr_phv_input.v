@@ -47,6 +47,10 @@ module dpr_phv_input (
     wire         open_next;
     wire         phv_accepted;
     wire         ring_full_next;
+    wire         ring_up;
+    wire         ring_down;
+    wire [6:0]   ring_count_up;
+    wire [6:0]   ring_count_down;
 
     // Transfer at the pins
     // The ready register still shows its old value in the first cycle of a
@@ -56,9 +60,16 @@ module dpr_phv_input (
     assign open_next      = transfer ? ~phv_last : open;
     assign phv_accepted   = transfer & phv_last & open;
 
+    // Ring count after this edge
+    // Both neighbours of the count are formed from registers, so the beat at
+    // the pins only selects one of them.
+    assign ring_up         = phv_accepted & ~slot_release;
+    assign ring_down       = slot_release & ~phv_accepted;
+    assign ring_count_up   = ring_count + 7'd1;
+    assign ring_count_down = ring_count - 7'd1;
+
     // Ring full after this edge
-    assign ring_full_next = ring_count[6] ? ~(slot_release & ~phv_accepted)
-                                          : (ring_count[5:0] == 6'd63) & phv_accepted & ~slot_release;
+    assign ring_full_next = ring_count[6] ? ~ring_down : (ring_count[5:0] == 6'd63) & ring_up;
 
     // Beat phase, ring count and ready
     always @(posedge clk) begin
@@ -69,7 +80,7 @@ module dpr_phv_input (
         end else begin
             ready      <= open_next | ~ring_full_next;
             open       <= open_next;
-            ring_count <= ring_count + {6'd0, phv_accepted} - {6'd0, slot_release};
+            ring_count <= ring_up ? ring_count_up : (ring_down ? ring_count_down : ring_count);
         end
     end
 

@@ -3,14 +3,15 @@
 // ============================================================================
 
 module dpr_staging #(
-    parameter LANES      = 32,
-    parameter FILL_SHIFT = 5
+    parameter LANES         = 32,
+    parameter FILL_SHIFT    = 5,
+    parameter ALIGNED_BYTES = 32
 ) (
     input  wire                      clk,
     input  wire                      rst_n,
 
     // Aligned beat at E5
-    input  wire [511:0]              aligned,
+    input  wire [8*ALIGNED_BYTES-1:0] aligned,
     input  wire                      aligned_valid,
     input  wire                      aligned_last,
     input  wire [5-FILL_SHIFT:0]     aligned_fill,
@@ -43,8 +44,8 @@ module dpr_staging #(
     assign tail        = (OVERHANG > 0) && full && (aligned_end[5:0] != 6'd0);
 
     // Staging positions
-    // Position p takes the beat's byte when fill <= p < end. Positions past
-    // 63 come from circular positions p - 64.
+    // Position p takes the beat's byte when fill <= p < end, from aligned
+    // position p modulo the aligned width.
     genvar position;
     generate
         for (position = 0; position < STAGING_BYTES; position = position + 1) begin : g_position
@@ -56,7 +57,7 @@ module dpr_staging #(
                 // Carry of a full burst moves down with the stream's next beat
                 always @(posedge clk) begin
                     if (written) begin
-                        staging[8 * position +: 8] <= aligned[8 * position +: 8];
+                        staging[8 * position +: 8] <= aligned[8 * (position % ALIGNED_BYTES) +: 8];
                     end else if (shift) begin
                         staging[8 * position +: 8] <= staging[8 * (position + 64) +: 8];
                     end
@@ -64,7 +65,7 @@ module dpr_staging #(
             end else begin : g_hold
                 always @(posedge clk) begin
                     if (written) begin
-                        staging[8 * position +: 8] <= aligned[8 * (position % 64) +: 8];
+                        staging[8 * position +: 8] <= aligned[8 * (position % ALIGNED_BYTES) +: 8];
                     end
                 end
             end
