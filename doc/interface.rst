@@ -52,12 +52,18 @@ minimum length has an unspecified effect.
 ==================  =========  ===================  ================  ============================
 Reset               Level      Kind                 Minimum length    Clears
 ==================  =========  ===================  ================  ============================
-``rst_n`` (top)     low        asynchronous input   4 ``clk`` cycles  Spine stations, core side of
+``rst_n`` (top)     low        asynchronous input   8 ``clk`` cycles  Spine stations, core side of
                                                                       the AXI slave, all partitions
 ``axi_aresetn``     low        asynchronous input   4 ``axi_clk``     AXI side of the slave
                                                     cycles
 ``rst_n`` (pipe)    low        synchronous to clk   2 ``clk`` cycles  The whole partition
 ==================  =========  ===================  ================  ============================
+
+The core reset's minimum of eight cycles lets it close the AXI slave's ready
+registers before it ends: two cycles of synchronizer, two of distribution, one
+of the live register, up to two for the AXI side to sample it on its half-rate
+edges, and one of the ready register. A shorter reset can let an access offered
+in the first cycle after the release be taken and end with SLVERR.
 
 Each asynchronous reset passes through a two-stage synchronizer in its own
 domain. The core reset is then distributed through registers to the stations
@@ -342,13 +348,43 @@ Port                  Dir    Width  Function
 4.2 PHV and burst links through the spine
 -----------------------------------------
 
-The spine adds pipeline stations between the pins and each partition. The PHV
-link keeps valid/ready end to end: ``phv<p>_ready`` is registered at the pin and
-never depends on ``phv<p>_valid`` in the same cycle, and no beat is lost or
-repeated. Bursts, ``bo<p>_up`` and credits pass through plain registers, so the
-credit loop is longer than at the partition by the stations on both paths.
+Each link passes two spine stations, the same on every pipe. The PHV stations
+are skid buffers: ``phv<p>_ready`` and every north input are registered at the
+pins, no ready path is combinational across the spine, and no beat is lost or
+repeated. A beat taken at the pins at edge n is offered to the partition in
+the cycle after edge n+1 and taken by it at edge n+2 at the earliest; a beat
+stream at one beat per cycle passes at full rate. Bursts, ``bo<p>_up`` and
+credits pass through plain registers. The latencies are listed in the
+following table.
 
-4.3 AXI4-Lite slave
+====================================================  ======
+Path                                                  Cycles
+====================================================  ======
+PHV beat, pin to partition                            2
+Burst and ``bo_up``, partition to pin                 2
+Credit, pin to partition                              2
+Credit loop added by the spine                        4
+Credit loop, burst leaving the partition to its       6
+credit counted, receiver answering in the cycle
+the burst is at the pins
+====================================================  ======
+
+A credit counts only in a cycle in which ``bo<p>_up`` is high at the pins.
+While ``bo<p>_up`` is low, ``bo<p>_credit`` is ignored and ``bo<p>_valid`` is
+low.
+
+4.3 Resets of the subsystem
+---------------------------
+
+The core reset leaves its synchronizer and reaches, in this order, every
+partition (3 edges after the synchronizer), the inner stations (4), then the
+pin stations and the AXI side (5 and later). It enters the partitions and the
+pin stations at the same edge, so ``phv<p>_ready`` and ``bo<p>_up`` fall at
+the edge at which the partition enters reset. After ``rst_n`` rises,
+``phv<p>_ready`` rises at the 7th rising edge of ``clk`` and ``bo<p>_up`` at
+the 8th (measured, the first edge being the first to sample ``rst_n`` high).
+
+4.4 AXI4-Lite slave
 -------------------
 
 The slave serves one transfer at a time. When a read and a write are both
@@ -381,3 +417,22 @@ The slave accepts an address or write data only while ``axi_aresetn`` and
 partition is out of reset. A transfer that is outstanding when ``axi_aresetn``
 asserts is abandoned, and a partition response to it is dropped, so the first
 transfer after the reset gets its own response.
+
+A write is waiting once both its address and its data have been accepted.
+When a waiting write and an accepted read are both present at the start of a
+transfer, the write is served first; a read accepted while only the address
+or only the data of a write is present is served first. Address, data and
+read address are accepted independently, each while its ready is high, and no
+ready is high while a transfer is served.
+
+Write strobes other than ``4'b1111`` and reads with address bit 15 set end
+with SLVERR without reaching a partition. ``rdata`` is 0 on SLVERR.
+
+The slave raises its readies only while the core side reports itself live:
+``rst_n`` released through its synchronizer and distribution, and every
+partition and station out of reset. A transfer accepted before the core
+reset reaches the slave, or outstanding when it does, ends with SLVERR, and
+nothing of it reaches a partition after the reset. A transfer outstanding when
+``axi_aresetn`` asserts is abandoned; a partition access already sent
+completes in the core domain without a response, and the next transfer waits
+for it and gets its own response.
