@@ -5,15 +5,12 @@
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
-proc microns {dbu} { ord::dbu_to_microns $dbu }
-proc dbu {microns} { ord::microns_to_dbu $microns }
-
 # Alternate tracks of the given layers, per micron of edge
 proc slots_per_micron {layers} {
     set total 0.0
     foreach name $layers {
         set layer [[ord::get_db_tech] findLayer $name]
-        set total [expr {$total + 1.0 / (2 * [microns [$layer getPitch]])}]
+        set total [expr {$total + 1.0 / (2 * [flow_dbu_to_um [$layer getPitch]])}]
     }
     return $total
 }
@@ -28,8 +25,8 @@ set master [[ord::get_db] findMaster $partition]
 if {$master eq "NULL"} {
     error "floorplan: no abstract of $partition is loaded"
 }
-set partition_width  [microns [$master getWidth]]
-set partition_height [microns [$master getHeight]]
+set partition_width  [flow_dbu_to_um [$master getWidth]]
+set partition_height [flow_dbu_to_um [$master getHeight]]
 
 # ----------------------------------------------------------------------------
 # Spine width, from the north pins
@@ -67,9 +64,9 @@ set spine_width [expr {2 * $half_spine}]
 # remainder of the width.
 set column_grid 1.728
 foreach lib [[ord::get_db] getLibs] {
-    set found_site [$lib findSite $site]
+    set found_site [$lib findSite $site_name]
     if {$found_site ne "NULL"} {
-        set row_height [microns [$found_site getHeight]]
+        set row_height [flow_dbu_to_um [$found_site getHeight]]
     }
 }
 set die_width   [expr {2 * $partition_width + $spine_width + 2 * $edge_channel}]
@@ -84,10 +81,10 @@ if {$aspect < $aspect_low || $aspect > $aspect_high} {
     error [format "floorplan: aspect %.3f is outside %s" $aspect $aspect_range]
 }
 
-initialize_floorplan -site $site \
+initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
-source $platform_dir/openRoad/make_tracks.tcl
+source $tracks_script
 
 # The outermost rows go, since their outer rails would lie on the die edge
 # and lose their vias. The partitions fill the corners, so only the spine
@@ -145,7 +142,7 @@ set keepout [list \
 create_blockage -region $keepout
 foreach name $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $name] \
-        {*}[lmap value $keepout { dbu $value }]
+        {*}[lmap value $keepout { flow_um $value }]
 }
 
 # ----------------------------------------------------------------------------
@@ -154,7 +151,7 @@ foreach name $keepout_layers {
 
 # Rows that cross the keep-out are split around it, since the tap inserter
 # does not see placement blockages.
-lassign [lmap value $keepout { dbu $value }] keep_x1 keep_y1 keep_x2 keep_y2
+lassign [lmap value $keepout { flow_um $value }] keep_x1 keep_y1 keep_x2 keep_y2
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $keep_y2 || [$box yMax] <= $keep_y1 ||
@@ -179,8 +176,8 @@ foreach row [$block getRows] {
 
 lassign $partition_halo halo_x halo_y
 tapcell -distance $tap_distance \
-    -tapcell_master $tap_cell \
-    -endcap_master  $tap_cell \
+    -tapcell_master $tap_master \
+    -endcap_master  $tap_master \
     -halo_width_x   $halo_x \
     -halo_width_y   $halo_y
 

@@ -13,7 +13,7 @@ proc strap_spans {name} {
         return {}
     }
     lassign [dict get $::straps $name] width pitch offset
-    set guard [microns [[[ord::get_db_tech] findLayer $name] getPitch]]
+    set guard [flow_dbu_to_um [[[ord::get_db_tech] findLayer $name] getPitch]]
     set spans {}
     for {set start $offset} {$start < max($::die_width, $::die_height)} {set start [expr {$start + $pitch}]} {
         foreach edge [list $start [expr {$start + $pitch / 2}]] {
@@ -36,7 +36,7 @@ proc edge_slots {layers step from to {excluded {}}} {
         set index 0
         foreach track $tracks {
             if {[incr index] % $step} continue
-            set position [microns $track]
+            set position [flow_dbu_to_um $track]
             if {$position < $from || $position > $to} continue
             set clear 1
             foreach span $spans {
@@ -56,7 +56,7 @@ proc edge_slots {layers step from to {excluded {}}} {
 proc place_one_pin {name slot edge} {
     lassign $slot position layer_name
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    set width [microns [$layer getWidth]]
+    set width [flow_dbu_to_um [$layer getWidth]]
     set length $::pin_length
     switch $edge {
         north { set location [list $position [expr {$::die_height - $length / 2}]]; set size [list $width $length] }

@@ -1,30 +1,35 @@
 # ============================================================================
-# setup.tcl   Settings of the subsystem top, by stage
+# setup.tcl   Settings of the subsystem top by flow stage
 # ============================================================================
 
-set design           chixoy_dpr
-set partition        dpr_pipe
-set platform_dir     $::env(FLOW_HOME)/platforms/asap7
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
 
-# Views of the hardened partition, from its own build
-set partition_views  build/dpr_pipe/views
+set design_name  chixoy_dpr
+set rtl_files    {rtl/chixoy_dpr.v}
+set sdc_file     $flow_root/constraints/chixoy_dpr.func.sdc
+set sdc_modes    {func shift}
+
+# The partition enters as its hardened views: abstract and one timing model
+# a corner, each written in a session of its own.
+set partition       dpr_pipe
+set partition_views $flow_root/build/dpr_pipe/views
 if {[info exists ::env(PARTITION_VIEWS)]} {
     set partition_views $::env(PARTITION_VIEWS)
 }
-set partition_lef    $partition_views/dpr_pipe.lef
-set partition_libs   [dict create \
-    slow     $partition_views/dpr_pipe_SS.lib \
-    typical  $partition_views/dpr_pipe_TT.lib \
-    fast     $partition_views/dpr_pipe_FF.lib]
-
-set sdc_func         constraints/chixoy_dpr.func.sdc
-set sdc_shift        constraints/chixoy_dpr.shift.sdc
+set level_lefs      [list $partition_views/dpr_pipe.lef]
+set level_libraries [dict create \
+    SS  $partition_views/dpr_pipe_SS.lib \
+    TT  $partition_views/dpr_pipe_TT.lib \
+    FF  $partition_views/dpr_pipe_FF.lib]
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set site             asap7sc7p5t
+# The partitions fill the corners of the die. The centreline channel carries
+# the west pins to the spine on repeaters.
 set edge_channel     0.0
 set centre_channel   10.8
 set aspect_range     {0.9 1.1}
@@ -37,12 +42,20 @@ set placements [dict create \
     u_pipe2  {west south MX}   \
     u_pipe3  {east south R180}]
 
+# Rows are kept this far from every partition
+set partition_halo   {1.08 1.08}
+set tap_distance     25
+
 # Process and voltage monitor keep-out, from the spine axis
 set keepout_offset   12.0
 set keepout_size     20.0
 set keepout_layers   {M1 M2 M3 M4 M5 M6 M7}
 
-# Pins: layers, and the share of the alternate tracks that a group may fill
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# North and south pins take alternate tracks, at most this share of them
 set north_layers     {M3 M5 M7}
 set south_layers     {M3 M5 M7}
 set west_layers      {M4 M6}
@@ -51,16 +64,10 @@ set pin_fill         0.9
 set pin_guard        0.5
 set pin_length       0.3
 
-# North edge from west to east; the last group sits east of the keep-out
+# North edge from west to east; the last link sits east of the keep-out
 set north_groups     {phv0 phv2 phv3}
 set north_east_group phv1
 set south_groups     {bo2 bo0 bo1 bo3}
-
-# Rows are kept this far from every partition
-set partition_halo   {1.08 1.08}
-
-set tap_cell         TAPCELL_ASAP7_75t_R
-set tap_distance     25
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -75,20 +82,30 @@ set straps [dict create \
     M7  {0.544 10.8  2.700} \
     M8  {1.600 21.6  4.000} \
     M9  {1.600 21.6  4.000}]
+
+# Bumps of each supply on a square grid, the ground grid offset by half a
+# pitch both ways
 set bump_pitch       50.0
 set bump_size        16.0
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Scan
 # ----------------------------------------------------------------------------
 
-set clock_root_cell  BUFx16f_ASAP7_75t_L
-set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_wire_layer M5
+set scan_chain_count 16
+set scan_enable_port scan_en
+set scan_in_port     scan_in
+set scan_out_port    scan_out
+set partition_chains 4
 
 # ----------------------------------------------------------------------------
-# Routing
+# Placement and clock tree
 # ----------------------------------------------------------------------------
 
-set min_routing_layer M2
-set max_routing_layer M7
+set signal_layers     {M2 M7}
+set place_density     0.55
+set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer  M5
+set hold_margin       0.010
+set setup_margin      0.0
