@@ -97,6 +97,7 @@ set scan_enable_port scan_en
 set scan_in_port     scan_in
 set scan_out_port    scan_out
 set partition_chains 4
+set scan_exclude     {*reset_sync.first_stage*}
 
 # ----------------------------------------------------------------------------
 # Placement and clock tree
@@ -107,5 +108,14 @@ set place_density     0.55
 set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer  M5
+
+# Partition branches: one buffer this far into the spine from each clock pin
+set clock_partition_buffer  BUFx12f_ASAP7_75t_L
+set partition_branch_gap    3.0
+
+# AXI tree balance: delay buffers at its root, within this gap in ps
+set clock_delay_buffer      BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10.0
+set clock_balance_steps     12
 set hold_margin       0.010
 set setup_margin      0.0

@@ -1,0 +1,152 @@
+# ============================================================================
+# clock.tcl   Clock roots, partition branches and trees of the top
+# ============================================================================
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set spine_axis [flow_dbu_to_um [expr {([$die xMin] + [$die xMax]) / 2}]]
+set centreline [flow_dbu_to_um [expr {([$die yMin] + [$die yMax]) / 2}]]
+
+# A buffer of the given cell at a point, fixed there. The tool may add a
+# number to the names given, so the output net is taken from the new buffer.
+proc clock_buffer {net cell name location {loads {}}} {
+    set options [list -buffer_cell $cell -buffer_name $name -net_name ${name}_net -location $location]
+    if {[llength $loads]} {
+        lappend options -load_pins $loads
+    } else {
+        lappend options -net $net
+    }
+    set buffer [get_full_name [insert_buffer {*}$options]]
+    set inst [[ord::get_db_block] findInst $buffer]
+    $inst setPlacementStatus FIRM
+    lappend ::clock_structure $buffer
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getNet] getName]
+        }
+    }
+}
+
+# Mean register latency of a clock at the slow corner
+proc clock_mean_latency {clock} {
+    mean_clock_arrival $clock slow
+}
+
+# Latest arrival of the clock's rising edge at a pin at the slow corner
+proc clock_pin_latency {pin} {
+    set text [sta::with_output_to_variable report [list report_arrival -scene slow -digits 1 $pin]]
+    regexp {\(core_clk \^\) r [0-9.]+:([0-9.]+)} $report -> late
+    return $late
+}
+
+set clock_structure {}
+
+# ----------------------------------------------------------------------------
+# Entry repeaters in the centreline channel
+# ----------------------------------------------------------------------------
+
+# Both clocks cross the west channel, about 200 um, before the spine. One
+# repeater halfway keeps the slew of that wire within the clock limit.
+set spine_west 0
+foreach inst [flow_insts_of $partition] {
+    set east_edge [flow_dbu_to_um [[$inst getBBox] xMax]]
+    if {$east_edge < $spine_axis} {
+        set spine_west [expr {max($spine_west, $east_edge)}]
+    }
+}
+set entry_x [expr {$spine_west / 2}]
+set core_entry_net [clock_buffer clk     $clock_root_buffer clock_core_entry [list $entry_x $centreline]]
+set axi_entry_net  [clock_buffer axi_clk $clock_root_buffer clock_axi_entry  [list $entry_x [expr {$centreline - 1.08}]]]
+
+# ----------------------------------------------------------------------------
+# Core root and partition branches
+# ----------------------------------------------------------------------------
+
+# The root sits at the spine centre. It drives the partition branches and
+# the top of the spine's register tree. The branches form an H: one buffer
+# at the centre, one on the spine axis at the height of each pair of
+# partition clock pins, and one beside each pin. Mirrored placements put
+# the pins at mirrored points, so the four branches are equal.
+set core_root_net [clock_buffer $core_entry_net $clock_root_buffer clock_core_root [list $spine_axis $centreline]]
+
+set partition_pins {}
+foreach inst [flow_insts_of $partition] {
+    lappend partition_pins [$inst getName]/clk
+}
+set branch_net [clock_buffer $core_root_net $clock_root_buffer clock_partitions \
+    [list $spine_axis $centreline] $partition_pins]
+
+foreach half {north south} {
+    set pins {}
+    foreach pin $partition_pins {
+        lassign [[$block findITerm $pin] getAvgXY] found pin_x pin_y
+        if {($pin_y > [flow_um $centreline]) == ($half eq "north")} {
+            lappend pins $pin
+            set row_y [flow_dbu_to_um $pin_y]
+        }
+    }
+    set half_net [clock_buffer $branch_net $clock_partition_buffer clock_partitions_$half \
+        [list $spine_axis $row_y] $pins]
+    foreach pin $pins {
+        lassign [[$block findITerm $pin] getAvgXY] found pin_x pin_y
+        set pin_x [flow_dbu_to_um $pin_x]
+        set side  [expr {$pin_x < $spine_axis ? 1 : -1}]
+        clock_buffer $half_net $clock_partition_buffer clock_[lindex [split $pin /] 0] \
+            [list [expr {$pin_x + $side * $partition_branch_gap}] $row_y] [list $pin]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# Repairs keep the roots and branches as built
+set_dont_touch [get_cells $clock_structure]
+
+# The tree builder works below the fixed roots only, so it neither buffers
+# the branches again nor balances the partitions against the spine's flops.
+# The nets behind clock gates get a tree only when they are listed.
+set tree_nets [list $core_root_net $axi_entry_net]
+foreach inst [flow_insts_of ICG*] {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis \
+    -clk_nets      $tree_nets \
+    -root_buf      $clock_root_buffer \
+    -buf_list      $clock_buffers \
+    -sink_clustering_enable \
+    -balance_levels \
+    -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# AXI tree balanced to the core tree
+# ----------------------------------------------------------------------------
+
+# Transfers between the two domains are timed at the core period, so the AXI
+# registers are brought to the spine's mean core latency by delay buffers at
+# the AXI root.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set axi_net $axi_entry_net
+for {set step 0} {$step < $clock_balance_steps} {incr step} {
+    set gap [expr {[clock_mean_latency core_clk] - [clock_mean_latency axi_clk]}]
+    if {$gap < $clock_balance_tolerance} break
+    set loads [lmap iterm [[$block findNet $axi_net] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    set axi_net [clock_buffer $axi_net $clock_delay_buffer clock_axi_delay_$step \
+        [list [expr {$entry_x + 2.0 * ($step + 1)}] [expr {$centreline - 1.08}]] $loads]
+    set_dont_touch [get_cells [lindex $clock_structure end]]
+    estimate_parasitics -placement
+}
+
+puts [format "clock: core mean %.1f ps, axi mean %.1f ps" \
+    [clock_mean_latency core_clk] [clock_mean_latency axi_clk]]
+foreach pin $partition_pins {
+    puts [format "clock: %s %s ps" $pin [clock_pin_latency $pin]]
+}
