@@ -1,0 +1,14 @@
+# ============================================================================
+# tools.mk   Commands of the synthesis and layout tools
+# ============================================================================
+
+NICE        ?= nice -n 10
+
+# Synthesis runs one Tcl script. Layout steps take OpenROAD's Tcl commands.
+SYNTH_RUN    = $(NICE) gatesyn $(FLOW_ROOT)/tools/synth.tcl
+PNR_RUN      = $(NICE) laypnr -threads $(THREADS) -no_splash -exit
+
+# The layout tool draws no pictures, and OpenROAD can't read its database:
+# pictures come from OpenROAD on the stage's DEF.
+PICTURE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+GDS_RUN      = klayout -zz -r
