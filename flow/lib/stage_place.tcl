@@ -1,0 +1,44 @@
+# ============================================================================
+# stage_place.tcl   Global placement, scan chains and design repair
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/lib/util.tcl
+source $flow_root/flow/lib/scan.tcl
+
+flow_open floorplan
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+
+# ----------------------------------------------------------------------------
+# Scan chains from a first placement
+# ----------------------------------------------------------------------------
+
+# The chains are stitched by location, so the cells need places first. The
+# timing-driven placement below starts again from the stitched netlist.
+global_placement -density $place_density -skip_routability
+scan_stitch_chains $scan_chain_count $scan_strip_um
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement
+# ----------------------------------------------------------------------------
+
+# A buffer at each port, so that every port sees one known cell.
+buffer_ports
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Design repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+flow_save place
+flow_report place

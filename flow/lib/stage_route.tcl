@@ -1,0 +1,49 @@
+# ============================================================================
+# stage_route.tcl   Global and detailed routing, repair and fill
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/lib/util.tcl
+
+flow_open cts
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+
+# ----------------------------------------------------------------------------
+# Global route and repair on its wires
+# ----------------------------------------------------------------------------
+
+global_route -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+flow_report global_route
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+flow_report global_route_repaired
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer    [lindex $signal_layers 1] \
+    -output_drc $build_dir/reports/route.drc \
+    -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+flow_save route
+flow_report route

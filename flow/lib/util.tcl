@@ -1,0 +1,163 @@
+# ============================================================================
+# util.tcl   Loading, saving and reporting of flow stages
+# ============================================================================
+
+set flow_root  $::env(FLOW_ROOT)
+set level      $::env(LEVEL)
+set build_dir  $::env(BUILD_DIR)
+
+source $flow_root/flow/lib/platform.tcl
+source $flow_root/flow/$level/setup.tcl
+
+file mkdir $build_dir/reports
+
+# ----------------------------------------------------------------------------
+# Libraries and layout views
+# ----------------------------------------------------------------------------
+
+# Every stage times the slow and the fast corner, as sign-off does. A level
+# that holds hardened blocks names their views in level_lefs and, by corner,
+# in level_libraries.
+proc flow_read_libraries {{corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set name [dict get {slow SS typical TT fast FF} $corner]
+        set files [concat [liberty_files $name] [memory_liberty_files]]
+        if {[info exists ::level_libraries]} {
+            lappend files [dict get $::level_libraries $name]
+        }
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
+    }
+    suppress_message STA 1212
+}
+
+proc flow_read_lefs {} {
+    set files [lef_files]
+    if {[info exists ::level_lefs]} {
+        lappend files {*}$::level_lefs
+    }
+    foreach file $files { read_lef $file }
+}
+
+# ----------------------------------------------------------------------------
+# Stage input and output
+# ----------------------------------------------------------------------------
+
+# Behind the tree the clocks are propagated before the constraints are read,
+# so that the port budgets count from the registers' mean clock arrival.
+proc flow_open {stage {corners {slow fast}}} {
+    global build_dir
+    flow_read_lefs
+    flow_read_libraries $corners
+    read_db $build_dir/$stage.odb
+    if {$stage ni {floorplan place}} {
+        set ::clock_tree_built 1
+    }
+    flow_read_constraints
+}
+
+proc flow_read_constraints {} {
+    global sdc_file rc_script clock_wire_layer
+    read_sdc $sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $rc_script
+    set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# The constraints are read again once the tree is built, so that the port
+# budgets follow the registers' mean clock arrival.
+proc flow_clock_tree_built {} {
+    set ::clock_tree_built 1
+    flow_read_constraints
+}
+
+proc flow_save {stage} {
+    global build_dir
+    write_db  $build_dir/$stage.odb
+    write_def $build_dir/$stage.def
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc flow_stage_figures {stage} {
+    set block [ord::get_db_block]
+    set cells 0
+    set area  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        if {[string match "FILLER*" [$master getName]] || [string match "DECAP*" [$master getName]]} continue
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    dict create \
+        stage          $stage \
+        cells          $cells \
+        cell_area_um2  [format %.1f [expr {$area / $dbu / $dbu}]] \
+        setup_ws_ps    [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+        setup_tns_ps   [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        hold_ws_ps     [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# One line of figures a stage, and the worst paths beside it.
+proc flow_report {stage} {
+    global build_dir
+    set figures [flow_stage_figures $stage]
+    set figures [dict merge $figures [list memory_mb [flow_peak_memory_mb]]]
+    set line [join [lmap {key value} $figures { string cat $key=$value }] " "]
+    puts "FIGURES $line"
+    set out [open $build_dir/reports/$stage.figures w]
+    puts $out $line
+    close $out
+
+    set path_report $build_dir/reports/$stage.paths
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+        -digits 1 > $path_report
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $path_report
+    report_design_area >> $path_report
+}
+
+proc flow_peak_memory_mb {} {
+    set status [open /proc/self/status]
+    set text [read $status]
+    close $status
+    if {[regexp {VmHWM:\s+(\d+)} $text -> kilobytes]} {
+        return [expr {$kilobytes / 1024}]
+    }
+    return 0
+}
+
+# ----------------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------------
+
+proc flow_insts_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc flow_macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc flow_um {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc flow_dbu_to_um {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
