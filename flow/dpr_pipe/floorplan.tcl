@@ -1,0 +1,203 @@
+# ============================================================================
+# floorplan.tcl   Outline, memories, pins and taps of the pipe partition
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Memories by query
+# ----------------------------------------------------------------------------
+
+# Row banks carry their index in the instance name. The store memory without
+# a row index, or with index 16, is the sideband bank.
+set row_banks     {}
+set sideband_bank ""
+set graph_rams    {}
+foreach inst [flow_macros] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeregfile_64x64"} {
+        if {[regexp {bank\\?\[?(\d+)} [$inst getName] -> index] && $index < 16} {
+            dict set row_banks $index $inst
+        } else {
+            set sideband_bank $inst
+        }
+    } elseif {$master eq "fakeram7_256x34"} {
+        lappend graph_rams [list [$inst getName] $inst]
+    }
+}
+set graph_rams [lmap entry [lsort -dictionary -index 0 $graph_rams] { lindex $entry 1 }]
+
+if {[dict size $row_banks] != 16 || $sideband_bank eq "" || [llength $graph_rams] != 4} {
+    error "floorplan: found [dict size $row_banks] row banks, [llength $sideband_bank] sideband bank and [llength $graph_rams] graph memories, expected 16, 1 and 4"
+}
+
+set bank_master  [$db findMaster fakeregfile_64x64]
+set graph_master [$db findMaster fakeram7_256x34]
+set bank_width   [flow_dbu_to_um [$bank_master getWidth]]
+set bank_height  [flow_dbu_to_um [$bank_master getHeight]]
+set graph_width  [flow_dbu_to_um [$graph_master getWidth]]
+set graph_height [flow_dbu_to_um [$graph_master getHeight]]
+
+# ----------------------------------------------------------------------------
+# Outline from the synthesized area
+# ----------------------------------------------------------------------------
+
+# Flops are counted at the area of their scan twins, which replace them below.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set width  [expr {[flow_dbu_to_um [$master getWidth]] + 2 * $macro_halo}]
+        set height [expr {[flow_dbu_to_um [$master getHeight]] + 2 * $macro_halo}]
+        set macro_area [expr {$macro_area + $width * $height}]
+        continue
+    }
+    if {[regexp {^(\w+?)_(ASAP7_75t_\w+)$} [$master getName] -> base flavour] && [dict exists $scan_twins $base]} {
+        set master [$db findMaster [dict get $scan_twins $base]_$flavour]
+    }
+    set cell_area [expr {$cell_area + [flow_dbu_to_um [$master getWidth]] * [flow_dbu_to_um [$master getHeight]]}]
+}
+set core_area [expr {$cell_area / $core_utilization + $macro_area}]
+
+# Die sides are whole multiples of the tracks' common pitch (1.728 um across,
+# 8.64 um up), so that copies placed on track stay on track.
+set step_x 1.728
+set step_y 8.64
+set core_width  [expr {sqrt($core_area / $core_aspect)}]
+
+# A bank row needs the west end, four pairs and the east end side by side.
+# Where that is wider, the core gets lower at the same area.
+set pin_channel  6.0
+set graph_channel 6.0
+set west_width   [expr {2 * $graph_width + $graph_channel}]
+set pair_width   [expr {2 * $bank_width + $pin_channel}]
+set walker_width 8.0
+set east_width   12.0
+set row_width    [expr {$west_width + $walker_width + 4 * ($pair_width + 2 * $macro_halo) + $east_width}]
+set core_width   [expr {max($core_width, $row_width)}]
+set core_height  [expr {$core_area / $core_width}]
+
+set die_width  [expr {ceil(($core_width  + 2 * $core_margin) / $step_x) * $step_x}]
+set die_height [expr {ceil(($core_height + 2 * $core_margin) / $step_y) * $step_y}]
+puts [format "floorplan: cells %.0f um2, memories with halos %.0f um2, die %.3f x %.3f um" \
+    $cell_area $macro_area $die_width $die_height]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $tracks_script
+
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$die_width  - $core_margin}]
+set core_top    [expr {$die_height - $core_margin}]
+set core_middle [expr {$die_height / 2.0}]
+
+# ----------------------------------------------------------------------------
+# Memory placement
+# ----------------------------------------------------------------------------
+
+# A memory's pins lie on its west edge in R0. It goes where asked, moved
+# onto the site grid and down, or up at the core's bottom edge, until its M4
+# pins sit on M4 tracks.
+proc place_memory {inst x y orientation} {
+    set master [$inst getMaster]
+    set height [flow_dbu_to_um [$master getHeight]]
+    set pin_y ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set pin_y [expr {[flow_dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+        break
+    }
+    if {$orientation in {MX R180}} { set pin_y [expr {$height - $pin_y}] }
+    set track_offset 0.012
+    set track_pitch  0.048
+    set snapped [expr {floor(($y + $pin_y - $track_offset) / $track_pitch) * $track_pitch + $track_offset - $pin_y}]
+    if {$snapped < $::core_bottom} { set snapped [expr {$snapped + $track_pitch}] }
+    set y [format %.3f $snapped]
+    set x [expr {round($x / 0.054) * 0.054}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Graph memories: facing pairs at the north-west and south-west corners.
+set graph_east [expr {$core_left + $graph_width + $graph_channel}]
+place_memory [lindex $graph_rams 0] $core_left  [expr {$core_top - $graph_height}] MY
+place_memory [lindex $graph_rams 1] $graph_east [expr {$core_top - $graph_height}] R0
+place_memory [lindex $graph_rams 2] $core_left  $core_bottom R180
+place_memory [lindex $graph_rams 3] $graph_east $core_bottom MX
+
+# Sideband bank: middle of the west edge, pins toward the walker.
+place_memory $sideband_bank $core_left [expr {$core_middle - $bank_height / 2}] MY
+
+# Row banks: each row holds four facing pairs, centred in equal slots
+# between the walker and the east end. The south row is flipped so that
+# the read-data pins of both rows face the central band.
+set rows_left  [expr {$core_left + $west_width + $walker_width}]
+set rows_right [expr {$core_right - $east_width}]
+set slot       [expr {($rows_right - $rows_left) / 4.0}]
+for {set bank 0} {$bank < 16} {incr bank} {
+    set pair   [expr {($bank % 8) / 2}]
+    set left   [expr {$rows_left + $pair * $slot + ($slot - $pair_width) / 2}]
+    set x      [expr {$bank % 2 ? $left + $bank_width + $pin_channel : $left}]
+    if {$bank < 8} {
+        set y [expr {$core_top - $bank_height}]
+        set orientation [expr {$bank % 2 ? "R0" : "MY"}]
+    } else {
+        set y $core_bottom
+        set orientation [expr {$bank % 2 ? "MX" : "R180"}]
+    }
+    place_memory [dict get $row_banks $bank] $x $y $orientation
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc port_names {args} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $args {
+            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+        }
+    }
+    return $names
+}
+
+# The clock pin sits on the horizontal centerline, so that a copy mirrored
+# about that line has it at the same height.
+place_pin -pin_name clk -layer M4 -location [list $die_width $core_middle] -force_to_die_boundary
+
+# PHV pins just north of the clock pin, burst pins just south, configuration
+# and test pins beyond them. Each group has 40% room over its pin count.
+set pin_pitch 0.055
+proc edge_span {count} { expr {1.4 * $count * $::pin_pitch} }
+
+set phv_pins   [port_names phv_*]
+set burst_pins [port_names bo_*]
+set cfg_pins   [port_names cfg_*]
+set test_pins  [port_names rst_n test_mode scan_*]
+
+set phv_low    [expr {$core_middle + 1.0}]
+set phv_high   [expr {$phv_low + [edge_span [llength $phv_pins]]}]
+set burst_high [expr {$core_middle - 1.0}]
+set burst_low  [expr {$burst_high - [edge_span [llength $burst_pins]]}]
+set cfg_high   [expr {$phv_high + 1.0 + [edge_span [llength $cfg_pins]]}]
+set test_low   [expr {$burst_low - 1.0 - [edge_span [llength $test_pins]]}]
+
+set_io_pin_constraint -pin_names $phv_pins   -region right:$phv_low-$phv_high
+set_io_pin_constraint -pin_names $burst_pins -region right:$burst_low-$burst_high
+set_io_pin_constraint -pin_names $cfg_pins   -region right:[expr {$phv_high + 1.0}]-$cfg_high
+set_io_pin_constraint -pin_names $test_pins  -region right:$test_low-[expr {$burst_low - 1.0}]
+place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
