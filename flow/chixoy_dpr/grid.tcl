@@ -41,3 +41,5 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition 
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+source [file dirname [info script]]/bumps.tcl

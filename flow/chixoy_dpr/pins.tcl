@@ -7,18 +7,19 @@ proc port_names {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
 }
 
-# Spans along an edge that the straps of one layer cover, widened by a pitch
+# Spans along an edge that the straps of one layer cover, widened by a
+# pitch. The grid centres the ground strap on the offset and the power strap
+# half a pitch further on.
 proc strap_spans {name} {
     if {![dict exists $::straps $name]} {
         return {}
     }
     lassign [dict get $::straps $name] width pitch offset
     set guard [flow_dbu_to_um [[[ord::get_db_tech] findLayer $name] getPitch]]
+    set reach [expr {$width / 2 + $guard}]
     set spans {}
-    for {set start $offset} {$start < max($::die_width, $::die_height)} {set start [expr {$start + $pitch}]} {
-        foreach edge [list $start [expr {$start + $pitch / 2}]] {
-            lappend spans [list [expr {$edge - $guard}] [expr {$edge + $width + $guard}]]
-        }
+    for {set centre $offset} {$centre < max($::die_width, $::die_height) + $pitch} {set centre [expr {$centre + $pitch / 2}]} {
+        lappend spans [list [expr {$centre - $reach}] [expr {$centre + $reach}]]
     }
     return $spans
 }

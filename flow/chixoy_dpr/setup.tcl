@@ -55,14 +55,15 @@ set keepout_layers   {M1 M2 M3 M4 M5 M6 M7}
 # Pins
 # ----------------------------------------------------------------------------
 
-# North and south pins take alternate tracks, at most this share of them
+# North and south pins take alternate tracks, at most this share of them.
+# Pins end short of the first rail's via stacks, 0.25 um from the edge.
 set north_layers     {M3 M5 M7}
 set south_layers     {M3 M5 M7}
 set west_layers      {M4 M6}
 set clock_layer      M6
 set pin_fill         0.9
 set pin_guard        0.5
-set pin_length       0.3
+set pin_length       0.2
 
 # North edge from west to east; the last link sits east of the keep-out
 set north_groups     {phv0 phv2 phv3}
@@ -100,11 +101,21 @@ set partition_chains 4
 set scan_exclude     {*reset_sync.first_stage*}
 
 # ----------------------------------------------------------------------------
-# Placement and clock tree
+# Placement and repair
 # ----------------------------------------------------------------------------
 
+# Signals route on M1 to M7; M8 and M9 carry the supply mesh only
 set signal_layers     {M2 M7}
+set clock_layers      {M4 M7}
+set route_adjustment  0.25
 set place_density     0.55
+set hold_margin       0.010
+set setup_margin      0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
 set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer  M5
@@ -117,5 +128,3 @@ set partition_branch_gap    3.0
 set clock_delay_buffer      BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10.0
 set clock_balance_steps     12
-set hold_margin       0.010
-set setup_margin      0.0
