@@ -1,0 +1,162 @@
+# ============================================================================
+# ci_check.tcl   Landing rules on the routed database
+# ============================================================================
+
+source $::env(FLOW_ROOT)/flow/lib/util.tcl
+
+set stage route
+if {[info exists ::env(CI_STAGE)]} { set stage $::env(CI_STAGE) }
+
+flow_read_lefs
+flow_read_libraries
+read_db $build_dir/$stage.odb
+set block [ord::get_db_block]
+set faults {}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Every mode's constraints are read here; a name or an exception that matches
+# nothing is a fault. The main mode is read last and stays.
+set main_sdc $sdc_file
+set mode_files {}
+foreach mode $sdc_modes {
+    set file $flow_root/constraints/$design_name.$mode.sdc
+    if {$file ne $main_sdc} { lappend mode_files $file }
+}
+lappend mode_files $main_sdc
+
+foreach file $mode_files {
+    if {$file eq $main_sdc} { set ::clock_tree_built 1 }
+    sta::with_output_to_variable text { read_sdc $file }
+    foreach line [split $text \n] {
+        if {[regexp {not found|does nothing|matches nothing} $line]} {
+            lappend faults "constraint: [file tail $file]: $line"
+        }
+    }
+}
+set_propagated_clock [all_clocks]
+source $rc_script
+
+set setup_report $build_dir/reports/ci_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints > $setup_report
+set report [open $setup_report]
+set text [read $report]
+close $report
+set unconstrained 0
+regexp {There (?:are|is) (\d+) unconstrained endpoints?} $text -> unconstrained
+if {$unconstrained > 0} {
+    lappend faults "constraint: $unconstrained unconstrained endpoints"
+}
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set macros [flow_macros]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "macro: [$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend faults "macro: [$inst getName] lies outside the die"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % 1 || $y % 1} {
+        lappend faults "macro: [$inst getName] is off the manufacturing grid"
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set a [[lindex $macros $i] getBBox]
+        set b [[lindex $macros $j] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+            [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend faults "macro: [[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL" || ![[$iterm getNet] isSpecial]} { incr unconnected }
+    }
+}
+if {$unconnected > 0} {
+    lappend faults "supply: $unconnected supply pins on no supply net"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend faults "supply: $net: $message"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$unrouted > 0} {
+    lappend faults "routing: $unrouted nets without wires"
+}
+
+# The router's own report of the stage; an absent report is a fault too.
+set drc_report $build_dir/reports/$stage.drc
+if {![file exists $drc_report]} {
+    lappend faults "routing: no router report $drc_report"
+} else {
+    set report [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    if {$markers > 0} { lappend faults "routing: $markers router violations" }
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+# A miss stands only where signoff/pending lists it under the flow's own key.
+set pending {}
+if {[file exists $flow_root/signoff/pending]} {
+    set source [open $flow_root/signoff/pending]
+    foreach line [split [read $source] \n] {
+        lappend pending [lindex [split [string trim $line]] 0]
+    }
+    close $source
+}
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ci: setup slack %.1f ps, hold slack %.1f ps" $setup $hold]
+foreach {kind slack} [list setup $setup hold $hold] {
+    if {$slack < 0 && "${design_name}_flow_$kind" ni $pending} {
+        lappend faults [format "slack: %s slack %.1f ps, not in signoff/pending" $kind $slack]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+foreach fault $faults { puts "ci: $fault" }
+if {[llength $faults]} {
+    puts "CI FAIL $design_name $stage: [llength $faults] faults"
+    exit 1
+}
+puts "CI PASS $design_name $stage"
