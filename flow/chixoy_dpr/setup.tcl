@@ -19,6 +19,7 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
     set partition_views $::env(PARTITION_VIEWS)
 }
 set level_lefs      [list $partition_views/dpr_pipe.lef]
+set budget_margin   20.0
 set level_libraries [dict create \
     SS  $partition_views/dpr_pipe_SS.lib \
     TT  $partition_views/dpr_pipe_TT.lib \
