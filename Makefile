@@ -48,6 +48,9 @@ endef
 
 COMMON     := $(LIB)/platform.tcl $(LIB)/util.tcl $(SETUP)/setup.tcl $(SDC) tools/tools.mk
 
+# The level's floorplan scripts: all but those of the clock tree and the ECO
+LEVEL_FLOORPLAN := $(filter-out $(SETUP)/clock.tcl $(SETUP)/eco.tcl,$(wildcard $(SETUP)/*.tcl))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -57,7 +60,7 @@ synth:
 
 floorplan: synth
 	$(call stage,floorplan,$(SYNTH_NETLIST) $(LIB)/stage_floorplan.tcl $(LIB)/scan.tcl \
-	    $(SETUP)/floorplan.tcl $(SETUP)/grid.tcl $(COMMON),$(PNR_RUN) $(LIB)/stage_floorplan.tcl)
+	    $(LEVEL_FLOORPLAN) $(COMMON),$(PNR_RUN) $(LIB)/stage_floorplan.tcl)
 
 place: floorplan
 	$(call stage,place,$(BUILD_DIR)/floorplan.odb $(LIB)/stage_place.tcl $(LIB)/scan.tcl \
@@ -106,3 +109,9 @@ picture:
 
 clean-level:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Targets of single levels
+# ----------------------------------------------------------------------------
+
+-include $(wildcard $(FLOW_ROOT)/flow/*/*.mk)
