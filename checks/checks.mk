@@ -20,9 +20,9 @@ CHECK_LIMIT_S ?= 3600
 
 START_DEF     = $(LEVEL_DIR)/floorplan.def
 PLACED_DEF    = $(LEVEL_DIR)/place.def
-FINAL_DEF     = $(LEVEL_DIR)/final.def
-FINAL_NETLIST = $(LEVEL_DIR)/final.v
-FINAL_SPEF    = $(LEVEL_DIR)/final_{CORNER}.spef
+FINAL_DEF     = $(LEVEL_DIR)/final/$(LEVEL).def
+FINAL_NETLIST = $(LEVEL_DIR)/final/$(LEVEL).v
+FINAL_SPEF    = $(LEVEL_DIR)/final/$(LEVEL)_{CORNER}.spef
 SDC_func      = constraints/$(LEVEL).func.sdc
 SDC_shift     = constraints/$(LEVEL).shift.sdc
 
@@ -30,8 +30,8 @@ PARTITION       = dpr_pipe
 PARTITION_DIR   = $(BUILD)/$(PARTITION)
 PARTITION_VIEWS = $(PARTITION_DIR)/views
 PARTITIONS      = u_pipe0 u_pipe1 u_pipe2 u_pipe3
-PARTITION_SPEF  = $(PARTITION_DIR)/final_{CORNER}.spef
-FLAT_NETLISTS   = $(PARTITION_DIR)/final.v $(FINAL_NETLIST)
+PARTITION_SPEF  = $(PARTITION_DIR)/final/$(PARTITION)_{CORNER}.spef
+FLAT_NETLISTS   = $(PARTITION_DIR)/final/$(PARTITION).v $(FINAL_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -70,7 +70,7 @@ ifeq ($(LEVEL),chixoy_dpr)
 LEVEL_LEF       = $(PARTITION_VIEWS)/$(PARTITION).lef
 LEVEL_LIBS      = $(PARTITION)=$(PARTITION_VIEWS)/$(PARTITION)_SS.lib,$(PARTITION_VIEWS)/$(PARTITION)_TT.lib,$(PARTITION_VIEWS)/$(PARTITION)_FF.lib
 LEVEL_CHECKS    = utilization outline channels slvt_share clock_tree clock_slew flat_timing scan_flush reset_x floorplan_targets
-SCAN_NETLISTS   = $(PARTITION_DIR)/final.v $(FINAL_NETLIST)
+SCAN_NETLISTS   = $(PARTITION_DIR)/final/$(PARTITION).v $(FINAL_NETLIST)
 SCAN_AXI_CLOCK  = 1
 else
 LEVEL_LEF       = none
@@ -112,19 +112,24 @@ define check_run
 	fi
 endef
 
-.PHONY: checks check_cases $(LEVEL_CHECKS)
+.PHONY: checks check_cases utilization_start utilization_final $(LEVEL_CHECKS)
 
+# make -k checks runs every check of the level past a failing one
 checks: $(LEVEL_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
-utilization:
+utilization: utilization_start utilization_final
+
+utilization_start:
 	$(call check_run,utilization_start,$(CHECK_ENV) CHECK_STAGE=start CHECK_DEF=$(START_DEF) \
 	    MACRO_HALO_UM=$(MACRO_HALO_UM) \
 	    UTILIZATION_MIN_PCT=$(UTILIZATION_MIN_PCT_$(LEVEL)) UTILIZATION_MAX_PCT=$(UTILIZATION_MAX_PCT_$(LEVEL)) \
 	    $(LAYOUT_TOOL) $(CHECKS)/utilization.tcl)
+
+utilization_final:
 	$(call check_run,utilization_final,$(CHECK_ENV) CHECK_STAGE=final CHECK_DEF=$(FINAL_DEF) \
 	    MACRO_HALO_UM=$(MACRO_HALO_UM) UTILIZATION_MIN_PCT=none UTILIZATION_MAX_PCT=none \
 	    $(LAYOUT_TOOL) $(CHECKS)/utilization.tcl)
@@ -227,7 +232,7 @@ define expect_fail
 endef
 
 check_cases:
-	$(call expect_fail,utilization,utilization LEVEL=dpr_pipe START_DEF=$(CURDIR)/$(CASES)/utilization_over.def,over 57.0%)
+	$(call expect_fail,utilization,utilization_start LEVEL=dpr_pipe START_DEF=$(CURDIR)/$(CASES)/utilization_over.def,over 57.0%)
 	$(call expect_fail,outline,outline LEVEL=chixoy_dpr FINAL_DEF=$(CURDIR)/$(CASES)/outline_tall.def,die aspect)
 	$(call expect_fail,channels,channels LEVEL=chixoy_dpr FINAL_DEF=$(CURDIR)/$(CASES)/channels_wide.def \
 	    LEVEL_LEF=$(CURDIR)/$(CASES)/channels_partition.lef,centreline channel)

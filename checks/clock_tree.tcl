@@ -21,9 +21,9 @@ run_check clock_tree {
             continue
         }
 
-        # Rising-edge sinks of this clock, registers apart from macros
-        # Every clock of the project rises at time 0, so an arrival is the latency.
-        set origin 0.0
+        # Rising-edge sinks, standard-cell registers apart from memories and
+        # partitions. Every clock of the project rises at time 0, so an
+        # arrival is the latency.
         set early {}
         set late {}
         set macro_late {}
@@ -33,11 +33,11 @@ run_check clock_tree {
             if {![string is double -strict $arrival_early] || ![string is double -strict $arrival_late]} {
                 fail "$name: no arrival at [get_full_name $pin]"
             }
-            if {[get_property [get_cells -of_objects $pin] is_macro]} {
-                lappend macro_late [expr {$arrival_late - $origin}]
+            if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend macro_late $arrival_late
             } else {
-                lappend early [expr {$arrival_early - $origin}]
-                lappend late  [expr {$arrival_late - $origin}]
+                lappend early $arrival_early
+                lappend late  $arrival_late
             }
         }
         if {[llength $late] == 0} {
@@ -45,11 +45,14 @@ run_check clock_tree {
         }
         incr measured
 
+        # Skew compares late arrivals only, so the derates' early-late
+        # spread is not counted as tree imbalance
         set insertion [tcl::mathfunc::max {*}$late]
-        set skew [expr {$insertion - [tcl::mathfunc::min {*}$early]}]
+        set skew [expr {$insertion - [tcl::mathfunc::min {*}$late]}]
         set tag ${level}_${mode}_${name}_$corner
         figure clock_sinks_$tag               [llength $late]
-        figure clock_latency_min_ps_$tag      [format %.1f [tcl::mathfunc::min {*}$early]]
+        figure clock_latency_min_ps_$tag      [format %.1f [tcl::mathfunc::min {*}$late]]
+        figure clock_early_min_ps_$tag        [format %.1f [tcl::mathfunc::min {*}$early]]
         figure clock_latency_max_ps_$tag      [format %.1f $insertion]
         figure clock_skew_ps_$tag             [format %.1f $skew]
         if {[llength $macro_late] > 0} {

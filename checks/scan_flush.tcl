@@ -61,7 +61,17 @@ run_check scan_flush {
     set spread   [setting SCAN_BALANCE_PCT]
     set out      [file normalize [setting CHECK_OUT]]
     set models   [setting SCAN_MODELS]
-    file mkdir $out
+    file mkdir $out/netlists
+
+    # Count and simulate one copy, so a flow writing the netlist meanwhile
+    # can't give the two different versions
+    set copies {}
+    foreach netlist $netlists {
+        set copy $out/netlists/[llength $copies]_[file tail $netlist]
+        file copy -force [need_file $netlist] $copy
+        lappend copies $copy
+    }
+    set netlists $copies
 
     # Every flop of the netlist must lie on a chain
     set modules [netlist_modules $netlists]
