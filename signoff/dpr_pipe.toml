@@ -19,6 +19,26 @@ sdc  = ["constraints/dpr_pipe.func.sdc"]
 name = "shift"
 sdc  = ["constraints/dpr_pipe.shift.sdc"]
 
+# ----------------------------------------------------------------------------
+# Port budgets of the partition, from the top's station registers
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.213]
+output_ns = [0.0, 0.213]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
