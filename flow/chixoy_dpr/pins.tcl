@@ -7,16 +7,17 @@ proc port_names {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
 }
 
-# Spans along an edge that the straps of one layer cover, widened by a
-# pitch. The grid centres the ground strap on the offset and the power strap
-# half a pitch further on.
+# Spans along an edge that the straps of one layer cover, widened by two
+# tracks, since a pin end beside a strap end needs more than the plain
+# spacing. The grid centres the ground strap on the offset and the power
+# strap half a pitch further on.
 proc strap_spans {name} {
     if {![dict exists $::straps $name]} {
         return {}
     }
     lassign [dict get $::straps $name] width pitch offset
     set guard [flow_dbu_to_um [[[ord::get_db_tech] findLayer $name] getPitch]]
-    set reach [expr {$width / 2 + $guard}]
+    set reach [expr {$width / 2 + 2 * $guard}]
     set spans {}
     for {set centre $offset} {$centre < max($::die_width, $::die_height) + $pitch} {set centre [expr {$centre + $pitch / 2}]} {
         lappend spans [list [expr {$centre - $reach}] [expr {$centre + $reach}]]
