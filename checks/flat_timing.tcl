@@ -48,8 +48,8 @@ run_check flat_timing {
     }
 
     # Read slack of every bank in every placement
-    # Bank N is the memory under a hierarchy level named u_bankN, or the
-    # sideband bank where no number follows.
+    # Bank N is the memory under a level named g_bank[N] (the container
+    # banks) or u_bankN (bank 16, the sideband)
     if {$mode eq "func"} {
         set table [dict create]
         set banks {}
@@ -63,11 +63,8 @@ run_check flat_timing {
                 if {[string first $partition/ $name] != 0} {
                     continue
                 }
-                if {![regexp {u_bank(\d*)} $name -> number]} {
-                    fail "memory $name is not under a u_bank level"
-                }
-                if {$number eq ""} {
-                    set number sideband
+                if {![regexp {[ug]_bank\[?(\d+)\]?} $name -> number]} {
+                    fail "memory $name is under no numbered bank level"
                 }
                 set setup [macro_slack $cell max]
                 set hold  [macro_slack $cell min]

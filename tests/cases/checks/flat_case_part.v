@@ -10,7 +10,7 @@ module flat_case_part (clk, address, q);
     wire [63:0] read_data;
     wire        rd_q;
 
-    fakeregfile_64x64 \u_bank0.u_ram  (
+    fakeregfile_64x64 \u_row_read.g_bank[0].u_ram  (
         .rclk      (clk),
         .ren_in    (1'b1),
         .raddr_in  (address),
