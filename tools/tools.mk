@@ -12,3 +12,9 @@ PNR_RUN      = $(NICE) laypnr -threads $(THREADS) -no_splash -exit
 # pictures come from OpenROAD on the stage's DEF.
 PICTURE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 GDS_RUN      = klayout -zz -r
+
+# Flat timing of both levels with extracted parasitics
+TIMER        = laypnr -no_init -threads 4 -exit
+
+# Four-state simulation: file list, top module, seed
+four_state_sim = poppy sim -f $(1) --top $(2) --seed $(3)
