@@ -192,7 +192,8 @@ for every burst but the last, which carries the remaining 1 to 64 bytes and has
 ``bo_last`` = 1. Bytes past ``bo_bytes`` are unspecified. ``bo_tag`` is the
 PHV's tag on every burst. Streams leave in PHV arrival order and the bursts of
 two streams never interleave. ``bo_valid`` is high for exactly one cycle per
-burst and may be high in consecutive cycles.
+burst and may be high in consecutive cycles. ``bo_last`` is 0 whenever
+``bo_valid`` is 0, from the first edge of reset on.
 
 Each burst spends one credit. The credit counter is 0 after reset, adds one for
 each cycle with ``bo_credit`` high, and holds at most 31. A credit that would

@@ -158,6 +158,18 @@ clock pins, which are at the same height on every placement. The ``axi_clk``
 tree feeds only the AXI slave and is balanced to the core tree's insertion
 delay at the spine.
 
+The trees of each level are held to the limits in the following table, at
+the slow corner unless the table says otherwise. The skew limit is the clock
+allowance of the bank read budget (section 5.1) less the registers' setup.
+
+=========================================  ==============
+Item                                       Limit
+=========================================  ==============
+Skew between registers of one clock        30 ps
+Insertion delay, port to register          350 ps
+Slew at any clock pin, TT                  60 ps
+=========================================  ==============
+
 4.2 Resets
 ----------
 
