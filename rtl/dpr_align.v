@@ -7,24 +7,24 @@ module dpr_align #(
     parameter FILL_SHIFT    = 5,
     parameter ALIGNED_BYTES = 32
 ) (
-    input  wire                  clk,
-    input  wire                  rst_n,
+    input  wire                       clk,
+    input  wire                       rst_n,
 
     // Beat at E4
-    input  wire [8*LANES-1:0]    lane_bytes,
-    input  wire                  beat_valid,
-    input  wire                  beat_last,
-    input  wire [5-FILL_SHIFT:0] beat_fill,
-    input  wire [6:0]            beat_end,
-    input  wire [15:0]           beat_tag,
+    input  wire [8*LANES-1:0]         lane_bytes,
+    input  wire                       beat_valid,
+    input  wire                       beat_last,
+    input  wire [5-FILL_SHIFT:0]      beat_fill,
+    input  wire [6:0]                 beat_end,
+    input  wire [15:0]                beat_tag,
 
     // Aligned beat at E5
     output reg  [8*ALIGNED_BYTES-1:0] aligned,
-    output reg                   aligned_valid,
-    output reg                   aligned_last,
-    output reg  [5-FILL_SHIFT:0] aligned_fill,
-    output reg  [6:0]            aligned_end,
-    output reg  [15:0]           aligned_tag
+    output reg                        aligned_valid,
+    output reg                        aligned_last,
+    output reg  [5-FILL_SHIFT:0]      aligned_fill,
+    output reg  [6:0]                 aligned_end,
+    output reg  [15:0]                aligned_tag
 );
 
     localparam FILL_STEP = 1 << FILL_SHIFT;

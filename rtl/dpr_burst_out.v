@@ -3,31 +3,30 @@
 // ============================================================================
 
 module dpr_burst_out #(
-    parameter LANES      = 32,
-    parameter FILL_SHIFT = 5
+    parameter STAGING_BYTES = 64
 ) (
-    input  wire                                 clk,
-    input  wire                                 rst_n,
+    input  wire                       clk,
+    input  wire                       rst_n,
 
     // Staging register and bursts due, at E6
-    input  wire [8*(64+LANES-(1<<FILL_SHIFT))-1:0] staging,
-    input  wire                                 burst_due,
-    input  wire [6:0]                           burst_bytes,
-    input  wire                                 burst_last,
-    input  wire [15:0]                          burst_tag,
-    input  wire                                 tail_due,
-    input  wire [5:0]                           tail_bytes,
+    input  wire [8*STAGING_BYTES-1:0] staging,
+    input  wire                       burst_due,
+    input  wire [6:0]                 burst_bytes,
+    input  wire                       burst_last,
+    input  wire [15:0]                burst_tag,
+    input  wire                       tail_due,
+    input  wire [5:0]                 tail_bytes,
 
     // Burst link
-    output wire                                 bo_valid,
-    output reg                                  bo_last,
-    output reg  [6:0]                           bo_bytes,
-    output reg  [15:0]                          bo_tag,
-    output wire [511:0]                         bo_data,
-    output wire                                 burst_sent_event
+    output wire                       bo_valid,
+    output reg                        bo_last,
+    output reg  [6:0]                 bo_bytes,
+    output reg  [15:0]                bo_tag,
+    output wire [511:0]               bo_data,
+    output wire                       burst_sent_event
 );
 
-    localparam OVERHANG = LANES - (1 << FILL_SHIFT);
+    localparam OVERHANG = STAGING_BYTES - 64;
 
     reg         valid;
     wire        tail_wait;

@@ -175,9 +175,9 @@ module dpr_datapath #(
 
     // Staging, E6
     dpr_staging #(
-        .LANES         (LANES),
         .FILL_SHIFT    (FILL_SHIFT),
-        .ALIGNED_BYTES (ALIGNED_BYTES)
+        .ALIGNED_BYTES (ALIGNED_BYTES),
+        .STAGING_BYTES (STAGING_BYTES)
     ) u_staging (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -198,8 +198,7 @@ module dpr_datapath #(
 
     // Burst output, E7 and E8
     dpr_burst_out #(
-        .LANES      (LANES),
-        .FILL_SHIFT (FILL_SHIFT)
+        .STAGING_BYTES (STAGING_BYTES)
     ) u_burst_out (
         .clk              (clk),
         .rst_n            (rst_n),

@@ -3,34 +3,33 @@
 // ============================================================================
 
 module dpr_staging #(
-    parameter LANES         = 32,
     parameter FILL_SHIFT    = 5,
-    parameter ALIGNED_BYTES = 32
+    parameter ALIGNED_BYTES = 32,
+    parameter STAGING_BYTES = 64
 ) (
-    input  wire                      clk,
-    input  wire                      rst_n,
+    input  wire                       clk,
+    input  wire                       rst_n,
 
     // Aligned beat at E5
     input  wire [8*ALIGNED_BYTES-1:0] aligned,
-    input  wire                      aligned_valid,
-    input  wire                      aligned_last,
-    input  wire [5-FILL_SHIFT:0]     aligned_fill,
-    input  wire [6:0]                aligned_end,
-    input  wire [15:0]               aligned_tag,
+    input  wire                       aligned_valid,
+    input  wire                       aligned_last,
+    input  wire [5-FILL_SHIFT:0]      aligned_fill,
+    input  wire [6:0]                 aligned_end,
+    input  wire [15:0]                aligned_tag,
 
     // Staging register and bursts due, at E6
-    output reg  [8*(64+LANES-(1<<FILL_SHIFT))-1:0] staging,
-    output reg                       burst_due,
-    output reg  [6:0]                burst_bytes,
-    output reg                       burst_last,
-    output reg  [15:0]               burst_tag,
-    output wire                      tail_due,
-    output wire [5:0]                tail_bytes
+    output reg  [8*STAGING_BYTES-1:0] staging,
+    output reg                        burst_due,
+    output reg  [6:0]                 burst_bytes,
+    output reg                        burst_last,
+    output reg  [15:0]                burst_tag,
+    output wire                       tail_due,
+    output wire [5:0]                 tail_bytes
 );
 
     // Bytes past position 63 that a beat can reach
-    localparam OVERHANG      = LANES - (1 << FILL_SHIFT);
-    localparam STAGING_BYTES = 64 + OVERHANG;
+    localparam OVERHANG = STAGING_BYTES - 64;
 
     wire [6:0] fill_wide;
     wire [6:0] fill_offset;
@@ -88,9 +87,9 @@ module dpr_staging #(
     end
 
     // Tail due at E8 and carry shift
-    // The tail stays in positions 64 and up for one cycle. The next stream's
-    // first beat starts at fill 0 and writes below LANES, so it never meets
-    // the tail.
+    // The tail stays in positions 64 and up for one cycle. The next
+    // stream's first beat starts at fill 0 and writes below position 64, so
+    // it never meets the tail.
     generate
         if (OVERHANG > 0) begin : g_tail
             reg       tail_flag;
