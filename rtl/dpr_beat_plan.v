@@ -87,8 +87,12 @@ module dpr_beat_plan #(
             read_pointer  <= {POINTER_BITS{1'b0}};
             queued        <= {COUNT_BITS{1'b0}};
         end else begin
-            write_pointer <= write_pointer + {{(POINTER_BITS-1){1'b0}}, plan_valid};
-            read_pointer  <= read_pointer + {{(POINTER_BITS-1){1'b0}}, pop};
+            if (plan_valid) begin
+                write_pointer <= (write_pointer == DEPTH - 1) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
+            end
+            if (pop) begin
+                read_pointer  <= (read_pointer == DEPTH - 1) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
+            end
             queued        <= queued + {{(COUNT_BITS-1){1'b0}}, plan_valid} - {{(COUNT_BITS-1){1'b0}}, pop};
         end
     end

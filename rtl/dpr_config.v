@@ -170,14 +170,17 @@ module dpr_config (
 
     // Register readback
     reg  [31:0] register_rdata;
+    integer     k;
 
     always @(*) begin
         register_rdata = 32'd0;
         if (hit_tenant) begin
             register_rdata = {26'd0, tenant_groups[tenant_index], 3'b000, tenant_enable[tenant_index]};
         end
-        if (hit_counter) begin
-            register_rdata = counter[counter_index];
+        for (k = 0; k < COUNTERS; k = k + 1) begin
+            if (hit_counter && (counter_index == k)) begin
+                register_rdata = counter[k];
+            end
         end
         if (hit_credit) begin
             register_rdata = {27'd0, credit_level};
@@ -193,7 +196,6 @@ module dpr_config (
     // Node request: the stored code word takes the injected flips
     wire [33:0] encoded;
     reg  [33:0] inject_mask;
-    integer     k;
 
     dpr_node_encode u_encode (
         .data (request_wdata[26:0]),
