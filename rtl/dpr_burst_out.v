@@ -61,7 +61,7 @@ module dpr_burst_out #(
 
     // Burst valid, length and last
     // The length and last are reset so that no control output of the link is
-    // unknown after reset.
+    // unknown after reset, and bo_last is 0 whenever bo_valid is 0.
     always @(posedge clk) begin
         if (!rst_n) begin
             valid    <= 1'b0;
@@ -69,7 +69,7 @@ module dpr_burst_out #(
             bo_bytes <= 7'd0;
         end else begin
             valid    <= burst_due | tail_wait;
-            bo_last  <= tail_wait | burst_last;
+            bo_last  <= tail_wait | (burst_due & burst_last);
             bo_bytes <= tail_wait ? {1'b0, tail_count} : burst_bytes;
         end
     end
