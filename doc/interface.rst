@@ -237,7 +237,8 @@ Address          Name           Access  Content
 0x441            ``BURST_OUT``  RW      Bursts sent
 0x442            ``DROP_DISABLED`` RW   PHVs dropped, tenant disabled
 0x443            ``DROP_ECC``   RW      PHVs dropped, uncorrectable node
-0x444            ``ECC_CORRECTED`` RW   Nodes fetched with a corrected error
+0x444            ``ECC_CORRECTED`` RW   Nodes fetched by the walker with a
+                                        corrected error
 0x445            ``CREDIT_OVERFLOW`` RW Credits returned past 31
 0x446            ``BEAT_DISCARD`` RW    Beats discarded by the beat phase
 0x447            ``CREDIT_LEVEL`` RO    Credits held, bits 4:0
@@ -250,7 +251,9 @@ node in bits 26:0, 1 in bit 30 when a single-bit error was corrected and 1 in
 bit 31 when an uncorrectable error was found (bits 26:0 are then the stored
 data bits), and 0 in bits 29:27.
 
-The counters are 32 bits and wrap. A write of any value clears a counter. A
+``ECC_CORRECTED`` counts every node of every group that the walker fetches
+(four nodes a group, on each fetch) that had a single-bit error; configuration
+reads are not counted. The counters are 32 bits and wrap. A write of any value clears a counter. A
 counter event in the same cycle as the clearing write is lost.
 
 ``TENANT`` reads back bits 0 and 5:4 and 0 elsewhere; the other bits of a write
@@ -282,13 +285,15 @@ following table.
 Case                                            Outcome
 ==============================================  =====================================
 Node or ``TENANT`` write to the tenant whose    The walker's copy of that graph is
-graph the walker holds                          invalidated; PHVs that begin their
-                                                walk after the response use the new
-                                                values
+graph the walker holds                          invalidated; PHVs dispatched after
+                                                the response use the new values
 Node write while a PHV of that tenant is        The order is free: the PHV can use
 being fetched                                   the old or the new node
 Counter event and clearing write, same cycle    The write wins
-Credit return with the counter at 31            Dropped and counted
+Credit return with the counter at 31            Bursts taken by a row read started in
+                                                the same cycle are subtracted first;
+                                                the return is dropped and counted only
+                                                if the level less those bursts is 31
 ==============================================  =====================================
 
 The rate is one PHV every two cycles, sustained, when each stream has at most
@@ -310,8 +315,9 @@ Tenant graph held by the walker                  ``ISSUE_HELD`` + 6 + 1
 Tenant graph fetched, ``groups`` = g             ``ISSUE_HELD`` + g + 6 + 1
 ===============================================  ===========================
 
-``ISSUE_HELD`` is the number of cycles from the acceptance of beat 1 to the
-issue of the PHV's first row read.
+A PHV is dispatched when the walker samples its tenant register and checks
+for the held graph. ``ISSUE_HELD`` is the number of cycles from the acceptance
+of beat 1 to the issue of the PHV's first row read, with the graph held.
 
 4. Subsystem ``chixoy_dpr``
 ===========================
