@@ -9,7 +9,7 @@
 # runs, so that each partition's four runs lie mostly in its own quarter of
 # the spine. A lockup latch sits wherever the chain changes clock tree.
 proc scan_stitch_top {} {
-    global scan_in_port scan_chain_count partition_chains placements scan_exclude
+    global scan_chain_count partition_chains placements scan_exclude
     set block [ord::get_db_block]
     set die   [$block getDieArea]
     set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
@@ -66,11 +66,12 @@ proc scan_stitch_top {} {
             }
             incr run
 
-            set port_net [[$block findBTerm "$scan_in_port\[$top_chain\]"] getNet]
-            set entry    [$partition_inst findITerm "scan_in\[$chain\]"]
+            # The chain starts on the net that reaches the partition's
+            # scan input from the port, past the channel's repeaters
+            set entry [$partition_inst findITerm "scan_in\[$chain\]"]
+            set net   [$entry getNet]
             $entry disconnect
 
-            set net $port_net
             set source ""
             set previous ""
             foreach member $members {

@@ -187,3 +187,4 @@ tapcell -distance $tap_distance \
 
 source [file dirname [info script]]/pins.tcl
 source [file dirname [info script]]/pin_density.tcl
+source [file dirname [info script]]/channels.tcl

@@ -43,6 +43,10 @@ set placements [dict create \
     u_pipe2  {west south MX}   \
     u_pipe3  {east south R180}]
 
+# West port repeaters: one this far from the pin, one halfway to the spine
+set channel_repeater     BUFx4_ASAP7_75t_L
+set channel_repeater_gap 1.5
+
 # Rows are kept this far from every partition
 set partition_halo   {1.08 1.08}
 set tap_distance     25
