@@ -2,21 +2,22 @@
 # channels.tcl   Plain channels with the west ports' repeaters
 # ============================================================================
 
-# The centreline channels hold routing and repeaters only. A hard blockage
-# keeps every other cell out, and each west port gets two repeaters placed
-# here by hand: one at its pin and one halfway to the spine. The port nets
-# are kept as built, so that no port buffer lands beyond the channel.
+# The centreline channels hold routing and repeaters only. Each west port
+# gets two repeaters placed here by hand, one at its pin and one halfway to
+# the spine, and blockages then close the rest of the channel rows. The
+# port nets are kept as built, so that no port buffer lands beyond the
+# channel.
 set block [ord::get_db_block]
 set south_top    [expr {$edge_channel + $partition_height}]
 set north_bottom [dict get $rows north]
 set spine_west   [expr {$edge_channel + $partition_width}]
 
-# The clocks get their entry buffers with the tree. The scan swap joins
-# every scan enable to the scan_en port net, and repair then builds its
-# buffer tree from there.
-set channel_skip {clk axi_clk scan_en}
+# The scan swap joins every scan enable to the scan_en port net, and repair
+# then builds its buffer tree from there. The clocks cross on clock buffers,
+# from which the tree starts.
+set channel_skip {scan_en}
 
-# Free sites of the channel rows, by row: {row {occupied spans}}
+# Rows that lie within the box
 proc channel_rows {x1 y1 x2 y2} {
     set block [ord::get_db_block]
     set found {}
@@ -97,17 +98,18 @@ foreach bterm [$block getBTerms] {
     # buffer takes the loads of the last one. An output runs the other way:
     # each new buffer goes in after the last driver, next to the port. An
     # input that the design leaves unread gets none.
+    set cell [expr {$name in {clk axi_clk} ? $clock_channel_repeater : $channel_repeater}]
     set net_name [[$bterm getNet] getName]
     foreach x [list $channel_repeater_gap [expr {$spine_west / 2}]] index {0 1} {
         set label channel_${index}_[string map {[ _ ] _} $name]
         if {$output} {
             set x [expr {$index ? $channel_repeater_gap : $spine_west / 2}]
-            set buffer [insert_buffer -buffer_cell $channel_repeater -net [[$bterm getNet] getName] \
+            set buffer [insert_buffer -buffer_cell $cell -net [[$bterm getNet] getName] \
                 -buffer_name $label -net_name $label]
         } else {
             set loads [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"]
             if {![llength $loads]} break
-            set buffer [insert_buffer -buffer_cell $channel_repeater -load_pins $loads \
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
                 -buffer_name $label -net_name $label]
         }
         set inst [$block findInst [get_full_name $buffer]]

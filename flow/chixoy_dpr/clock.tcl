@@ -7,8 +7,8 @@ set die   [$block getDieArea]
 set spine_axis [flow_dbu_to_um [expr {([$die xMin] + [$die xMax]) / 2}]]
 set centreline [flow_dbu_to_um [expr {([$die yMin] + [$die yMax]) / 2}]]
 
-# A buffer of the given cell at a point, fixed there. The tool may add a
-# number to the names given, so the output net is taken from the new buffer.
+# A buffer of the given cell near a point. The tool may add a number to the
+# names given, so the output net is taken from the new buffer.
 proc clock_buffer {net cell name location {loads {}}} {
     set options [list -buffer_cell $cell -buffer_name $name -net_name ${name}_net -location $location]
     if {[llength $loads]} {
@@ -18,13 +18,22 @@ proc clock_buffer {net cell name location {loads {}}} {
     }
     set buffer [get_full_name [insert_buffer {*}$options]]
     set inst [[ord::get_db_block] findInst $buffer]
-    $inst setPlacementStatus FIRM
     lappend ::clock_structure $buffer
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
             return [[$iterm getNet] getName]
         }
     }
+}
+
+# The buffers are legalized where they were put and then fixed, and repairs
+# keep them as built.
+proc clock_fix_structure {} {
+    detailed_placement
+    foreach name $::clock_structure {
+        [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    }
+    set_dont_touch [get_cells $::clock_structure]
 }
 
 # Mean register latency of a clock at the slow corner
@@ -34,29 +43,36 @@ proc clock_mean_latency {clock} {
 
 # Latest arrival of the clock's rising edge at a pin at the slow corner
 proc clock_pin_latency {pin} {
-    set text [sta::with_output_to_variable report [list report_arrival -scene slow -digits 1 $pin]]
+    sta::with_output_to_variable report [list report_arrival -scene slow -digits 1 $pin]
     regexp {\(core_clk \^\) r [0-9.]+:([0-9.]+)} $report -> late
     return $late
 }
 
-set clock_structure {}
-
-# ----------------------------------------------------------------------------
-# Entry repeaters in the centreline channel
-# ----------------------------------------------------------------------------
-
-# Both clocks cross the west channel, about 200 um, before the spine. One
-# repeater halfway keeps the slew of that wire within the clock limit.
-set spine_west 0
-foreach inst [flow_insts_of $partition] {
-    set east_edge [flow_dbu_to_um [[$inst getBBox] xMax]]
-    if {$east_edge < $spine_axis} {
-        set spine_west [expr {max($spine_west, $east_edge)}]
+# The net behind the channel repeaters that the floorplan put on a clock port
+proc clock_after_channel {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while 1 {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match "channel_*" [[$iterm getInst] getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$next eq ""} {
+            return [$net getName]
+        }
+        set net $next
     }
 }
-set entry_x [expr {$spine_west / 2}]
-set core_entry_net [clock_buffer clk     $clock_root_buffer clock_core_entry [list $entry_x $centreline]]
-set axi_entry_net  [clock_buffer axi_clk $clock_root_buffer clock_axi_entry  [list $entry_x [expr {$centreline - 1.08}]]]
+
+# ----------------------------------------------------------------------------
+# Clock entries
+# ----------------------------------------------------------------------------
+
+# Both clocks cross the west channel on the floorplan's repeaters
+set clock_structure {}
+set core_entry_net  [clock_after_channel clk]
+set axi_entry_net   [clock_after_channel axi_clk]
 
 # ----------------------------------------------------------------------------
 # Core root and partition branches
@@ -100,8 +116,7 @@ foreach half {north south} {
 # Register trees
 # ----------------------------------------------------------------------------
 
-# Repairs keep the roots and branches as built
-set_dont_touch [get_cells $clock_structure]
+clock_fix_structure
 
 # The tree builder works below the fixed roots only, so it neither buffers
 # the branches again nor balances the partitions against the spine's flops.
@@ -140,10 +155,10 @@ for {set step 0} {$step < $clock_balance_steps} {incr step} {
         string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }]
     set axi_net [clock_buffer $axi_net $clock_delay_buffer clock_axi_delay_$step \
-        [list [expr {$entry_x + 2.0 * ($step + 1)}] [expr {$centreline - 1.08}]] $loads]
-    set_dont_touch [get_cells [lindex $clock_structure end]]
+        [list [expr {$spine_axis - 2.0 * ($step + 1)}] [expr {$centreline - 1.08}]] $loads]
     estimate_parasitics -placement
 }
+clock_fix_structure
 
 puts [format "clock: core mean %.1f ps, axi mean %.1f ps" \
     [clock_mean_latency core_clk] [clock_mean_latency axi_clk]]

@@ -45,6 +45,7 @@ set placements [dict create \
 
 # West port repeaters: one this far from the pin, one halfway to the spine
 set channel_repeater     BUFx4_ASAP7_75t_L
+set clock_channel_repeater BUFx12f_ASAP7_75t_L
 set channel_repeater_gap 1.5
 
 # Rows are kept this far from every partition
