@@ -135,10 +135,13 @@ container is its most significant byte. Byte ``y`` of container ``c`` is byte
 ``phv_tag``) is taken from beat 1. Bit ``h`` of ``phv_hv`` is the validity bit
 of header ``h``.
 
-``phv_ready`` comes from a register and never depends on ``phv_valid`` in the
-same cycle. It is high while the store can take the next beat: a beat 0 needs
-one free slot of the 64, and a beat 1 always finds the slot that its beat 0
-opened. The upstream may hold ``phv_valid`` low between or within PHVs.
+``phv_ready`` comes from a register, gated with ``rst_n``, and never depends
+on ``phv_valid`` in the same cycle. It is high while the store can take the
+next beat: a beat 0 needs one free slot of the 64, and a beat 1 always finds
+the slot that its beat 0 opened. After the edge at which ``rst_n`` is first
+sampled high, ``phv_ready`` is high. After every later edge it is high when a
+beat 0 is open, or when fewer than 64 PHVs are held, counting the beat-1
+transfers and slot releases up to that edge. The upstream may hold ``phv_valid`` low between or within PHVs.
 
 The partition keeps its own beat phase, cleared by reset. A beat 1 with no
 accepted beat 0 before it is discarded and counted in ``BEAT_DISCARD``. A
@@ -316,8 +319,10 @@ Tenant graph fetched, ``groups`` = g             ``ISSUE_HELD`` + g + 6 + 1
 ===============================================  ===========================
 
 A PHV is dispatched when the walker samples its tenant register and checks
-for the held graph. ``ISSUE_HELD`` is the number of cycles from the acceptance
-of beat 1 to the issue of the PHV's first row read, with the graph held.
+for the held graph. ``ISSUE_HELD`` is the number of cycles from the edge that
+accepts beat 1 to the edge at which the banks capture the PHV's first row
+read, with the graph held. It is 20 cycles, so the port latency of a PHV whose
+graph is held is 27 cycles.
 
 4. Subsystem ``chixoy_dpr``
 ===========================

@@ -85,16 +85,19 @@ E2      XA           First crossbar stage
 E3      XB           Second crossbar stage
 E4      XC           Lane byte, 128 to 1 complete
 E5      AL           Lane bytes rotated to the staging positions
-E6      ST           Staging register, 64 + LANES - 1 bytes
+E6      ST           Staging register, 64 + LANES - g bytes
 E7      out          Burst output register at the partition edge
 ======  ===========  ==========================================================
 
 The lane selects and the fill offset are computed by the walker at issue and
 travel with the beat, so no stage computes a select from a register of its own
 stage. The pipeline does not stall. The walker issues a beat only when it holds
-a credit and a free burst-link cycle for each burst that the beat completes. A
-stream's last beat can complete two bursts when ``LANES`` does not divide 64;
-the second then waits one cycle in a 64-byte tail register.
+a credit and a free burst-link cycle for each burst that the beat completes. The fill offset is always a multiple of ``g``, the largest power of two that
+divides ``LANES``, so the staging register needs only ``64 + LANES - g``
+bytes; at ``LANES`` = 32 it is 64 bytes. A stream's last beat can complete two
+bursts when ``LANES`` does not divide 64. The second, the tail, then waits one
+cycle in the staging positions from 64 up, which the next stream's first beat
+never writes, and leaves one cycle after the full burst.
 
 2.5 Rate
 --------
