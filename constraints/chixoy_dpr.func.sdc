@@ -88,14 +88,15 @@ set_input_delay  {*}$axi_outside -min 0   $axi_inputs
 set_output_delay {*}$axi_outside -max 700 $axi_outputs
 set_output_delay {*}$axi_outside -min 0   $axi_outputs
 
-# West edge: scan and test controls. The scan ports are static in this mode
-# and have no budget here. A zero delay keeps the flow's shift paths timed;
-# the shift constraints hold these ports to their 700 ps budget.
+# West edge: scan and test controls. They are static in this mode, and the
+# specification gives them no budget here. A budget of 100 ps keeps their
+# paths timed, so that the flow's shift paths get hold repair and scan_en a
+# buffer tree; the shift constraints hold the scan ports to 700 ps.
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay  {*}$core_outside -max 0 $scan_inputs
-set_input_delay  {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_outside -max 100 $scan_inputs
+set_input_delay  {*}$core_outside -min 0   $scan_inputs
+set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
