@@ -40,65 +40,50 @@ set graph_width  [flow_dbu_to_um [$graph_master getWidth]]
 set graph_height [flow_dbu_to_um [$graph_master getHeight]]
 
 # ----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Area to place
 # ----------------------------------------------------------------------------
 
 # Flops are counted at the area of their scan twins, which replace them below.
 set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set width  [expr {[flow_dbu_to_um [$master getWidth]] + 2 * $macro_halo}]
-        set height [expr {[flow_dbu_to_um [$master getHeight]] + 2 * $macro_halo}]
-        set macro_area [expr {$macro_area + $width * $height}]
-        continue
-    }
+    if {[$master isBlock]} continue
     if {[regexp {^(\w+?)_(ASAP7_75t_\w+)$} [$master getName] -> base flavour] && [dict exists $scan_twins $base]} {
         set master [$db findMaster [dict get $scan_twins $base]_$flavour]
     }
     set cell_area [expr {$cell_area + [flow_dbu_to_um [$master getWidth]] * [flow_dbu_to_um [$master getHeight]]}]
 }
-set core_area [expr {$cell_area / $core_utilization + $macro_area}]
-
-# Die sides are whole multiples of the tracks' common pitch (1.728 um across,
-# 8.64 um up), so that copies placed on track stay on track.
-set step_x 1.728
-set step_y 8.64
-set core_width  [expr {sqrt($core_area / $core_aspect)}]
 
 # A bank row needs the west end, four pairs and the east end side by side.
-# Where that is wider, the core gets lower at the same area.
-set pin_channel  6.0
+set pin_channel   6.0
 set graph_channel 6.0
-set west_width   [expr {2 * $graph_width + $graph_channel}]
-set pair_width   [expr {2 * $bank_width + $pin_channel}]
-set walker_width 8.0
-set east_width   12.0
-set row_width    [expr {$west_width + $walker_width + 4 * ($pair_width + 2 * $macro_halo) + $east_width}]
-set core_width   [expr {max($core_width, $row_width)}]
-set core_height  [expr {$core_area / $core_width}]
-
-set die_width  [expr {ceil(($core_width  + 2 * $core_margin) / $step_x) * $step_x}]
-set die_height [expr {ceil(($core_height + 2 * $core_margin) / $step_y) * $step_y}]
-puts [format "floorplan: cells %.0f um2, memories with halos %.0f um2, die %.3f x %.3f um" \
-    $cell_area $macro_area $die_width $die_height]
-
-initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin \
-                     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
-source $tracks_script
-
-set core_left   $core_margin
-set core_bottom $core_margin
-set core_right  [expr {$die_width  - $core_margin}]
-set core_top    [expr {$die_height - $core_margin}]
-set core_middle [expr {$die_height / 2.0}]
+set west_width    [expr {2 * $graph_width + $graph_channel}]
+set pair_width    [expr {2 * $bank_width + $pin_channel}]
+set walker_width  8.0
+set east_width    12.0
+set row_width     [expr {$west_width + $walker_width + 4 * ($pair_width + 2 * $macro_halo) + $east_width}]
 
 # ----------------------------------------------------------------------------
-# Memory placement
+# Outline, memories and taps
 # ----------------------------------------------------------------------------
+
+# Die sides are whole multiples of the tracks' common pitch (1.728 um across,
+# 8.64 um up), so that copies placed on track stay on track. The height is
+# taken on whole steps, at the planned aspect where the bank row allows, and
+# the width takes up the rest of the area to within one step.
+proc core_outline {core_area} {
+    global core_aspect core_margin row_width
+    set step_x 1.728
+    set step_y 8.64
+    set width  [expr {max(sqrt($core_area / $core_aspect), $row_width)}]
+    set steps  [expr {round(($core_area / $width + 2 * $core_margin) / $step_y)}]
+    while {$core_area / ($steps * $step_y - 2 * $core_margin) < $row_width} { incr steps -1 }
+    set die_height [expr {$steps * $step_y}]
+    set width      [expr {$core_area / ($die_height - 2 * $core_margin)}]
+    set die_width  [expr {max(round(($width + 2 * $core_margin) / $step_x),
+                              ceil(($row_width + 2 * $core_margin) / $step_x)) * $step_x}]
+    list $die_width $die_height
+}
 
 # A memory's pins lie on its west edge in R0. It goes where asked, moved
 # onto the site grid and down, or up at the core's bottom edge, until its M4
@@ -124,35 +109,106 @@ proc place_memory {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-# Graph memories: facing pairs at the north-west and south-west corners.
-set graph_east [expr {$core_left + $graph_width + $graph_channel}]
-place_memory [lindex $graph_rams 0] $core_left  [expr {$core_top - $graph_height}] MY
-place_memory [lindex $graph_rams 1] $graph_east [expr {$core_top - $graph_height}] R0
-place_memory [lindex $graph_rams 2] $core_left  $core_bottom R180
-place_memory [lindex $graph_rams 3] $graph_east $core_bottom MX
+proc build_core {die_width die_height} {
+    global site_name core_margin tracks_script tap_master macro_halo
+    global graph_rams graph_width graph_height graph_channel sideband_bank bank_height
+    global row_banks bank_width pin_channel pair_width west_width walker_width east_width
+    global core_left core_bottom core_right core_top core_middle
 
-# Sideband bank: middle of the west edge, pins toward the walker.
-place_memory $sideband_bank $core_left [expr {$core_middle - $bank_height / 2}] MY
+    initialize_floorplan -site $site_name \
+        -die_area  [list 0 0 $die_width $die_height] \
+        -core_area [list $core_margin $core_margin \
+                         [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+    source $tracks_script
 
-# Row banks: each row holds four facing pairs, centred in equal slots
-# between the walker and the east end. The south row is flipped so that
-# the read-data pins of both rows face the central band.
-set rows_left  [expr {$core_left + $west_width + $walker_width}]
-set rows_right [expr {$core_right - $east_width}]
-set slot       [expr {($rows_right - $rows_left) / 4.0}]
-for {set bank 0} {$bank < 16} {incr bank} {
-    set pair   [expr {($bank % 8) / 2}]
-    set left   [expr {$rows_left + $pair * $slot + ($slot - $pair_width) / 2}]
-    set x      [expr {$bank % 2 ? $left + $bank_width + $pin_channel : $left}]
-    if {$bank < 8} {
-        set y [expr {$core_top - $bank_height}]
-        set orientation [expr {$bank % 2 ? "R0" : "MY"}]
-    } else {
-        set y $core_bottom
-        set orientation [expr {$bank % 2 ? "MX" : "R180"}]
+    set core_left   $core_margin
+    set core_bottom $core_margin
+    set core_right  [expr {$die_width  - $core_margin}]
+    set core_top    [expr {$die_height - $core_margin}]
+    set core_middle [expr {$die_height / 2.0}]
+
+    # Graph memories: facing pairs at the north-west and south-west corners.
+    set graph_east [expr {$core_left + $graph_width + $graph_channel}]
+    place_memory [lindex $graph_rams 0] $core_left  [expr {$core_top - $graph_height}] MY
+    place_memory [lindex $graph_rams 1] $graph_east [expr {$core_top - $graph_height}] R0
+    place_memory [lindex $graph_rams 2] $core_left  $core_bottom R180
+    place_memory [lindex $graph_rams 3] $graph_east $core_bottom MX
+
+    # Sideband bank: middle of the west edge, pins toward the walker.
+    place_memory $sideband_bank $core_left [expr {$core_middle - $bank_height / 2}] MY
+
+    # Row banks: each row holds four facing pairs, centred in equal slots
+    # between the walker and the east end. The south row is flipped so that
+    # the read-data pins of both rows face the central band.
+    set rows_left  [expr {$core_left + $west_width + $walker_width}]
+    set rows_right [expr {$core_right - $east_width}]
+    set slot       [expr {($rows_right - $rows_left) / 4.0}]
+    for {set bank 0} {$bank < 16} {incr bank} {
+        set pair [expr {($bank % 8) / 2}]
+        set left [expr {$rows_left + $pair * $slot + ($slot - $pair_width) / 2}]
+        set x    [expr {$bank % 2 ? $left + $bank_width + $pin_channel : $left}]
+        if {$bank < 8} {
+            set y [expr {$core_top - $bank_height}]
+            set orientation [expr {$bank % 2 ? "R0" : "MY"}]
+        } else {
+            set y $core_bottom
+            set orientation [expr {$bank % 2 ? "MX" : "R180"}]
+        }
+        place_memory [dict get $row_banks $bank] $x $y $orientation
     }
-    place_memory [dict get $row_banks $bank] $x $y $orientation
+
+    tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
 }
+
+# Area of the memories with their halos inside the core, and of the taps.
+# The halos never overlap, since every channel is wider than two halos.
+proc core_footprint {} {
+    global macro_halo tap_master core_left core_bottom core_right core_top
+    set memories 0.0
+    set taps     0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set box    [$inst getBBox]
+        if {[$master isBlock]} {
+            set x0 [expr {max([flow_dbu_to_um [$box xMin]] - $macro_halo, $core_left)}]
+            set y0 [expr {max([flow_dbu_to_um [$box yMin]] - $macro_halo, $core_bottom)}]
+            set x1 [expr {min([flow_dbu_to_um [$box xMax]] + $macro_halo, $core_right)}]
+            set y1 [expr {min([flow_dbu_to_um [$box yMax]] + $macro_halo, $core_top)}]
+            set memories [expr {$memories + ($x1 - $x0) * ($y1 - $y0)}]
+        } elseif {[$master getName] eq $tap_master} {
+            set taps [expr {$taps + [flow_dbu_to_um [$master getWidth]] * [flow_dbu_to_um [$master getHeight]]}]
+        }
+    }
+    list $memories $taps
+}
+
+# The memories' share inside the core and the taps' area are known only once
+# they stand. The core is first sized from the memories with full halos and
+# no taps, then again from both as measured, until the outline stays.
+set memory_area 0.0
+foreach inst [flow_macros] {
+    set master [$inst getMaster]
+    set memory_area [expr {$memory_area + ([flow_dbu_to_um [$master getWidth]] + 2 * $macro_halo) *
+                                          ([flow_dbu_to_um [$master getHeight]] + 2 * $macro_halo)}]
+}
+set tap_area 0.0
+set outline  {}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set core_area [expr {($cell_area + $tap_area) / $core_utilization + $memory_area}]
+    set next [core_outline $core_area]
+    if {$next eq $outline} break
+    set outline $next
+    foreach inst [flow_insts_of $tap_master] { odb::dbInst_destroy $inst }
+    foreach inst [flow_macros] { $inst setPlacementStatus UNPLACED }
+    build_core {*}$outline
+    lassign [core_footprint] memory_area tap_area
+}
+lassign $outline die_width die_height
+
+set free_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $memory_area}]
+puts [format "floorplan: cells %.0f um2, taps %.0f um2, memories with halos %.0f um2, die %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $tap_area $memory_area $die_width $die_height [expr {100 * ($cell_area + $tap_area) / $free_area}]]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -194,10 +250,3 @@ set_io_pin_constraint -pin_names $burst_pins -region right:$burst_low-$burst_hig
 set_io_pin_constraint -pin_names $cfg_pins   -region right:[expr {$phv_high + 1.0}]-$cfg_high
 set_io_pin_constraint -pin_names $test_pins  -region right:$test_low-[expr {$burst_low - 1.0}]
 place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-
-# ----------------------------------------------------------------------------
-# Taps
-# ----------------------------------------------------------------------------
-
-tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
