@@ -48,6 +48,19 @@ proc clock_pin_latency {pin} {
     return $late
 }
 
+# Input pins on a net, as names for insert_buffer
+proc clock_loads {net_name {except {}}} {
+    set loads {}
+    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {$pin ni $except} {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
+
 # The net behind the channel repeaters that the floorplan put on a clock port
 proc clock_after_channel {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -78,19 +91,21 @@ set axi_entry_net   [clock_after_channel axi_clk]
 # Core root and partition branches
 # ----------------------------------------------------------------------------
 
-# The root sits at the spine centre. It drives the partition branches and
-# the top of the spine's register tree. The branches form an H: one buffer
-# at the centre, one on the spine axis at the height of each pair of
+# Both the spine's root and the partitions' branch buffer sit at the spine
+# centre, side by side on the clock's entry net, so that the tree builder
+# sees the spine's registers alone. The branches form an H: the branch
+# buffer, one buffer on the spine axis at the height of each pair of
 # partition clock pins, and one beside each pin. Mirrored placements put
 # the pins at mirrored points, so the four branches are equal.
-set core_root_net [clock_buffer $core_entry_net $clock_root_buffer clock_core_root [list $spine_axis $centreline]]
-
 set partition_pins {}
 foreach inst [flow_insts_of $partition] {
     lappend partition_pins [$inst getName]/clk
 }
-set branch_net [clock_buffer $core_root_net $clock_root_buffer clock_partitions \
-    [list $spine_axis $centreline] $partition_pins]
+set branch_net [clock_buffer $core_entry_net $clock_root_buffer clock_partitions \
+    [list $spine_axis [expr {$centreline - 1.08}]] $partition_pins]
+set branch_buffer [[[[$block findNet $branch_net] getFirstOutput] getInst] getName]
+set core_root_net [clock_buffer $core_entry_net $clock_root_buffer clock_core_root \
+    [list $spine_axis $centreline] [clock_loads $core_entry_net [list $branch_buffer/A]]]
 
 foreach half {north south} {
     set pins {}
@@ -135,6 +150,51 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Partitions balanced to the spine
+# ----------------------------------------------------------------------------
+
+# A partition's registers are clocked its own mean insertion delay after its
+# clock pin. Delay buffers go in front of the partition branches, or in
+# front of the spine's register tree, until the two means meet. Without the
+# partition's figure the branches stay as built.
+set latency_file $partition_views/dpr_pipe.latency
+if {[file exists $latency_file]} {
+    set partition_latency [string trim [read [open $latency_file]]]
+    set spine_net $core_root_net
+    set side ""
+    for {set step 0} {$step < $clock_balance_steps} {incr step} {
+        set pin_mean 0.0
+        foreach pin $partition_pins {
+            set pin_mean [expr {$pin_mean + [clock_pin_latency $pin] / [llength $partition_pins]}]
+        }
+        set gap [expr {[clock_mean_latency core_clk] - $pin_mean - $partition_latency}]
+        if {$side eq ""} {
+            set side [expr {$gap > 0 ? "partitions" : "spine"}]
+        }
+
+        # One side only is delayed, and a step of about one buffer may pass
+        # the other mean by less than the step.
+        if {abs($gap) < $clock_balance_tolerance || ($side eq "partitions") != ($gap > 0)} break
+        if {$side eq "partitions"} {
+            unset_dont_touch [get_cells $branch_buffer]
+            clock_buffer $core_entry_net $clock_delay_buffer clock_partition_delay_$step \
+                [list [expr {$spine_axis + 2.0 * ($step + 1)}] $centreline] [list $branch_buffer/A]
+            set_dont_touch [get_cells $branch_buffer]
+        } else {
+            set spine_net [clock_buffer $spine_net $clock_delay_buffer clock_spine_delay_$step \
+                [list [expr {$spine_axis - 2.0 * ($step + 1)}] $centreline] \
+                [clock_loads $spine_net [list $branch_buffer/A]]]
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "clock: partition insertion %s ps, spine less partitions %.1f ps" $partition_latency $gap]
+}
+
 # ----------------------------------------------------------------------------
 # AXI tree balanced to the core tree
 # ----------------------------------------------------------------------------
@@ -142,20 +202,13 @@ clock_tree_synthesis \
 # Transfers between the two domains are timed at the core period, so the AXI
 # registers are brought to the spine's mean core latency by delay buffers at
 # the AXI root.
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 set axi_net $axi_entry_net
 for {set step 0} {$step < $clock_balance_steps} {incr step} {
     set gap [expr {[clock_mean_latency core_clk] - [clock_mean_latency axi_clk]}]
     if {$gap < $clock_balance_tolerance} break
-    set loads [lmap iterm [[$block findNet $axi_net] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]
     set axi_net [clock_buffer $axi_net $clock_delay_buffer clock_axi_delay_$step \
-        [list [expr {$spine_axis - 2.0 * ($step + 1)}] [expr {$centreline - 1.08}]] $loads]
+        [list [expr {$spine_axis - 2.0 * ($step + 1)}] [expr {$centreline - 1.08}]] [clock_loads $axi_net]]
     estimate_parasitics -placement
 }
 clock_fix_structure
