@@ -229,9 +229,10 @@ proc port_names {args} {
 place_pin -pin_name clk -layer M4 -location [list $die_width $core_middle] -force_to_die_boundary
 
 # PHV pins just north of the clock pin, burst pins just south, configuration
-# and test pins beyond them. Each group has 40% room over its pin count.
-set pin_pitch 0.055
-proc edge_span {count} { expr {1.4 * $count * $::pin_pitch} }
+# and test pins beyond them, on alternate M4 tracks. Each group has 20% room
+# over its pin count.
+set pin_pitch 0.096
+proc edge_span {count} { expr {1.2 * $count * $::pin_pitch} }
 
 set phv_pins   [port_names phv_*]
 set burst_pins [port_names bo_*]

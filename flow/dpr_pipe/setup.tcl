@@ -24,7 +24,9 @@ set macro_halo        2.0
 # Signals route on M1 to M6. M6 also carries the supply pins.
 set signal_layers     {M2 M6}
 set clock_layers      {M4 M6}
-set pin_layers        {M4 M6}
+# Signal pins on M4 alone: a copy mirrored about the centerline can keep
+# pins of one layer on the top's tracks, never those of M4 and M6 together.
+set pin_layers        {M4}
 
 # ----------------------------------------------------------------------------
 # Scan
