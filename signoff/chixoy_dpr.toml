@@ -43,3 +43,57 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are stitched after the floorplan"
+
+[[timing.port]]                # north edge in shift: the functional budget
+name = "phv*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                # south edge in shift: the functional budget
+name = "bo*"
+modes = ["shift"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                # west edge in shift: the functional budget
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                # scan and test ports in func, where they are static
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                # clocks, resets and test controls: driver only
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+[[timing.port]]
+name = "axi_clk"
+driver = "BUFx4_ASAP7_75t_R"
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+[[timing.port]]
+name = "axi_aresetn"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_R"
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
