@@ -23,6 +23,13 @@ foreach file [liberty_files SS] {
 foreach file [memory_liberty_files] {
     read_liberty $file
 }
+
+# A level that places hardened blocks reads their slow views, so that each
+# block stays one cell of the netlist.
+if {[info exists level_libraries]} {
+    read_liberty [dict get $level_libraries SS]
+}
+
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
