@@ -10,9 +10,14 @@
 # flavour, under the same name and on the same nets. The twin has more pins,
 # so the database can't swap the master in place. The shift enable reaches
 # every twin at once and gets its buffer tree from the design repair after
-# placement.
+# placement. Flops named by scan_exclude, the synchronizers' first stages,
+# stay plain.
 proc scan_replace_flops {} {
     global scan_twins scan_enable_port
+    set excluded {}
+    if {[info exists ::scan_exclude]} {
+        set excluded $::scan_exclude
+    }
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set enable_net [[$block findBTerm $scan_enable_port] getNet]
@@ -21,6 +26,11 @@ proc scan_replace_flops {} {
         set name [[$inst getMaster] getName]
         if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} $name -> base flavour]} continue
         if {![dict exists $scan_twins $base]} continue
+        set skip 0
+        foreach pattern $excluded {
+            if {[string match $pattern [$inst getName]]} { set skip 1 }
+        }
+        if {$skip} continue
         set twin [$db findMaster [dict get $scan_twins $base]_$flavour]
         set nets {}
         foreach iterm [$inst getITerms] {
