@@ -15,9 +15,16 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 # ----------------------------------------------------------------------------
 
 # The chains are stitched by location, so the cells need places first. The
-# timing-driven placement below starts again from the stitched netlist.
+# timing-driven placement below starts again from the stitched netlist. A
+# level with chains of its own through hardened blocks stitches them itself.
 global_placement -density $place_density -skip_routability
-scan_stitch_chains $scan_chain_count $scan_strip_um
+set level_chains $flow_root/flow/$level/chains.tcl
+if {[file exists $level_chains]} {
+    source $level_chains
+    scan_stitch_top
+} else {
+    scan_stitch_chains $scan_chain_count $scan_strip_um
+}
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement
