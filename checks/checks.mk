@@ -236,6 +236,8 @@ check_cases:
 	$(call expect_fail,outline,outline LEVEL=chixoy_dpr FINAL_DEF=$(CURDIR)/$(CASES)/outline_tall.def,die aspect)
 	$(call expect_fail,channels,channels LEVEL=chixoy_dpr FINAL_DEF=$(CURDIR)/$(CASES)/channels_wide.def \
 	    LEVEL_LEF=$(CURDIR)/$(CASES)/channels_partition.lef,centreline channel)
+	$(call expect_fail,keepout_wire,channels LEVEL=chixoy_dpr FINAL_DEF=$(CURDIR)/$(CASES)/channels_keepout_wire.def \
+	    LEVEL_LEF=$(CURDIR)/$(CASES)/channels_partition.lef,: wire of a_patch on M2 in the monitor keep-out$$)
 	$(call expect_fail,slvt_share,slvt_share LEVEL=dpr_pipe FINAL_DEF=$(CURDIR)/$(CASES)/slvt_over.def,SLVT cells)
 	$(call expect_fail,floorplan_targets,floorplan_targets LEVEL=dpr_pipe \
 	    PLACED_DEF=$(CURDIR)/$(CASES)/floorplan_targets_unturned.def,not a facing mirrored pair)

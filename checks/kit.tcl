@@ -267,8 +267,10 @@ proc wires_in_box {def box low_metal top_metal} {
                 set y [lindex $tokens $i+2]
                 set close [lsearch -start $i $tokens ")"]
                 set i $close
-                if {$x eq "*"} { set x [lindex $last 0] }
-                if {$y eq "*"} { set y [lindex $last 1] }
+                # A star repeats the last point's coordinate, which is kept
+                # in microns, so it is scaled back to database units here.
+                if {$x eq "*"} { set x [expr {[lindex $last 0] * $scale}] }
+                if {$y eq "*"} { set y [expr {[lindex $last 1] * $scale}] }
                 if {![string is double -strict $x] || ![string is double -strict $y]} {
                     fail "net $net: point ( $x $y ) not understood"
                 }
