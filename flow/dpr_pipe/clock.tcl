@@ -6,17 +6,28 @@
 # and above, which has 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
-set memory_clocks [memory_clock_detach]
+memory_clock_buffers [lindex $clock_buffers 0]
 
-# The slew limit is the sign-off's clock-pin limit at the typical corner,
-# met here at the slow one. The skew bound keeps the port registers within
-# the sign-off's port skew.
+# The sign-off's clock-pin limit is 60 ps at the typical corner, and the SDC
+# holds it at every corner. The tree aims at 40 ps at the slow corner, since
+# routed wires added up to 15 ps to the estimate. The skew bound keeps the
+# port registers within the sign-off's port skew.
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf $clock_root_buffer \
-    -sink_clustering_enable \
-    -max_slew 50 \
+    -max_slew 40 \
     -max_skew 20
 
-memory_clock_attach $memory_clocks
+# The tree puts its root at the middle of the sinks, 75 um from the clock
+# pin. The spine's station buffer that drives the pin can't carry that wire
+# within the slew limit, so the root goes beside the pin and drives it.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set pin_box [$clock_port getBBox]
+foreach iterm [[$clock_port getNet] getITerms] {
+    set root [$iterm getInst]
+    $root setLocation [expr {[$pin_box xMin] - [flow_um 3.0]}] [$pin_box yMin]
+    $root setPlacementStatus PLACED
+}
+
 repair_clock_nets

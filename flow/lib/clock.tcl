@@ -1,11 +1,12 @@
 # ============================================================================
-# clock.tcl   Memory clock pins around the tree build
+# clock.tcl   Memory clock buffers ahead of the tree build
 # ============================================================================
 
 # The tree builder puts every macro on one macro tree, whose arrivals miss the
-# registers' by up to 150 ps and cost hold buffers. The memories' clock pins
-# are therefore taken off the clock nets before the build and joined to the
-# register tree's nearest leaf after it.
+# registers' by up to 150 ps and cost hold buffers. Each memory clock pin
+# therefore gets a buffer of its own beside it before the build. The builder
+# balances these buffers with the registers, counting the time behind them,
+# and the 25 fF pins of a memory load no register leaf.
 
 proc memory_clock_pins {} {
     set block [ord::get_db_block]
@@ -22,33 +23,22 @@ proc memory_clock_pins {} {
     return $found
 }
 
-proc memory_clock_detach {} {
-    set pins [memory_clock_pins]
-    foreach iterm $pins { $iterm disconnect }
-    puts "clock: [llength $pins] memory clock pins taken off the tree"
-    return $pins
-}
-
-# Each pin joins the clock net of the register nearest to it.
-proc memory_clock_attach {pins} {
-    set block [ord::get_db_block]
-    set registers {}
-    foreach inst [$block getInsts] {
-        if {[string match "SDFH*" [[$inst getMaster] getName]]} { lappend registers $inst }
+# The buffer stands 1 um off the memory's edge, level with the pin.
+proc memory_clock_buffers {cell} {
+    set index 0
+    foreach pin [memory_clock_pins] {
+        set inst [$pin getInst]
+        set box  [$inst getBBox]
+        lassign [$pin getAvgXY] found x y
+        set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+        set x [expr {[flow_dbu_to_um $x] + $side * 1.0}]
+        set y [flow_dbu_to_um $y]
+        insert_buffer -buffer_cell $cell \
+            -load_pins   [list [$inst getName]/[[$pin getMTerm] getName]] \
+            -location    [list $x $y] \
+            -buffer_name clkbuf_memory_$index \
+            -net_name    clknet_memory_$index
+        incr index
     }
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] found x y
-        set best ""
-        set best_distance 0
-        foreach inst $registers {
-            lassign [$inst getLocation] rx ry
-            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $inst
-                set best_distance $distance
-            }
-        }
-        $iterm connect [[$best findITerm CLK] getNet]
-    }
-    puts "clock: [llength $pins] memory clock pins joined to register leaves"
+    puts "clock: $index memory clock pins on buffers of their own"
 }
