@@ -71,8 +71,9 @@ and to each partition, so the partition's ``rst_n`` is already synchronous. The
 contents of the container store and of the graph memories are not cleared by
 any reset. The tenant registers and counters are cleared by the core reset.
 
-While a partition's reset is asserted, ``phv_ready``, ``bo_valid``, ``bo_up``
-and ``cfg_rsp_valid`` are low, and ``phv_valid``, ``bo_credit`` and
+While a partition's reset is asserted, ``phv_ready`` and ``bo_valid`` are
+low (both are gated with ``rst_n``), ``bo_up`` and ``cfg_rsp_valid`` are low
+from the first edge that samples ``rst_n`` low, and ``phv_valid``, ``bo_credit`` and
 ``cfg_req_valid`` are ignored. A PHV whose beat 0 was accepted before the reset
 is lost. A configuration request in flight at the reset gets no response from
 the partition.
@@ -84,7 +85,7 @@ the partition.
 -------------
 
 ``LANES`` is the number of byte-packing lanes. It lies between 16 and 36 and
-sets the bytes moved per row read. Section 3.9 states the value built.
+sets the bytes moved per row read. The value built is 32.
 
 3.2 Ports
 ---------
@@ -263,9 +264,10 @@ counter event in the same cycle as the clearing write is lost.
 are ignored. All tenants are disabled with ``groups`` = 1 after reset.
 
 ``ERR_INJECT`` holds two code-bit positions: bits 5:0 position A with enable in
-bit 7, bits 13:8 position B with enable in bit 15. The next node write flips
-each enabled position of the stored code word and then clears the register.
-The other bits read 0.
+bit 7, bits 13:8 position B with enable in bit 15. A position is a code-bit index ``k`` (0 to 33, section 3.8); positions 34 to
+63 flip nothing, and two enabled equal positions cancel. The next node write
+flips each enabled position of the stored code word and then clears the
+register. The other bits read 0.
 
 3.8 Node code
 -------------
@@ -288,16 +290,25 @@ following table.
 Case                                            Outcome
 ==============================================  =====================================
 Node or ``TENANT`` write to the tenant whose    The walker's copy of that graph is
-graph the walker holds                          invalidated; PHVs dispatched after
-                                                the response use the new values
-Node write while a PHV of that tenant is        The order is free: the PHV can use
-being fetched                                   the old or the new node
+graph the walker holds or is fetching           invalidated; PHVs whose beat 1 is
+                                                accepted after the response use the
+                                                new values, earlier ones the old or
+                                                the new
+Counter read in the same cycle as a counter    The order is free: the read returns
+event, or ``CREDIT_LEVEL`` read with a credit   the value before or after the event
+or a burst
 Counter event and clearing write, same cycle    The write wins
 Credit return with the counter at 31            Bursts taken by a row read started in
                                                 the same cycle are subtracted first;
                                                 the return is dropped and counted only
                                                 if the level less those bursts is 31
 ==============================================  =====================================
+
+The walker holds the graph of the last tenant whose fetch started. A PHV of
+a disabled tenant fetches nothing and leaves the held graph as it was. A PHV
+dropped for an uncorrectable node leaves its own graph held, marked, so later
+PHVs of that tenant that visit the node are dropped too until the node is
+written.
 
 The rate is one PHV every two cycles, sustained, when each stream has at most
 ``2*LANES`` bytes and each tenant either has ``groups`` at most 2 or follows a
@@ -388,13 +399,26 @@ low.
 4.3 Resets of the subsystem
 ---------------------------
 
-The core reset leaves its synchronizer and reaches, in this order, every
-partition (3 edges after the synchronizer), the inner stations (4), then the
-pin stations and the AXI side (5 and later). It enters the partitions and the
-pin stations at the same edge, so ``phv<p>_ready`` and ``bo<p>_up`` fall at
-the edge at which the partition enters reset. After ``rst_n`` rises,
-``phv<p>_ready`` rises at the 7th rising edge of ``clk`` and ``bo<p>_up`` at
-the 8th (measured, the first edge being the first to sample ``rst_n`` high).
+The core reset passes its synchronizer and a registered distribution. Edge 1
+in the following table is the first rising edge of ``clk`` at which the
+synchronizer samples the new level of ``rst_n``; each entry is the edge after
+which the item has the stated value.
+
+==================================================  ===========  ===========
+Item                                                Assertion    Release
+==================================================  ===========  ===========
+Synchronized core reset                             2            2
+Partitions' ``rst_n``                               4            4
+North and south pin stations                        4            6
+Inner stations                                      5            5
+``phv<p>_ready`` low, or high again                 4            7
+``bo<p>_up`` low, or high again                     4            8
+AXI side sees the core reset, or its release        4            7
+==================================================  ===========  ===========
+
+The pin stations take their assertion from the same register as the
+partitions, so the pins stop accepting in the cycle in which the partitions
+enter reset.
 
 4.4 AXI4-Lite slave
 -------------------
@@ -421,7 +445,8 @@ Partition answers ``cfg_rsp_err``                    SLVERR
 Broadcast write, any pipe answers ``cfg_rsp_err``    SLVERR
 Write with ``wstrb`` not ``4'b1111``                 SLVERR, nothing written
 Read with address bit 15 set                         SLVERR
-Transfer outstanding when ``rst_n`` asserts          SLVERR
+Transfer outstanding when the core reset reaches     SLVERR
+the slave (section 4.3)
 ===================================================  ==========================
 
 The slave accepts an address or write data only while ``axi_aresetn`` and
@@ -444,7 +469,9 @@ The slave raises its readies only while the core side reports itself live:
 ``rst_n`` released through its synchronizer and distribution, and every
 partition and station out of reset. A transfer accepted before the core
 reset reaches the slave, or outstanding when it does, ends with SLVERR, and
-nothing of it reaches a partition after the reset. A transfer outstanding when
+nothing of it reaches a partition after the reset. A node write that ends so
+may or may not have been written, since the graph memories keep their
+contents through reset. A transfer outstanding when
 ``axi_aresetn`` asserts is abandoned; a partition access already sent
 completes in the core domain without a response, and the next transfer waits
 for it and gets its own response.

@@ -165,13 +165,18 @@ The trees of each level are held to the limits in the following table, at
 the slow corner unless the table says otherwise. The skew limit is the clock
 allowance of the bank read budget (section 5.1) less the registers' setup.
 
-=========================================  ==============
-Item                                       Limit
-=========================================  ==============
-Skew between registers of one clock        30 ps
-Insertion delay, port to register          350 ps
-Slew at any clock pin, TT                  60 ps
-=========================================  ==============
+=============================================  ==============
+Item                                           Limit
+=============================================  ==============
+Skew between registers of one clock            30 ps
+Insertion delay, port to register              350 ps
+Slew at any pin of the tree, every corner      80 ps
+Slew at a register's clock pin, TT             60 ps
+=============================================  ==============
+
+The constraints set the 80 ps limit with ``set_max_transition -clock_path``,
+and the tree is built to meet it at the slow corner. The project's own check
+reads the slew at every pin of the tree in each corner and mode.
 
 4.2 Resets
 ----------
@@ -180,9 +185,11 @@ Slew at any clock pin, TT                  60 ps
 two-stage synchronizer in its own domain. The synchronized core reset is then
 distributed through registers to the stations and to each partition, whose
 ``rst_n`` is therefore synchronous. Every other flop has a synchronous reset or
-none, since the kit's scan flops have no asynchronous reset. The minimum reset
-lengths, four cycles of the reset's own clock, cover the synchronizer and let
-the AXI side sample the core reset on its half-rate edges.
+none, since the kit's scan flops have no asynchronous reset. The core reset
+must last at least eight ``clk`` cycles and the AXI reset four ``axi_clk``
+cycles; the interface specification, section 2.2, derives both, and its
+section 4.3 gives the edge at which each part of the subsystem enters and
+leaves reset.
 
 5. Timing budgets
 =================
@@ -193,18 +200,22 @@ the AXI side sample the core reset on its half-rate edges.
 The bank-to-RD path has one cycle for the memory's access and the wire from the
 farthest bank. The budget at the slow corner is the following.
 
-==============================================  ===========
-Item                                            ps
-==============================================  ===========
-Period                                          709
-Setup uncertainty                               -21
-Memory clock to output, 218 ps with 10% derate  -240
-Register setup and clock skew, allowance        -45
-Left for the wire and repeaters                 about 400
-==============================================  ===========
+================================================  ===========
+Item                                              ps
+================================================  ===========
+Period                                            709
+Setup uncertainty                                 -21
+Memory clock to output, 218 ps with 10% derate    -240
+Register setup (SDFH at SS)                       -26
+Clock skew and 5% derate on the unshared clock    -40
+5% derate on the wire                             -18
+Left for the wire and repeaters                   about 365
+================================================  ===========
 
-About 400 ps of repeated wire covers roughly 250 um in the kit's middle layers
-at the slow corner. The banks are therefore arranged so that each lies within
+The memory's 218 ps comes from its only timing view, a typical one, so this
+budget is an estimate. About 365 ps of repeated wire covers roughly 230 um in
+the kit's middle layers at the slow corner, well over the 90 um or so from a
+bank to the crossbar band. The banks are therefore arranged so that each lies within
 about half the partition's width of the crossbar band, and the RD registers of
 each bank's bytes are spread along the band, so that every bank's wire has
 about the same length.
@@ -212,8 +223,12 @@ about the same length.
 5.2 Top-level ports
 -------------------
 
-The port budgets of the top are the specification's. They count from the
-registers' mean clock arrival. North and south ports are registered next to
+The port budgets of the top are the specification's. Each is the delay
+outside the subsystem, written as ``set_input_delay`` or ``set_output_delay``
+against ``core_clk`` (``axi_clk`` for the AXI ports, ``scan_clk`` for the scan
+ports in shift mode) with the registers' mean clock arrival as reference, so a
+north input leaves 709 - 320 - 21 ps for the pin's wire and the register's
+setup, counted from the same clock arrival. North and south ports are registered next to
 their pins in the spine. West ports cross the centerline channel on repeaters
 and are registered at the spine's west side: about 150 ps of wire against about
 690 ps available. Clocks, resets, ``test_mode`` and ``scan_en`` are not
@@ -274,7 +289,8 @@ taller than wide to keep the die near square.
 The partition grid has rails on M1 and M2 and straps on M5 and M6. M5 straps
 cross every memory's M4 supply pins, and the partition's supply pins are its M6
 straps. The top's grid is a mesh on M8 and M9 that reaches the partitions'
-M6 pins through M7. The static IR-drop limit of 3% per rail is shared between
+M6 pins through M7. The spine's own rows have M1 and M2 rails and M5 and M6
+straps, joined to the mesh through M7. The static IR-drop limit of 3% per rail is shared between
 the levels, since their drops add: at most 1.0% in the partition, from its
 pins, and at most 2.0% in the top, from the bumps. The memories count 1.5 mW
 each (64 by 64) and 1.2 mW each (256 by 34).
