@@ -103,3 +103,91 @@ run named in runs/ (section 2).
        spine's west side; clocks, resets, ``test_mode`` and ``scan_en`` are
        not registered.
      - Sign-off timing of the west ports in ``func`` and ``shift``.
+
+2. Review of the revised plan
+=============================
+
+The plan and the interface specification were reviewed again after the RTL
+units were designed, with the same method. The findings and their answers are
+listed in the following table. Where the RTL already behaved correctly, the fix
+is in the specification's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - RR-1
+     - A node write to tenant B lands while B's groups are being fetched; the
+       specification covered only a graph already held, so the walker could
+       keep the old node for every later PHV of B.
+     - high
+     - The RTL clears the held graph on a write to the tenant being fetched;
+       the specification now says "holds or is fetching" and states the rule
+       by port events.
+     - Partition bench run ``test=ecc`` (graph rewrite in traffic).
+   * - RR-2
+     - The plan gave four cycles as the core reset's minimum; at four, an AXI
+       access offered right after release is taken and ends with SLVERR.
+     - medium
+     - Eight ``clk`` cycles, derived in the interface specification,
+       section 2.2.
+     - Top bench run ``test=reset`` at eight cycles.
+   * - RR-3
+     - The subsystem reset order contradicted itself (pins and partitions "at
+       the same edge" and also two edges apart).
+     - medium
+     - An edge table of assertion and release per block and port.
+     - Top bench run ``test=reset`` (ready and ``bo<p>_up`` edges).
+   * - RR-4
+     - The clock-slew limit was set at TT only, so a tree at 60 ps at TT is
+       about 90 ps at SS.
+     - medium
+     - ``set_max_transition -clock_path`` of 80 ps at every corner, the tree
+       built for it at SS, and the project's own check at every corner and
+       mode.
+     - ``make clock_slew`` on the final layouts.
+   * - RR-5
+     - The top port budgets had no stated reference.
+     - medium
+     - The plan states the SDC form: delay outside, against the clock's mean
+       register arrival.
+     - Sign-off ``sdc`` and ``slack`` at the top.
+   * - RR-6
+     - Write outcomes were defined by dispatch, which the ports do not show.
+     - medium
+     - Defined by the acceptance of beat 1 against the write's response.
+     - Partition bench run ``test=ecc``.
+   * - RR-7
+     - Which graph is held after a dropped PHV was not stated, and
+       ``ECC_CORRECTED`` depends on it.
+     - low
+     - Stated in section 3.9 of the interface specification.
+     - Partition bench run ``test=ecc``.
+   * - RR-8
+     - The bank budget left out the SDFH setup, OCV on the clock and the wire
+       derate, and did not mark the memory figure as typical-only.
+     - low
+     - Restated at about 365 ps of wire, marked as an estimate.
+     - Flat timing per-bank read slack in all four placements.
+   * - RR-9
+     - The top grid did not say how the spine's own cells are fed.
+     - low
+     - Spine rails on M1 and M2 and straps on M5 and M6, joined through M7.
+     - Sign-off ``grid`` and ``ir`` at the top.
+   * - RR-10
+     - The interface did not state the ``LANES`` value built.
+     - low
+     - States 32.
+     - None needed.
+   * - RR-11
+     - The SLVERR table and text named two different instants for a reset
+       cutting a transfer.
+     - low
+     - One rule: the instant the core reset reaches the slave, with the node
+       contents then either old or new.
+     - Top bench run ``test=reset``.
