@@ -14,6 +14,9 @@ create_clock -name scan_clk -period 10000 [get_ports {clk axi_clk}]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Clock-tree slew, every corner; the project's own check reads it at every pin
+set_max_transition -clock_path 80 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
