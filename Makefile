@@ -13,11 +13,17 @@ SDC        := $(wildcard $(FLOW_ROOT)/constraints/$(LEVEL).*.sdc)
 TIME       := /usr/bin/time -f "%e s, %M kB"
 
 include tools/tools.mk
+include tools/eqcheck.mk
+
+# Levels bottom up, and the hardened blocks that each level places
+LEVELS            := dpr_pipe chixoy_dpr
+BLOCKS_chixoy_dpr := dpr_pipe
 
 export FLOW_ROOT LEVEL BUILD_DIR THREADS
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/$(LEVEL).v
 
-.PHONY: synth floorplan place cts route eco final views flow-ci picture clean-level
+.PHONY: synth floorplan place cts route eco final views flow-ci picture clean-level \
+        eqcheck signoff ci
 .DEFAULT_GOAL := views
 
 # ----------------------------------------------------------------------------
@@ -94,6 +100,29 @@ views: final
 	    VIEW_CORNER=FF $(PNR_RUN) $(LIB)/stage_views.tcl)
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The level's last netlist against its RTL in functional mode: scan held off
+# and the scan outputs left out. The latest of the final netlist and the
+# routed databases is taken, else the latest placed one. A hardened block is
+# compared at its pins, on its own proof, which runs first.
+EQCHECK_HOLD     = scan_en=0 test_mode=0
+EQCHECK_REMOVE   = scan_out
+EQCHECK_BOXES    = $(BLOCKS_$(LEVEL))
+EQCHECK_BOX_TIES = $(if $(EQCHECK_BOXES),scan_in)
+EQCHECK_INPUTS   = $(BUILD_DIR)/final/$(LEVEL).v $(BUILD_DIR)/eco.odb $(BUILD_DIR)/route.odb \
+                   $(BUILD_DIR)/cts.odb $(BUILD_DIR)/place.odb $(SYNTH_NETLIST) \
+                   $(sort $(wildcard rtl/*.v)) designs/$(LEVEL).json $(EQCHECK_SCRIPTS) $(COMMON)
+
+eqcheck: $(addprefix eqcheck-,$(BLOCKS_$(LEVEL)))
+	$(call stage,eqcheck,$(EQCHECK_INPUTS),$(EQCHECK_RUN))
+	@grep -h "^eqcheck \|^PASS \|^FAIL " $(BUILD_DIR)/logs/eqcheck.log
+
+eqcheck-%:
+	@$(MAKE) --no-print-directory LEVEL=$* eqcheck
+
+# ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
@@ -111,7 +140,119 @@ clean-level:
 	rm -rf $(BUILD_DIR)
 
 # ----------------------------------------------------------------------------
+# Sign-off and landing checks
+# ----------------------------------------------------------------------------
+
+PENDING = signoff/pending
+
+# $(call step,FOLDER,NAME,COMMAND,PENDING KEY)
+# Runs one part with its own log and adds its result and time to the folder's
+# results. A part is open, not failed, where sign-off says SIGNOFF OPEN, or
+# where it fails and the pending list has a row under the key.
+define step
+	@mkdir -p $(1)/logs
+	@start=$$(date +%s); log=$(1)/logs/$(2).log; \
+	if { $(3); } > $$log 2>&1; then result=pass; \
+	elif [ -n "$(4)" ] && grep -qE "^$(4)[[:space:]]" $(PENDING) 2>/dev/null; then result=open; \
+	else result=FAIL; fi; \
+	if [ $$result = pass ] && grep -q "^SIGNOFF OPEN" $$log; then result=open; fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	echo "$$result $(2) $$seconds" >> $(1)/results; \
+	echo "$(2): $$result in $$seconds s, log in $$log"; \
+	if [ $$result = FAIL ]; then tail -15 $$log; exit 1; fi
+endef
+
+# $(call summary,FOLDER,PARTS): a part without a result line did not run
+define summary
+	@passed=0; failed=0; open=""; \
+	for part in $(2); do \
+	    line=$$(grep " $$part " $(1)/results | tail -1); \
+	    [ -n "$$line" ] || line="FAIL $$part -"; \
+	    printf '%-6s %-28s %6s s\n' $$line; \
+	    case "$$line" in \
+	        pass*) passed=$$((passed + 1)) ;; \
+	        open*) passed=$$((passed + 1)); open="$$open $$part" ;; \
+	        *)     failed=$$((failed + 1)) ;; \
+	    esac; \
+	done; \
+	[ -z "$$open" ] || echo "open on $(PENDING):$$open"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+# Sign-off: every level rebuilt to GDS and views, ECOs included, bottom up;
+# then each configuration judged whole, one run at a time, and each level's
+# own checks. Every part runs, and the target fails after the last one.
+# Whole runs on ASAP7 are bound by memory, so they take fewer cores than the
+# flow.
+SIGNOFF_CORES  ?= 4
+SIGNOFF_DIR     = $(FLOW_ROOT)/build/signoff_parts
+SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),$(level) \
+                    $(basename $(notdir $(filter-out %.limits.toml,$(wildcard signoff/$(level)_*.toml)))))
+SIGNOFF_PARTS   = $(addprefix build-,$(LEVELS)) $(addprefix run-,$(SIGNOFF_CONFIGS)) \
+                  $(addprefix checks-,$(LEVELS))
+
+signoff:
+	@rm -rf $(SIGNOFF_DIR)
+	@mkdir -p $(SIGNOFF_DIR)
+	@touch $(SIGNOFF_DIR)/results
+	@git status --porcelain --untracked-files=no | grep -q . && \
+	    echo "note: the checkout has uncommitted changes, so this run signs off no commit" || true
+	-@$(MAKE) --no-print-directory -k $(addprefix signoff-,$(SIGNOFF_PARTS))
+	$(call summary,$(SIGNOFF_DIR),$(SIGNOFF_PARTS))
+
+signoff-build-%:
+	$(call step,$(SIGNOFF_DIR),build-$*,$(MAKE) --no-print-directory LEVEL=$* views)
+
+signoff-run-%:
+	$(call step,$(SIGNOFF_DIR),run-$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES))
+
+signoff-checks-%:
+	$(call step,$(SIGNOFF_DIR),checks-$*,$(MAKE) --no-print-directory -k LEVEL=$* checks)
+
+# CI: the sources' sign-off groups, the flow through detailed routing bottom
+# up, the early sign-off on each placed layout, equivalence of each level's
+# last netlist, and the floorplan and scan targets. A level that has not
+# routed yet runs as far as it goes while the pending list has LEVEL_flow_route.
+CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_DIR           = $(FLOW_ROOT)/build/ci
+CI_PARTS         = $(addprefix sources-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) \
+                   $(addprefix early-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) \
+                   $(addprefix targets-,$(LEVELS))
+
+# The early run takes the placed DEF, else the synthesized netlist.
+early_input = $(firstword $(wildcard build/$(1)/place.def) build/$(1)/synth/$(1).v)
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@touch $(CI_DIR)/results
+	-@$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_PARTS))
+	$(call summary,$(CI_DIR),$(CI_PARTS))
+
+ci-sources-%:
+	$(call step,$(CI_DIR),sources-$*,signoff run signoff/$*.toml --only $(CI_SIGNOFF_ONLY) \
+	    -j $(THREADS) --out $(CI_DIR)/signoff/$*)
+
+ci-flow-%:
+	$(call step,$(CI_DIR),flow-$*,$(MAKE) --no-print-directory LEVEL=$* flow-ci,$*_flow_route)
+
+ci-early-%:
+	$(call step,$(CI_DIR),early-$*,signoff run signoff/$*.toml --early $(call early_input,$*) \
+	    -j $(THREADS) --out $(CI_DIR)/early/$*)
+
+ci-eqcheck-%:
+	$(call step,$(CI_DIR),eqcheck-$*,$(MAKE) --no-print-directory LEVEL=$* eqcheck)
+
+ci-targets-%:
+	$(call step,$(CI_DIR),targets-$*,$(MAKE) --no-print-directory -k LEVEL=$* floorplan_targets utilization_start)
+
+# ----------------------------------------------------------------------------
 # Targets of single levels
 # ----------------------------------------------------------------------------
 
 -include $(wildcard $(FLOW_ROOT)/flow/*/*.mk)
+
+# The checks come last, so that their settings hold where a level's fragment
+# uses the same name.
+include checks/checks.mk
