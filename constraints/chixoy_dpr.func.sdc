@@ -18,8 +18,9 @@ create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Clock-tree slew, every corner; the project's own check reads it at every pin
-set_max_transition -clock_path 80 [all_clocks]
+# Clock-pin slew: the sign-off's limit at the typical corner, held here at
+# every corner, since the tree is built to meet it at the slow one.
+set_max_transition -clock_path 60 [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Derates

@@ -14,8 +14,9 @@ create_clock -name scan_clk -period 10000 [get_ports {clk axi_clk}]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Clock-tree slew, every corner; the project's own check reads it at every pin
-set_max_transition -clock_path 80 [all_clocks]
+# Clock-pin slew: the sign-off's limit at the typical corner, held here at
+# every corner, since the tree is built to meet it at the slow one.
+set_max_transition -clock_path 60 [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Derates

@@ -147,7 +147,7 @@ is in the specification's text.
      - The clock-slew limit was set at TT only, so a tree at 60 ps at TT is
        about 90 ps at SS.
      - medium
-     - ``set_max_transition -clock_path`` of 80 ps at every corner, the tree
+     - ``set_max_transition -clock_path`` of 60 ps at every corner, the tree
        built for it at SS, and the project's own check at every corner and
        mode.
      - ``make clock_slew`` on the final layouts.

@@ -170,12 +170,12 @@ Item                                           Limit
 =============================================  ==============
 Skew between registers of one clock            30 ps
 Insertion delay, port to register              350 ps
-Slew at any pin of the tree, every corner      80 ps
-Slew at a register's clock pin, TT             60 ps
+Slew at any pin of the tree, every corner      60 ps
 =============================================  ==============
 
-The constraints set the 80 ps limit with ``set_max_transition -clock_path``,
-and the tree is built to meet it at the slow corner. The project's own check
+The constraints set the 60 ps limit, which sign-off applies at the typical
+corner, with ``set_max_transition -clock_path`` at every corner, and the tree
+is built to meet it at the slow corner. The project's own check
 reads the slew at every pin of the tree in each corner and mode.
 
 4.2 Resets
