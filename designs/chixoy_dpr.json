@@ -75,6 +75,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/dpr_model.sv",
   "macros": [
+    "dpr_pipe",
     "fakeregfile_64x64",
     "fakeram7_256x34"
   ],
