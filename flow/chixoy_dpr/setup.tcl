@@ -12,12 +12,10 @@ set sdc_file     $flow_root/constraints/chixoy_dpr.func.sdc
 set sdc_modes    {func shift}
 
 # The partition enters as its hardened views: abstract and one timing model
-# a corner, each written in a session of its own.
+# a corner, each written in a session of its own. The top reads the copy
+# that make partition-copy takes, with the partition's insertion delay.
 set partition       dpr_pipe
-set partition_views $flow_root/build/dpr_pipe/views
-if {[info exists ::env(PARTITION_VIEWS)]} {
-    set partition_views $::env(PARTITION_VIEWS)
-}
+set partition_views $flow_root/build/chixoy_dpr/partition/views
 set level_lefs      [list $partition_views/dpr_pipe.lef]
 set budget_margin   20.0
 set level_libraries [dict create \
