@@ -8,7 +8,7 @@
 # port nets are kept as built, so that no port buffer lands beyond the
 # channel.
 set block [ord::get_db_block]
-set south_top    [expr {$edge_channel + $partition_height}]
+set south_top    [expr {[dict get $rows south] + $partition_height}]
 set north_bottom [dict get $rows north]
 set spine_west   [expr {$edge_channel + $partition_width}]
 

@@ -76,9 +76,11 @@ set die_height  [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
 set spine_width [expr {$die_width - 2 * $partition_width - 2 * $edge_channel}]
 set half_spine  [expr {$spine_width / 2}]
 set aspect      [expr {$die_width / $die_height}]
+# An outline outside the range is reported and built, so that the rest of
+# the flow still runs; the outline check fails on it.
 lassign $aspect_range aspect_low aspect_high
 if {$aspect < $aspect_low || $aspect > $aspect_high} {
-    error [format "floorplan: aspect %.3f is outside %s" $aspect $aspect_range]
+    puts [format "floorplan: aspect %.3f is outside %s" $aspect $aspect_range]
 }
 
 initialize_floorplan -site $site_name \
@@ -113,6 +115,36 @@ set rows [dict create \
     north [expr {$die_height - $edge_channel - $partition_height}] \
     south $edge_channel]
 
+# Signal pin heights in the partition, by layer, in database units
+proc pin_heights {master} {
+    set heights {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                dict lappend heights [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    return $heights
+}
+
+# A copy mirrored about the centreline turns its pin heights over. Each copy
+# therefore moves toward the centreline by less than one track pitch, until
+# its pins on the partition's pin layer lie on the top's tracks of that layer.
+# The copies are placed directly, since the macro placer's own alignment
+# stops at the first pin of another layer that can't be put on track.
+set heights      [pin_heights $master]
+set track_ys     [[$block findTrackGrid [$tech findLayer $partition_pin_layer]] getGridY]
+set track_origin [lindex $track_ys 0]
+set track_pitch  [expr {[lindex $track_ys 1] - $track_origin}]
+set first_pin    [lindex [dict get $heights $partition_pin_layer] 0]
+set master_height [$master getHeight]
+
+proc placed_height {height orientation} {
+    expr {$orientation in {MX R180} ? $::master_height - $height : $height}
+}
+
 set found {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition} continue
@@ -121,13 +153,42 @@ foreach inst [$block getInsts] {
         error "floorplan: $name has no placement"
     }
     lassign [dict get $placements $name] column row orientation
-    place_macro -macro_name $name -orientation $orientation \
-        -location [list [dict get $columns $column] [dict get $rows $row]]
+    set row_y [flow_um [dict get $rows $row]]
+    set miss  [expr {($row_y + [placed_height $first_pin $orientation] - $track_origin) % $track_pitch}]
+    if {$miss != 0} {
+        set row_y [expr {$row eq "north" ? $row_y - $miss : $row_y + $track_pitch - $miss}]
+    }
+    dict set rows $row [flow_dbu_to_um $row_y]
+    $inst setOrient $orientation
+    $inst setLocation [flow_um [dict get $columns $column]] $row_y
     $inst setPlacementStatus FIRM
     lappend found $name
 }
 if {[llength $found] != [dict size $placements]} {
     error "floorplan: found partitions [lsort $found], expected [lsort [dict keys $placements]]"
+}
+
+# Pins off the top's tracks, by copy and layer, from the placed copies
+foreach name [lsort $found] {
+    set inst   [$block findInst $name]
+    set bottom [[$inst getBBox] yMin]
+    set orientation [$inst getOrient]
+    set counts {}
+    dict for {layer_name layer_heights} $heights {
+        set layer_ys [[$block findTrackGrid [$tech findLayer $layer_name]] getGridY]
+        set origin   [lindex $layer_ys 0]
+        set pitch    [expr {[lindex $layer_ys 1] - $origin}]
+        set off 0
+        foreach height $layer_heights {
+            if {($bottom + [placed_height $height $orientation] - $origin) % $pitch} { incr off }
+        }
+        lappend counts "$layer_name [llength $layer_heights] pins, $off off track"
+        if {$layer_name eq $partition_pin_layer && $off} {
+            error "floorplan: $name has $off $layer_name pins off the top's tracks"
+        }
+    }
+    puts [format "floorplan: %s %s at y %.3f: %s" $name $orientation \
+        [flow_dbu_to_um $bottom] [join $counts "; "]]
 }
 
 # ----------------------------------------------------------------------------

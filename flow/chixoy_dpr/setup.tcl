@@ -46,6 +46,9 @@ set channel_repeater     BUFx4_ASAP7_75t_L
 set clock_channel_repeater BUFx12f_ASAP7_75t_L
 set channel_repeater_gap 1.5
 
+# Each copy's signal pins on this layer are placed on the top's tracks
+set partition_pin_layer M4
+
 # Rows are kept this far from every partition
 set partition_halo   {1.08 1.08}
 set tap_distance     25
