@@ -47,7 +47,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=large +seed=2",
+      "+test=latency +seed=3",
+      "+test=streams +seed=4",
+      "+test=ecc +seed=5",
+      "+test=registers +seed=6",
+      "+test=credits +seed=7",
+      "+test=reset +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

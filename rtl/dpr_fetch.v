@@ -59,7 +59,6 @@ module dpr_fetch (
     localparam FIFO_DEPTH  = 4;
 
     genvar j;
-    integer m;
 
     // ========================================================================
     // Sideband read in ring order
@@ -399,14 +398,18 @@ module dpr_fetch (
     endgenerate
 
     // Node 4g+j of the group comes from memory j
-    always @(posedge clk) begin
-        if (fc_fetch) begin
-            for (m = 0; m < 4; m = m + 1) begin
-                graph_nodes[NODE_BITS*(4*fc_group + m) +: NODE_BITS] <= decoded[m][NODE_BITS-1:0];
-                graph_errors[4*fc_group + m]                          <= uncorrectable[m];
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_group
+            always @(posedge clk) begin
+                if (fc_fetch && fc_group == g) begin
+                    graph_nodes[4*NODE_BITS*g +: 4*NODE_BITS] <= {decoded[3][NODE_BITS-1:0], decoded[2][NODE_BITS-1:0],
+                                                                  decoded[1][NODE_BITS-1:0], decoded[0][NODE_BITS-1:0]};
+                    graph_errors[4*g +: 4]                    <= uncorrectable;
+                end
             end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
