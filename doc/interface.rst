@@ -69,7 +69,8 @@ Each asynchronous reset passes through a two-stage synchronizer in its own
 domain. The core reset is then distributed through registers to the stations
 and to each partition, so the partition's ``rst_n`` is already synchronous. The
 contents of the container store and of the graph memories are not cleared by
-any reset. The tenant registers and counters are cleared by the core reset.
+any reset. The tenant registers, the counters and ``ERR_INJECT`` are cleared by the core
+reset.
 
 While a partition's reset is asserted, ``phv_ready`` and ``bo_valid`` are
 low (both are gated with ``rst_n``), ``bo_up`` and ``cfg_rsp_valid`` are low
@@ -203,7 +204,9 @@ Each burst spends one credit. The credit counter is 0 after reset, adds one for
 each cycle with ``bo_credit`` high, and holds at most 31. A credit that would
 take it past 31 is dropped and counted in ``CREDIT_OVERFLOW``. The walker starts
 a row read only when it holds a credit for every burst that the read completes,
-so a burst is never sent without a credit.
+so a burst is never sent without a credit. A read that completes two bursts
+starts only with two credits held, so where ``LANES`` does not divide 64 the
+receiver must grant at least two buffers.
 
 ``bo_up`` is registered and is high from the second rising edge after
 ``rst_n`` goes high until ``rst_n`` goes low again. While it is low the
@@ -217,7 +220,8 @@ buffers as credits once ``bo_up`` is high, and drops a stream that has no
 The spine sends at most one request at a time and waits for its response. A
 request is a one-cycle pulse on ``cfg_req_valid`` with ``cfg_req_write``,
 ``cfg_req_addr`` and ``cfg_req_wdata``. The response is a one-cycle pulse on
-``cfg_rsp_valid`` at most 16 cycles later. A request arriving while a response
+``cfg_rsp_valid`` at most 16 cycles later. ``cfg_req_wdata`` is ignored on
+a read. A request arriving while a response
 is still owed is a protocol error with an unspecified outcome.
 
 Node accesses need a cycle of the graph memories. They take the first cycle in
