@@ -131,12 +131,30 @@ foreach half {north south} {
 # Register trees
 # ----------------------------------------------------------------------------
 
+# The tree builder balances each net that it is given on its own, and the
+# root's tree ends at the clock gates as early as at the registers that it
+# reaches directly, some 150 ps before the registers behind the gates. The
+# root's own registers therefore go behind one buffer, so that every branch
+# of the root starts at a gate or that buffer, and the branches are brought
+# to the latest after the build.
+set gate_pins {}
+foreach inst [flow_insts_of ICG*] {
+    set pin [$inst findITerm CLK]
+    if {[[$pin getNet] getName] eq $core_root_net} {
+        lappend gate_pins [$inst getName]/CLK
+    }
+}
+set direct_net [clock_buffer $core_root_net $clock_partition_buffer clock_core_direct \
+    [list $spine_axis [expr {$centreline + 1.08}]] [clock_loads $core_root_net $gate_pins]]
+set direct_buffer [[[[$block findNet $direct_net] getFirstOutput] getInst] getName]
+lappend gate_pins $direct_buffer/A
+
 clock_fix_structure
 
 # The tree builder works below the fixed roots only, so it neither buffers
 # the branches again nor balances the partitions against the spine's flops.
 # The nets behind clock gates get a tree only when they are listed.
-set tree_nets [list $core_root_net $axi_entry_net]
+set tree_nets [list $core_root_net $axi_entry_net $direct_net]
 foreach inst [flow_insts_of ICG*] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
@@ -153,6 +171,69 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Root branches balanced to the latest
+# ----------------------------------------------------------------------------
+
+# A register at the end of a branch, the nearest found by following the
+# branch's buffers and inverters level by level
+proc clock_branch_register {head_pin} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst [lindex [split $head_pin /] 0]]
+    set nets  {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend nets [$iterm getNet] }
+    }
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[string match SDFH* [$master getName]]} {
+                    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                }
+                if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    error "clock: no register behind $head_pin"
+}
+
+# Branches earlier than the latest by more than the tolerance get one delay
+# buffer at their head each step. The aim is the latest branch as built,
+# since the delay buffers load the root's leaves and move every branch a
+# little later.
+set branch_leaves [dict create]
+foreach pin $gate_pins {
+    dict set branch_leaves $pin [clock_branch_register $pin]
+}
+set arrivals [dict map {pin leaf} $branch_leaves { clock_pin_latency $leaf }]
+set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
+for {set step 0} {$step < $clock_balance_steps} {incr step} {
+    set arrivals [dict map {pin leaf} $branch_leaves { clock_pin_latency $leaf }]
+    set early [dict filter $arrivals script {pin arrival} {
+        expr {$latest - $arrival > $clock_balance_tolerance}
+    }]
+    if {![dict size $early]} break
+    foreach pin [dict keys $early] {
+        set head [get_cells [lindex [split $pin /] 0]]
+        set net  [[[$block findITerm $pin] getNet] getName]
+        unset_dont_touch $head
+        clock_buffer $net $clock_delay_buffer clock_branch_delay_[llength $::clock_structure] \
+            [lmap value [lrange [[$block findITerm $pin] getAvgXY] 1 2] { flow_dbu_to_um $value }] [list $pin]
+        set_dont_touch $head
+    }
+    estimate_parasitics -placement
+}
+puts [format "clock: %d root branches from %.1f to %.1f ps after %d steps" \
+    [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] \
+    [tcl::mathfunc::max {*}[dict values $arrivals]] $step]
 
 # ----------------------------------------------------------------------------
 # Partitions balanced to the spine

@@ -134,4 +134,4 @@ set partition_branch_gap    3.0
 # AXI tree balance: delay buffers at its root, within this gap in ps
 set clock_delay_buffer      BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10.0
-set clock_balance_steps     12
+set clock_balance_steps     24
