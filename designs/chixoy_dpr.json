@@ -69,7 +69,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=axi",
+      "+test=mixed",
+      "+test=mixed +seed=2",
+      "+test=reset_link",
+      "+test=reset_axi",
+      "+test=reset_aside",
+      "+test=reset_both",
+      "+test=random_start",
+      "+test=random_start +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -47,8 +47,11 @@ module dpr_burst_station #(
         data_q <= in_data;
     end
 
-    assign out_valid = valid_q;
-    assign out_up    = up_q;
-    assign out_data  = data_q;
+    // Outputs are gated with the station's reset, so they fall in the cycle
+    // in which the reset reaches the station. The top data bit is the
+    // stream's last flag, held low without a burst.
+    assign out_valid = valid_q & reset_n;
+    assign out_up    = up_q & reset_n;
+    assign out_data  = {data_q[WIDTH-1] & valid_q & reset_n, data_q[WIDTH-2:0]};
 
 endmodule

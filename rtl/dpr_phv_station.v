@@ -72,7 +72,9 @@ module dpr_phv_station #(
         skid_data <= in_data;
     end
 
-    assign in_ready  = ready_q;
+    // Ready is gated with the station's reset, so that no beat is taken in
+    // the cycle in which the reset reaches the station.
+    assign in_ready  = ready_q & reset_n;
     assign out_valid = main_valid;
     assign out_data  = main_data;
 
