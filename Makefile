@@ -153,9 +153,11 @@ define step
 	@mkdir -p $(1)/logs
 	@start=$$(date +%s); log=$(1)/logs/$(2).log; \
 	if { $(3); } > $$log 2>&1; then result=pass; \
-	elif [ -n "$(4)" ] && grep -qE "^$(4)[[:space:]]" $(PENDING) 2>/dev/null; then result=open; \
+	elif [ -n "$(strip $(4))" ] && grep -qE "^$(strip $(4))[[:space:]]" $(PENDING) 2>/dev/null; then result=open; \
 	else result=FAIL; fi; \
 	if [ $$result = pass ] && grep -q "^SIGNOFF OPEN" $$log; then result=open; fi; \
+	if [ $$result = pass ] && [ -n "$(strip $(4))" ] && grep -qE "^$(strip $(4))[[:space:]]" $(PENDING) 2>/dev/null; then \
+	    echo "$(2): the row $(strip $(4)) of $(PENDING) covers nothing now and must go"; fi; \
 	seconds=$$(($$(date +%s) - start)); \
 	echo "$$result $(2) $$seconds" >> $(1)/results; \
 	echo "$(2): $$result in $$seconds s, log in $$log"; \
@@ -213,7 +215,8 @@ signoff-checks-%:
 # CI: the sources' sign-off groups, the flow through detailed routing bottom
 # up, the early sign-off on each placed layout, equivalence of each level's
 # last netlist, and the floorplan and scan targets. A level that has not
-# routed yet runs as far as it goes while the pending list has LEVEL_flow_route.
+# routed yet runs as far as it goes while the pending list has LEVEL_flow_route,
+# and its targets are open while it has LEVEL_targets.
 CI_SIGNOFF_ONLY ?= lock,design,bench
 CI_DIR           = $(FLOW_ROOT)/build/ci
 CI_PARTS         = $(addprefix sources-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) \
@@ -245,7 +248,8 @@ ci-eqcheck-%:
 	$(call step,$(CI_DIR),eqcheck-$*,$(MAKE) --no-print-directory LEVEL=$* eqcheck)
 
 ci-targets-%:
-	$(call step,$(CI_DIR),targets-$*,$(MAKE) --no-print-directory -k LEVEL=$* floorplan_targets utilization_start)
+	$(call step,$(CI_DIR),targets-$*,$(MAKE) --no-print-directory -k LEVEL=$* floorplan_targets utilization_start, \
+	    $*_targets)
 
 # ----------------------------------------------------------------------------
 # Targets of single levels
