@@ -53,6 +53,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# The partitions' timing models can't see their scan enable, so the case
+# above stops at their pins. Their scan inputs reach only the chains' first
+# flops, which take them while scan_en is high, so these inputs and the
+# enable itself are not timed for setup in this mode. Shift mode times the
+# chains from the lockup latches, which launch half a cycle early here.
+set_false_path -setup -to [get_pins {u_pipe*/scan_in[*] u_pipe*/scan_en}]
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
