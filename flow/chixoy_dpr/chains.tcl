@@ -4,7 +4,8 @@
 
 # Chain 4p+c enters at scan_in[4p+c], passes a share of the spine's AXI
 # flops, then a share of its core flops, and then enters chain c of
-# partition p, whose scan_out[c] drives scan_out[4p+c]. The spine's core
+# partition p, whose scan_out[c] reaches scan_out[4p+c] through one more
+# core flop of the share. The spine's core
 # flops are ordered by their angle about the die centre and cut into equal
 # runs, so that each partition's four runs lie mostly in its own quarter of
 # the spine. A lockup latch sits wherever the chain changes clock tree.
@@ -66,6 +67,22 @@ proc scan_stitch_top {} {
             }
             incr run
 
+            # The core flop of the run nearest the west side's middle ends
+            # the chain, after the partition, so that the scan output
+            # leaves a spine register near the port
+            set tail ""
+            foreach member $members {
+                set inst [lindex $member 2]
+                if {[scan_clock_source $inst] eq "axi_clk"} continue
+                lassign [$inst getLocation] x y
+                set distance [expr {$x + abs($y - $centre_y)}]
+                if {$tail eq "" || $distance < $tail_distance} {
+                    set tail $member
+                    set tail_distance $distance
+                }
+            }
+            set members [lsearch -all -inline -not -exact $members $tail]
+
             # The chain starts on the net that reaches the partition's
             # scan input from the port, past the channel's repeaters
             set entry [$partition_inst findITerm "scan_in\[$chain\]"]
@@ -93,7 +110,30 @@ proc scan_stitch_top {} {
                 incr latches
             }
             $entry connect $net
-            puts "scan: chain $top_chain holds [llength $members] spine flops, then $partition_name chain $chain"
+
+            # The partition's scan output reaches the tail flop through a
+            # latch on the partition's clock net, and the tail flop drives
+            # what the partition's output drove, the channel's repeaters
+            set exit     [$partition_inst findITerm "scan_out\[$chain\]"]
+            set port_net [$exit getNet]
+            set exit_net [odb::dbNet_create $block "scan_exit_$top_chain"]
+            $exit disconnect
+            $exit connect $exit_net
+            set tail_inst [lindex $tail 2]
+            set net [scan_lockup_latch $exit_net [[$partition_inst findITerm clk] getNet] $top_chain $latches]
+            incr latches
+            [$tail_inst findITerm SI] connect $net
+            set tail_net [scan_output_net $tail_inst]
+            foreach iterm [$port_net getITerms] {
+                $iterm disconnect
+                $iterm connect $tail_net
+            }
+            foreach bterm [$port_net getBTerms] {
+                $bterm disconnect
+                $bterm connect $tail_net
+            }
+            odb::dbNet_destroy $port_net
+            puts "scan: chain $top_chain holds [expr {[llength $members] + 1}] spine flops around $partition_name chain $chain"
         }
     }
     puts "scan: [llength $core_flops] core and [llength $axi_flops] AXI flops of the spine in $scan_chain_count chains, $latches lockup latches"
