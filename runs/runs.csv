@@ -1,0 +1,4 @@
+run,commit,command,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cells,notes
+t01,4f15e88,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 route,chixoy_dpr,global route (detailed route refused),-305.9,-36578.2,0.4,2 tracks on 4 gcell edges,not run,9431.8,69845,views of p03: aspect 1.259; 1022 M6 pins of the copies off track (DRT-0073)
+t02,4d26e8d,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 cts,chixoy_dpr,cts,-103.3,-1294.3,-25.1,not run,not run,8038.5,52289,root branches balanced: 538 to 561 ps at SS (were 400 to 620)
+t03,89e9d43,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 cts,chixoy_dpr,cts,-8.0,-21.5,-3.0,not run,not run,8055.3,52449,scan paths out of func setup at the partitions; chains end on a spine flop; early sign-off on place.def passes
