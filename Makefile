@@ -217,11 +217,15 @@ signoff-checks-%:
 # last netlist, and the floorplan and scan targets. A level that has not
 # routed yet runs as far as it goes while the pending list has LEVEL_flow_route,
 # and its targets are open while it has LEVEL_targets.
-CI_SIGNOFF_ONLY ?= lock,design,bench
-CI_DIR           = $(FLOW_ROOT)/build/ci
-CI_PARTS         = $(addprefix sources-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) \
-                   $(addprefix early-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) \
-                   $(addprefix targets-,$(LEVELS))
+CI_DIR    = $(FLOW_ROOT)/build/ci
+CI_PARTS  = $(addprefix sources-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) \
+            $(addprefix early-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) \
+            $(addprefix targets-,$(LEVELS))
+
+# Sign-off groups on the sources. Mutants join a level's groups once its
+# benches pass.
+CI_SIGNOFF_ONLY          ?= lock,design,bench
+CI_SIGNOFF_ONLY_dpr_pipe ?= lock,design,bench,mutants
 
 # The early run takes the placed DEF, else the synthesized netlist.
 early_input = $(firstword $(wildcard build/$(1)/place.def) build/$(1)/synth/$(1).v)
@@ -234,7 +238,8 @@ ci:
 	$(call summary,$(CI_DIR),$(CI_PARTS))
 
 ci-sources-%:
-	$(call step,$(CI_DIR),sources-$*,signoff run signoff/$*.toml --only $(CI_SIGNOFF_ONLY) \
+	$(call step,$(CI_DIR),sources-$*,signoff run signoff/$*.toml \
+	    --only $(or $(CI_SIGNOFF_ONLY_$*),$(CI_SIGNOFF_ONLY)) \
 	    -j $(THREADS) --out $(CI_DIR)/signoff/$*)
 
 ci-flow-%:
