@@ -112,7 +112,7 @@ proc scan_stitch_top {} {
             $entry connect $net
 
             # The partition's scan output reaches the tail flop through a
-            # latch on the partition's clock net, and the tail flop drives
+            # lockup latch on the flop's clock, and the tail flop drives
             # what the partition's output drove, the channel's repeaters
             set exit     [$partition_inst findITerm "scan_out\[$chain\]"]
             set port_net [$exit getNet]
@@ -120,7 +120,7 @@ proc scan_stitch_top {} {
             $exit disconnect
             $exit connect $exit_net
             set tail_inst [lindex $tail 2]
-            set net [scan_lockup_latch $exit_net [[$partition_inst findITerm clk] getNet] $top_chain $latches]
+            set net [scan_lockup_latch $exit_net [[$tail_inst findITerm CLK] getNet] $top_chain $latches]
             incr latches
             [$tail_inst findITerm SI] connect $net
             set tail_net [scan_output_net $tail_inst]
