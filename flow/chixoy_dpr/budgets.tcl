@@ -41,6 +41,10 @@ foreach inst [flow_insts_of $partition] {
     foreach pin [get_pins $copy/*] {
         set port [get_property $pin lib_pin_name]
         if {$port eq "clk"} continue
+
+        # The top's functional constraints leave scan inputs and the scan
+        # enable of the partitions out of setup, so they give no budget.
+        if {[string match scan_in* $port] || $port eq "scan_en"} continue
         set group [budget_group $port]
         if {[get_property $pin direction] eq "input"} {
             set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
@@ -64,7 +68,7 @@ dict for {key entry} [lsort -stride 2 -index 0 $worst] {
     lassign $key group direction
     lassign $entry budget worst_pin
     set rounded [expr {int(ceil($budget + $budget_margin))}]
-    puts $table [format "set budget(%s,%s) %5d    ;# %s" $group $direction $rounded $worst_pin]
+    puts $table [format "set %-24s %4d    ;# %s" "budget($group,$direction)" $rounded $worst_pin]
     puts [format "budgets: %-6s %-6s %7.1f ps at %s" $group $direction $budget $worst_pin]
 }
 close $table
