@@ -37,8 +37,10 @@ foreach memory {fakeregfile_64x64 fakeram7_256x34} {
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Shift mode: every chain shifts, and every clock gate is held open.
+# Every chain shifts in this mode.
 set_case_analysis 1 [get_ports scan_en]
+
+# Clock gates are held open, so that gated registers shift.
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
