@@ -54,14 +54,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [flow_dbu_to_um [$master getWidth]] * [flow_dbu_to_um [$master getHeight]]}]
 }
 
-# A bank row needs the west end, four pairs and the east end side by side.
+# A bank row needs the walker's strip, four pairs and the east end side by
+# side. The graph memories and the sideband bank stand in a column at the west
+# end of the central band, between the rows, so they add height, not width.
 set pin_channel   6.0
 set graph_channel 6.0
 set west_width    [expr {2 * $graph_width + $graph_channel}]
 set pair_width    [expr {2 * $bank_width + $pin_channel}]
 set walker_width  8.0
 set east_width    12.0
-set row_width     [expr {$west_width + $walker_width + 4 * ($pair_width + 2 * $macro_halo) + $east_width}]
+set row_width     [expr {$walker_width + 4 * ($pair_width + 2 * $macro_halo) + $east_width}]
+set column_height [expr {2 * ($bank_height + 2 * $macro_halo + $graph_channel + $graph_height) + $bank_height}]
+set min_height    [expr {$column_height + 2 * ($bank_height + 2 * $macro_halo + $graph_channel / 2)}]
 
 # ----------------------------------------------------------------------------
 # Outline, memories and taps
@@ -72,11 +76,12 @@ set row_width     [expr {$west_width + $walker_width + 4 * ($pair_width + 2 * $m
 # taken on whole steps, at the planned aspect where the bank row allows, and
 # the width takes up the rest of the area to within one step.
 proc core_outline {core_area} {
-    global core_aspect core_margin row_width
+    global core_aspect core_margin row_width min_height
     set step_x 1.728
     set step_y 8.64
     set width  [expr {max(sqrt($core_area / $core_aspect), $row_width)}]
-    set steps  [expr {round(($core_area / $width + 2 * $core_margin) / $step_y)}]
+    set steps  [expr {max(round(($core_area / $width + 2 * $core_margin) / $step_y),
+                          int(ceil(($min_height + 2 * $core_margin) / $step_y)))}]
     while {$core_area / ($steps * $step_y - 2 * $core_margin) < $row_width} { incr steps -1 }
     set die_height [expr {$steps * $step_y}]
     set width      [expr {$core_area / ($die_height - 2 * $core_margin)}]
@@ -127,12 +132,15 @@ proc build_core {die_width die_height} {
     set core_top    [expr {$die_height - $core_margin}]
     set core_middle [expr {$die_height / 2.0}]
 
-    # Graph memories: facing pairs at the north-west and south-west corners.
-    set graph_east [expr {$core_left + $graph_width + $graph_channel}]
-    place_memory [lindex $graph_rams 0] $core_left  [expr {$core_top - $graph_height}] MY
-    place_memory [lindex $graph_rams 1] $graph_east [expr {$core_top - $graph_height}] R0
-    place_memory [lindex $graph_rams 2] $core_left  $core_bottom R180
-    place_memory [lindex $graph_rams 3] $graph_east $core_bottom MX
+    # Graph memories: facing pairs above and below the sideband bank, in the
+    # west column of the central band.
+    set graph_east  [expr {$core_left + $graph_width + $graph_channel}]
+    set graph_north [expr {$core_middle + $bank_height / 2 + $graph_channel}]
+    set graph_south [expr {$core_middle - $bank_height / 2 - $graph_channel - $graph_height}]
+    place_memory [lindex $graph_rams 0] $core_left  $graph_north MY
+    place_memory [lindex $graph_rams 1] $graph_east $graph_north R0
+    place_memory [lindex $graph_rams 2] $core_left  $graph_south R180
+    place_memory [lindex $graph_rams 3] $graph_east $graph_south MX
 
     # Sideband bank: middle of the west edge, pins toward the walker.
     place_memory $sideband_bank $core_left [expr {$core_middle - $bank_height / 2}] MY
@@ -140,7 +148,7 @@ proc build_core {die_width die_height} {
     # Row banks: each row holds four facing pairs, centred in equal slots
     # between the walker and the east end. The south row is flipped so that
     # the read-data pins of both rows face the central band.
-    set rows_left  [expr {$core_left + $west_width + $walker_width}]
+    set rows_left  [expr {$core_left + $walker_width}]
     set rows_right [expr {$core_right - $east_width}]
     set slot       [expr {($rows_right - $rows_left) / 4.0}]
     for {set bank 0} {$bank < 16} {incr bank} {

@@ -17,7 +17,7 @@ set sdc_modes    {func shift}
 
 # Standard-cell area over the core less the memories and their halos.
 set core_utilization  0.56
-set core_aspect       1.31
+set core_aspect       1.40
 set core_margin       1.08
 set macro_halo        2.0
 
