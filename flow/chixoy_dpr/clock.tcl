@@ -21,6 +21,7 @@ proc clock_buffer {net cell name location {loads {}}} {
     lappend ::clock_structure $buffer
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
+            [$iterm getNet] setSigType CLOCK
             return [[$iterm getNet] getName]
         }
     }
@@ -86,6 +87,9 @@ proc clock_after_channel {port} {
 set clock_structure {}
 set core_entry_net  [clock_after_channel clk]
 set axi_entry_net   [clock_after_channel axi_clk]
+foreach name [list $core_entry_net $axi_entry_net] {
+    [$block findNet $name] setSigType CLOCK
+}
 
 # ----------------------------------------------------------------------------
 # Core root and partition branches
@@ -293,6 +297,18 @@ for {set step 0} {$step < $clock_balance_steps} {incr step} {
     estimate_parasitics -placement
 }
 clock_fix_structure
+
+# The design repairs after the tree would buffer the fixed branches and the
+# long entry nets with data buffers, as on the north partitions' branch
+# (four BUFx2 and BUFx3, 66 ps later than the south). The fixed structure's
+# nets are marked clock nets as they are made, so that they are also timed
+# as clock wires here, and all clock nets are kept as built.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [$net getName] }
+}
+set_dont_touch [get_nets $clock_nets]
+puts "clock: [llength $clock_nets] clock nets kept as built"
 
 puts [format "clock: core mean %.1f ps, axi mean %.1f ps" \
     [clock_mean_latency core_clk] [clock_mean_latency axi_clk]]
