@@ -17,11 +17,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M1 and M2 rails, M5 and M6 straps. The M6 straps are the supply pins that
 # the top reaches from M7. M5 straps run over the memories, whose obstructions
-# end at M4.
+# end at M4. At a 5.4 um pitch a bank got one strap of each net, and its 13
+# mA (at the sign-off's 9.3 mW) dropped 2.2% there, over the partition's 1%
+# share. At 2.7 um it gets two or three, and dropped 1.04%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
