@@ -222,10 +222,9 @@ CI_PARTS  = $(addprefix sources-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) \
             $(addprefix early-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) \
             $(addprefix targets-,$(LEVELS))
 
-# Sign-off groups on the sources. Mutants join a level's groups once its
-# benches pass.
-CI_SIGNOFF_ONLY          ?= lock,design,bench
-CI_SIGNOFF_ONLY_dpr_pipe ?= lock,design,bench,mutants
+# Sign-off groups on the sources, with mutants since the benches of both
+# levels pass. CI_SIGNOFF_ONLY_LEVEL, where set, takes a level's place.
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
 
 # The early run takes the placed DEF, else the synthesized netlist.
 early_input = $(firstword $(wildcard build/$(1)/place.def) build/$(1)/synth/$(1).v)
