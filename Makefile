@@ -224,7 +224,7 @@ CI_PARTS  = $(addprefix sources-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) \
 
 # Sign-off groups on the sources, with mutants since the benches of both
 # levels pass. CI_SIGNOFF_ONLY_LEVEL, where set, takes a level's place.
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 # The early run takes the placed DEF, else the synthesized netlist.
 early_input = $(firstword $(wildcard build/$(1)/place.def) build/$(1)/synth/$(1).v)
