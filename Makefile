@@ -223,7 +223,7 @@ CI_PARTS  = $(addprefix sources-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) \
             $(addprefix targets-,$(LEVELS))
 
 # Sign-off groups on the sources, with mutants since the benches of both
-# levels pass. CI_SIGNOFF_ONLY_LEVEL, where set, takes a level's place.
+# levels pass and coverage since the RTL was frozen. CI_SIGNOFF_ONLY_LEVEL, where set, takes a level's place.
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 # The early run takes the placed DEF, else the synthesized netlist.
