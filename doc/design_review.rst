@@ -45,7 +45,7 @@ run named in runs/ (section 2).
        shared with the master; the SDC defines it as a clock generated from
        ``clk``; the AXI tree is balanced to the core tree.
      - Sign-off timing of the AXI ports in ``func`` at SS and FF; top bench
-       runs with AXI traffic on the derived clock.
+       run ``test=axi`` on the derived clock.
    * - DR-3
      - ``rst_n`` alone mid-traffic: the credit counter returns to 0 while the
        receiver holds its buffers granted, so no beat issues again; credits
@@ -55,9 +55,9 @@ run named in runs/ (section 2).
        its credit path are out of reset; credits are ignored while it is
        low; the receiver regrants on its rise and drops an open stream on its
        fall.
-     - Partition bench run ``test=reset`` and top bench run ``test=reset``:
-       reset in every cycle of a burst and a credit return, credits in each
-       cycle around release, traffic checked after.
+     - Partition bench runs ``test=reset`` and ``test=credits``, top bench
+       run ``test=reset_link``: reset in every cycle of a burst and a credit
+       return, credits in each cycle around release, traffic checked after.
    * - DR-4
      - Transfers cut by one side's reset: a lone beat 1 mixing with an old
        slot; a configuration request in flight at ``rst_n``; a response to a
@@ -67,17 +67,21 @@ run named in runs/ (section 2).
        slave ends an outstanding transfer with SLVERR at ``rst_n``, accepts
        only with every partition out of reset, and drops responses from
        before an AXI reset.
-     - Partition bench run ``test=beats``; top bench runs ``test=reset`` and
-       ``test=axi_reset``.
+     - Partition bench runs ``test=registers`` (beat phase) and
+       ``test=reset``; top bench runs ``test=reset_link``, ``test=reset_axi``
+       and ``test=reset_aside``.
    * - DR-5
      - LANES = 36, back-to-back 72-byte streams: a full burst and an 8-byte
        tail are due together, and the next stream's first beat overwrites the
        tail.
      - medium
-     - A 64-byte tail register behind the staging register; the walker
-       reserves a burst-link cycle for each burst with its credit.
+     - The tail waits one cycle in the staging positions from 64 up, which
+       the next stream's first beat never writes (the plan first had a
+       separate 64-byte tail register); the walker reserves a burst-link
+       cycle for each burst with its credit.
      - Partition bench run ``test=streams`` (64k-1, 64k, 64k+1 bytes and
-       just over a multiple of LANES, back to back).
+       just over a multiple of LANES, back to back); one run at
+       ``LANES`` = 36 during development.
    * - DR-6
      - The kit's memory models: the register file's model has single-port
        names, and both OR a write into the old word, so reused slots and
@@ -85,7 +89,7 @@ run named in runs/ (section 2).
      - medium
      - The project's own models, written from the Liberty views: one read
        and one write port, and a write replaces the word.
-     - Partition bench runs ``test=beats`` (every slot reused) and
+     - Partition bench runs ``test=registers`` (every slot reused twice) and
        ``test=ecc`` (nodes rewritten with other values).
    * - DR-7
      - 2,276 north pins in a 76 um spine with 20 um blocked by the monitor
@@ -136,13 +140,14 @@ is in the specification's text.
      - medium
      - Eight ``clk`` cycles, derived in the interface specification,
        section 2.2.
-     - Top bench run ``test=reset`` at eight cycles.
+     - Top bench runs ``test=reset_axi`` and ``test=reset_both`` at eight
+       cycles.
    * - RR-3
      - The subsystem reset order contradicted itself (pins and partitions "at
        the same edge" and also two edges apart).
      - medium
      - An edge table of assertion and release per block and port.
-     - Top bench run ``test=reset`` (ready and ``bo<p>_up`` edges).
+     - Top bench run ``test=reset_link`` (ready and ``bo<p>_up`` edges).
    * - RR-4
      - The clock-slew limit was set at TT only, so a tree at 60 ps at TT is
        about 90 ps at SS.
@@ -190,4 +195,4 @@ is in the specification's text.
      - low
      - One rule: the instant the core reset reaches the slave, with the node
        contents then either old or new.
-     - Top bench run ``test=reset``.
+     - Top bench run ``test=reset_axi``.
