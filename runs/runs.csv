@@ -6,3 +6,4 @@ t01,4f15e88,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 route,chixoy_dpr,g
 t02,4d26e8d,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 cts,chixoy_dpr,cts,-103.3,-1294.3,-25.1,not run,not run,8038.5,52289,root branches balanced: 538 to 561 ps at SS (were 400 to 620)
 t03,89e9d43,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 cts,chixoy_dpr,cts,-8.0,-21.5,-3.0,not run,not run,8055.3,52449,scan paths out of func setup at the partitions; chains end on a spine flop; early sign-off on place.def passes
 p04,513060d,make views LEVEL=dpr_pipe THREADS=8,dpr_pipe,views,22.2,0.0,12.7,106 over adjusted capacity; 0 over tracks,0,10536.0,68019,M5 straps at 2.7 um: sign-off IR drop VDD 2.195% to 1.040% (limit 1.0) and VSS passes; SS skew 15.9 ps; clock-pin slew 47.4 ps at SS; RTL changed since p03
+p05,8d55136,make views LEVEL=dpr_pipe THREADS=8,dpr_pipe,views,20.7,0.0,12.2,326 edges over adjusted capacity; all with free tracks,0,10684.2,69108,new floorplan 133.1 x 198.7 um (start utilization 55.8%); RTL with the new fetch; SS skew 15.7 ps; clock-pin slew 50.7 ps at SS; views and final files of this run are the first of this outline
