@@ -58,7 +58,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # flops, which take them while scan_en is high, so these inputs and the
 # enable itself are not timed for setup in this mode. Shift mode times the
 # chains from the lockup latches, which launch half a cycle early here.
-set_false_path -setup -to [get_pins {u_pipe*/scan_in[*] u_pipe*/scan_en}]
+set_false_path -setup -through [get_pins {u_pipe*/scan_in[*] u_pipe*/scan_en}]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
