@@ -8,7 +8,7 @@ set stage [expr {[info exists ::env(BUDGET_STAGE)] ? $::env(BUDGET_STAGE) : "rou
 flow_open $stage
 flow_clock_tree_built
 if {$stage in {route eco final}} {
-    estimate_parasitics -global_routing
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
 } else {
     estimate_parasitics -placement
 }
