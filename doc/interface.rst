@@ -459,7 +459,10 @@ partition is out of reset. A transfer that is outstanding when ``axi_aresetn``
 asserts is abandoned, and a partition response to it is dropped, so the first
 transfer after the reset gets its own response.
 
-A write is waiting once both its address and its data have been accepted.
+Each channel holds at most one item: ``awready``, ``wready`` and ``arready``
+are each low while that channel holds an address or write data not yet
+served. A write is waiting once both its address and its data have been
+accepted.
 When a waiting write and an accepted read are both present at the start of a
 transfer, the write is served first; a read accepted while only the address
 or only the data of a write is present is served first. Address, data and

@@ -1,0 +1,53 @@
+.. ============================================================================
+.. mutants.rst   Mutant runs of both benches and the survivors left
+.. ============================================================================
+
+=============================
+Mutants of both benches
+=============================
+
+1. Runs
+=======
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic. Its first runs on the frozen RTL left survivors, and
+each got a better test in the bench of its level. The runs are listed in the
+following table (``signoff run signoff/LEVEL.toml --only design,bench,mutants
+-j 4``).
+
+==========  ==================  ============  ============  ===============
+Level       Bench commit        All caught    Control       Survivors
+==========  ==================  ============  ============  ===============
+dpr_pipe    b2110b4 to ff4ed53  29 of 30      18 of 20      3
+dpr_pipe    5961f40             30 of 30      20 of 20      0
+chixoy_dpr  ca1afaf             24 of 30      20 of 20      7
+chixoy_dpr  3b08197             28 of 30      20 of 20      2
+==========  ==================  ============  ============  ===============
+
+2. Tests added
+==============
+
+The partition's latency run now checks the port latency after a node write to
+the held tenant and with a node read during a fetch, and its registers run
+checks the stream length of every tenant at every group count. The top's axi
+run clears and re-reads every counter of every pipe and offers write data
+before its address; its mixed run holds credits back until every store is
+full, so every skid register fills and drains; its reset_axi run reads all 256
+tenant registers after a core reset. Each new check was seen to fail on a copy
+of the RTL with the survivor's change made by hand.
+
+3. Survivors left
+=================
+
+Two mutants of the top survive, and no test at the ports can catch them:
+
+- ``dpr_beat_plan.v`` line 201, bit 2 of ``seq_relative`` inverted in the
+  comparison of span 10 against lane 31. For a 13-bit value that comparison
+  depends only on the sign bit and bits 11 to 5, so the mutant changes no
+  output. The check's own equivalence proof did not finish on the whole
+  design, so it stands as a survivor.
+- ``dpr_store_ram.v`` line 16, read enable of bank 2 of pipe 2 stuck at 1.
+  Reads in cycles without an issue only refill the row register, which the
+  staging register ignores without the valid that travels with an issued
+  beat, and a slot is never read and written in the same cycle. A copy with
+  every bank's read enable tied to 1 passed all ten top runs.
