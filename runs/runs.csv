@@ -5,3 +5,4 @@ t03,89e9d43,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 cts,chixoy_dpr,cts
 t04,844d4ad,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 eco,chixoy_dpr,eco (final GDS merge fails),-39.7,-204.9,12.2,18 edges over adjusted capacity; all with free tracks,0,9799.4,74750,views of 23:37: 1199 M4 pins of each copy on track; data buffers on the north partition branch
 t05,27fec5d,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 eco,chixoy_dpr,eco (final GDS merge fails),0.0,0.0,13.2,12 edges over adjusted capacity; all with free tracks,0,9926.3,76495,clock nets kept as built after the tree
 t06,76dacc2,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 eco,chixoy_dpr,eco (final GDS merge fails),-16.9,-16.9,9.9,134 edges over adjusted capacity; all with free tracks,0,10372.6,78923,views of 23:59 (133.056 x 198.720 um): die 371.520 x 408.240 um; aspect 0.910; 1199 M4 pins of each copy on track
+p06,3053a14,make views LEVEL=dpr_pipe THREADS=8 (scratch folder; copied into build/dpr_pipe),dpr_pipe,views,31.1,0.0,12.3,214 edges over adjusted capacity; all with free tracks,0,10615.5,68539,M5 straps of the banks own at 1.35 um: sign-off IR drop VDD 0.60% and VSS 0.52%; SS skew 15.6 ps; clock-pin slew 48.7 ps at SS; views and final files in build/dpr_pipe are from this run
