@@ -249,7 +249,9 @@ module chixoy_dpr (
     wire         pipe0_cfg_rsp_err;
 
     // PHV link: pin station, then inner station
-    dpr_phv_station u_phv0_pin (
+    dpr_phv_station #(
+        .GATE_CLOCKS (0)
+    ) u_phv0_pin (
         .clk       (clk),
         .reset_n   (north_reset_n[0]),
         .test_mode (test_mode),
@@ -397,7 +399,9 @@ module chixoy_dpr (
     wire         pipe1_cfg_rsp_err;
 
     // PHV link: pin station, then inner station
-    dpr_phv_station u_phv1_pin (
+    dpr_phv_station #(
+        .GATE_CLOCKS (0)
+    ) u_phv1_pin (
         .clk       (clk),
         .reset_n   (north_reset_n[1]),
         .test_mode (test_mode),
@@ -545,7 +549,9 @@ module chixoy_dpr (
     wire         pipe2_cfg_rsp_err;
 
     // PHV link: pin station, then inner station
-    dpr_phv_station u_phv2_pin (
+    dpr_phv_station #(
+        .GATE_CLOCKS (0)
+    ) u_phv2_pin (
         .clk       (clk),
         .reset_n   (north_reset_n[2]),
         .test_mode (test_mode),
@@ -693,7 +699,9 @@ module chixoy_dpr (
     wire         pipe3_cfg_rsp_err;
 
     // PHV link: pin station, then inner station
-    dpr_phv_station u_phv3_pin (
+    dpr_phv_station #(
+        .GATE_CLOCKS (0)
+    ) u_phv3_pin (
         .clk       (clk),
         .reset_n   (north_reset_n[3]),
         .test_mode (test_mode),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module dpr_phv_station #(
-    parameter WIDTH = 567
+    parameter WIDTH       = 567,
+    parameter GATE_CLOCKS = 1
 ) (
     input  wire             clk,
     input  wire             reset_n,
@@ -24,8 +25,6 @@ module dpr_phv_station #(
     reg [WIDTH-1:0] main_data;
     reg [WIDTH-1:0] skid_data;
 
-    wire            main_clk;
-    wire            skid_clk;
 
     // Handshake
     wire take      = in_valid & ready_q;
@@ -49,28 +48,49 @@ module dpr_phv_station #(
         end
     end
 
-    // Data registers, clocked only when they load
-    dpr_clock_gate u_main_gate (
-        .clk         (clk),
-        .enable      (main_load),
-        .test_enable (test_mode),
-        .gated_clk   (main_clk)
-    );
+    // Data registers, clocked only when they load. A station at the pins
+    // loads through enables instead: its load follows the input valid,
+    // which arrives too late for a clock gate near the root of the tree.
+    generate
+        if (GATE_CLOCKS) begin : g_gated
+            wire main_clk;
+            wire skid_clk;
 
-    dpr_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (test_mode),
-        .gated_clk   (skid_clk)
-    );
+            dpr_clock_gate u_main_gate (
+                .clk         (clk),
+                .enable      (main_load),
+                .test_enable (test_mode),
+                .gated_clk   (main_clk)
+            );
 
-    always @(posedge main_clk) begin
-        main_data <= skid_valid ? skid_data : in_data;
-    end
+            dpr_clock_gate u_skid_gate (
+                .clk         (clk),
+                .enable      (skid_load),
+                .test_enable (test_mode),
+                .gated_clk   (skid_clk)
+            );
 
-    always @(posedge skid_clk) begin
-        skid_data <= in_data;
-    end
+            always @(posedge main_clk) begin
+                main_data <= skid_valid ? skid_data : in_data;
+            end
+
+            always @(posedge skid_clk) begin
+                skid_data <= in_data;
+            end
+        end else begin : g_enabled
+            always @(posedge clk) begin
+                if (main_load) begin
+                    main_data <= skid_valid ? skid_data : in_data;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (skid_load) begin
+                    skid_data <= in_data;
+                end
+            end
+        end
+    endgenerate
 
     // Ready is gated with the station's reset, so that no beat is taken in
     // the cycle in which the reset reaches the station.
