@@ -2,7 +2,8 @@
 # chixoy_dpr.toml   Sign-off configuration of the subsystem top
 # ============================================================================
 
-include  = "signoff/chixoy_dpr.limits.toml"
+# The bump feed points follow the die, so the floorplan writes them.
+include  = ["signoff/chixoy_dpr.limits.toml", "build/chixoy_dpr/bumps.toml"]
 design   = "designs/chixoy_dpr.json"
 patience = 4
 
