@@ -98,3 +98,8 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "scan_en"
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "the slave ignores address bits 1:0 and the protection type (interface specification, section 4.4)"

@@ -52,3 +52,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after the floorplan"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]", "test_mode"]
+reason = "node writes ignore write-data bits 31:27 (interface specification, section 3.7); the partition has no clock gate for test_mode to hold open"
