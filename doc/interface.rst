@@ -428,7 +428,7 @@ enter reset.
 -------------------
 
 The slave serves one transfer at a time. When a read and a write are both
-waiting, the write is served first. Address bits 1:0 are ignored. The address
+waiting, the write is served first. Address bits 1:0, ``awprot`` and ``arprot`` are ignored. The address
 map is given in the following table.
 
 ===================  ===================================================
