@@ -6,3 +6,4 @@ t04,844d4ad,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 eco,chixoy_dpr,eco
 t05,27fec5d,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 eco,chixoy_dpr,eco (final GDS merge fails),0.0,0.0,13.2,12 edges over adjusted capacity; all with free tracks,0,9926.3,76495,clock nets kept as built after the tree
 t06,76dacc2,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 eco,chixoy_dpr,eco (final GDS merge fails),-16.9,-16.9,9.9,134 edges over adjusted capacity; all with free tracks,0,10372.6,78923,views of 23:59 (133.056 x 198.720 um): die 371.520 x 408.240 um; aspect 0.910; 1199 M4 pins of each copy on track
 p06,3053a14,make views LEVEL=dpr_pipe THREADS=8 (scratch folder; copied into build/dpr_pipe),dpr_pipe,views,31.1,0.0,12.3,214 edges over adjusted capacity; all with free tracks,0,10615.5,68539,M5 straps of the banks own at 1.35 um: sign-off IR drop VDD 0.60% and VSS 0.52%; SS skew 15.6 ps; clock-pin slew 48.7 ps at SS; views and final files in build/dpr_pipe are from this run
+p07,9c0bd3f + constraints reading dpr_pipe.budget.tcl (trial; not kept),make views LEVEL=dpr_pipe THREADS=4 (scratch folder),dpr_pipe,views,-53.3,-29996.1,10.4,85 edges over adjusted capacity; all with free tracks,0,10809.3,69248,top budgets of run t05: phv_valid and phv_last to u_phv_input.ring_count -53.3 ps (8 endpoints); scan_en -27.0 ps (free in the flow only); scan_out -13.7; rst_n to bo_valid -6.4; phv_ready -3.1; cfg -2.2 ps
