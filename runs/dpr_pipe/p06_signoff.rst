@@ -18,6 +18,7 @@ Group          Output folder                        Verdict  Time
 power, ir      ``build/so_pipe_ir``                 PASS     12 min
 timing         ``build/so_pipe_timing``             PASS     18 min
 logic          ``build/so_pipe_logic``              FAIL     5 min
+structure      ``build/so_pipe_structure``          PASS     1 min
 decks          ``build/so_pipe_decks``              PASS     10 min
 gatesim        ``build/so_pipe_gatesim``            PASS     5 min
 layout         ``build/so_pipe_layout``             PASS     11 min
@@ -65,6 +66,12 @@ no instance pin takes. Neither has a cause in the flow:
   configuration needs an ``unread_input`` entry for them, with that reason.
 - ``dpr_walker`` takes ``test_mode`` and uses it nowhere, and the partition
   has no clock gate, so the port reaches no cell.
+
+Once the sign-off configuration listed these six inputs with their reasons
+(commit 5a84d85), the structure check passed on the same layout::
+
+    PASS  structure    7 of 7 items passed, 31 s
+            note: unread inputs that are listed: 6
 
 4. Decks
 ========
