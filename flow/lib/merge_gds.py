@@ -2,6 +2,7 @@
 # merge_gds.py   GDS of the final layout, cells merged in
 # ============================================================================
 
+import glob
 import os
 import re
 import sys
@@ -32,6 +33,12 @@ lef_names = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_64x64.lef", "fakeram7_256x34.lef"]
 options.lefdef_config.lef_files += [os.path.join(platform_dir, "lef", name) for name in lef_names]
 
+# Hardened blocks from the level's own copy of their views and final files
+block_dir = os.path.join(build_dir, "partition")
+block_lefs = sorted(glob.glob(os.path.join(block_dir, "views", "*.lef")))
+block_gds = sorted(glob.glob(os.path.join(block_dir, "final", "*.gds")))
+options.lefdef_config.lef_files += block_lefs
+
 layout = pya.Layout()
 layout.read(os.path.join(final_dir, level + ".def"), options)
 top = layout.top_cell()
@@ -40,6 +47,12 @@ top = layout.top_cell()
 for name in ["asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds",
              "asap7sc7p5t_28_SL_220121a.gds"]:
     layout.read(os.path.join(platform_dir, "gds", name))
+
+# A block's GDS holds the standard cells again: those read above are kept.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for name in block_gds:
+    layout.read(name, block_options)
 
 empty = []
 for cell in layout.each_cell():
