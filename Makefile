@@ -70,7 +70,7 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,$(BUILD_DIR)/floorplan.odb $(LIB)/stage_place.tcl $(LIB)/scan.tcl \
-	    $(COMMON),$(PNR_RUN) $(LIB)/stage_place.tcl)
+	    $(wildcard $(SETUP)/chains.tcl) $(COMMON),$(PNR_RUN) $(LIB)/stage_place.tcl)
 
 cts: place
 	$(call stage,cts,$(BUILD_DIR)/place.odb $(LIB)/stage_cts.tcl $(SETUP)/clock.tcl \
