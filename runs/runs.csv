@@ -1,9 +1,14 @@
 run,commit,command,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cells,notes
+p01,98d2c9d,make views THREADS=4,dpr_pipe,views,11.3,0.0,10.8,not kept,0,10904.5,72518,start utilization 51.7%; SS clock skew 77 ps and insertion 307 ps; clock-pin slew 244 ps at SS and 192 ps at TT on row registers and memories sharing a leaf
+p02,6d12781 + tree script of the run,make views LEVEL=dpr_pipe THREADS=8,dpr_pipe,views,13.5,0.0,11.2,74 over adjusted capacity; 0 over tracks,0,10582.6,68949,start utilization 55.6%; memory clock buffers hung on leaf feed nets after the build (not kept): SS skew 32.6 ps and slew 88.8 ps at the memory buffers
+p03,c0987b3,make views LEVEL=dpr_pipe THREADS=8,dpr_pipe,views,30.9,0.0,12.5,56 over adjusted capacity; 0 over tracks,0,10530.3,67565,memory clock buffers before the build and root at the pin: SS skew 19.8 ps and insertion 241 ps; clock-pin slew 48.4 ps at SS and 38.9 ps at TT; 1336 hold buffers
 t01,4f15e88,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 route,chixoy_dpr,global route (detailed route refused),-305.9,-36578.2,0.4,2 tracks on 4 gcell edges,not run,9431.8,69845,views of p03: aspect 1.259; 1022 M6 pins of the copies off track (DRT-0073)
 t02,4d26e8d,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 cts,chixoy_dpr,cts,-103.3,-1294.3,-25.1,not run,not run,8038.5,52289,root branches balanced: 538 to 561 ps at SS (were 400 to 620)
 t03,89e9d43,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 cts,chixoy_dpr,cts,-8.0,-21.5,-3.0,not run,not run,8055.3,52449,scan paths out of func setup at the partitions; chains end on a spine flop; early sign-off on place.def passes
 t04,844d4ad,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 eco,chixoy_dpr,eco (final GDS merge fails),-39.7,-204.9,12.2,18 edges over adjusted capacity; all with free tracks,0,9799.4,74750,views of 23:37: 1199 M4 pins of each copy on track; data buffers on the north partition branch
 t05,27fec5d,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 eco,chixoy_dpr,eco (final GDS merge fails),0.0,0.0,13.2,12 edges over adjusted capacity; all with free tracks,0,9926.3,76495,clock nets kept as built after the tree
+p04,513060d,make views LEVEL=dpr_pipe THREADS=8,dpr_pipe,views,22.2,0.0,12.7,106 over adjusted capacity; 0 over tracks,0,10536.0,68019,M5 straps at 2.7 um: sign-off IR drop VDD 2.195% to 1.040% (limit 1.0) and VSS passes; SS skew 15.9 ps; clock-pin slew 47.4 ps at SS; RTL changed since p03
+p05,8d55136,make views LEVEL=dpr_pipe THREADS=8,dpr_pipe,views,20.7,0.0,12.2,326 edges over adjusted capacity; all with free tracks,0,10684.2,69108,new floorplan 133.1 x 198.7 um (start utilization 55.8%); RTL with the new fetch; SS skew 15.7 ps; clock-pin slew 50.7 ps at SS; views and final files of this run are the first of this outline
 t06,76dacc2,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 eco,chixoy_dpr,eco (final GDS merge fails),-16.9,-16.9,9.9,134 edges over adjusted capacity; all with free tracks,0,10372.6,78923,views of 23:59 (133.056 x 198.720 um): die 371.520 x 408.240 um; aspect 0.910; 1199 M4 pins of each copy on track
 p06,3053a14,make views LEVEL=dpr_pipe THREADS=8 (scratch folder; copied into build/dpr_pipe),dpr_pipe,views,31.1,0.0,12.3,214 edges over adjusted capacity; all with free tracks,0,10615.5,68539,M5 straps of the banks own at 1.35 um: sign-off IR drop VDD 0.60% and VSS 0.52%; SS skew 15.6 ps; clock-pin slew 48.7 ps at SS; views and final files in build/dpr_pipe are from this run
 p07,9c0bd3f + constraints reading dpr_pipe.budget.tcl (trial; not kept),make views LEVEL=dpr_pipe THREADS=4 (scratch folder),dpr_pipe,views,-53.3,-29996.1,10.4,85 edges over adjusted capacity; all with free tracks,0,10809.3,69248,top budgets of run t05: phv_valid and phv_last to u_phv_input.ring_count -53.3 ps (8 endpoints); scan_en -27.0 ps (free in the flow only); scan_out -13.7; rst_n to bo_valid -6.4; phv_ready -3.1; cfg -2.2 ps
