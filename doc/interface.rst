@@ -98,7 +98,7 @@ Port                   Dir    Width  Function
 =====================  =====  =====  =================================================
 ``clk``                in     1      Core clock
 ``rst_n``              in     1      Synchronous reset, active low
-``test_mode``          in     1      Holds clock gates open for scan
+``test_mode``          in     1      Not used: the partition has no clock gate
 ``scan_en``            in     1      Scan shift enable
 ``scan_in``            in     4      Scan chain inputs
 ``scan_out``           out    4      Scan chain outputs (0 in the RTL)
