@@ -396,6 +396,13 @@ credit counted, receiver answering in the cycle
 the burst is at the pins
 ====================================================  ======
 
+At one burst every two cycles, the loop from the walker's issue decision to
+the return of the burst's credit into its counter is 11 cycles at the
+partition's ports, for a receiver that answers in the cycle after the burst,
+and 15 at the subsystem's pins. Full rate therefore needs at least 6 credits at
+the partition and 8 at the pins. These figures are derived from the latencies
+above and were not measured.
+
 A credit counts only in a cycle in which ``bo<p>_up`` is high at the pins.
 While ``bo<p>_up`` is low, ``bo<p>_credit`` is ignored and ``bo<p>_valid`` is
 low.

@@ -283,6 +283,16 @@ The partition starts at 56% utilization (standard-cell area over the core area
 less the macros and their halos), since the crossbar is bound by wire. It is
 taller than wide to keep the die near square.
 
+The graph memories and the sideband bank stand in a column at the west end of
+the central band, so that only the bank rows set the width. A row needs the
+walker's 8 um strip, four facing pairs of 2 x 8.36 um banks across a 6 um pin
+channel with 2 um halos (26.7 um each), and a 12 um east end: 127 um. The west
+column needs two graph memories (42 um), the sideband bank (28 um) and their
+channels, and with the two bank rows sets a height of at least 190 um. At 56%
+the partition's cells and memories then fit 133.1 x 198.7 um, on whole steps
+of the tracks' common pitch. Four such partitions and a 105 um spine give a
+die of about 372 x 408 um, aspect 0.91.
+
 7. Power grid
 =============
 
