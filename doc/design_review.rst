@@ -12,8 +12,7 @@ Chixoy-DPR design review
 The plan was reviewed against the Chixoy-DPR requirements before design work
 began, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix taken into the plan, and the test or run
-that answers it. The result column states what that test or run showed in the
-run named in runs/ (section 2).
+that answers it. Section 3 gives what those tests and runs showed.
 
 .. list-table::
    :header-rows: 1
