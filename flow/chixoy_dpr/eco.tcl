@@ -8,9 +8,11 @@
 
 # The timing repairs of the earlier stages remove some of the buffers that
 # the placement put at the ports, so that logic meets the port. Every
-# switching port gets its buffer back here, next to its pin, and every port
-# buffer is then held by dont_touch against the repairs below. Clock ports
-# enter the clock structure, and constant or unused ports do not switch.
+# switching port gets its buffer back here, next to its pin. The repair
+# below removes no buffer, so it can still size the port buffers, which a
+# dont_touch would freeze (run t07: phv1_valid at 48 ps through a held
+# BUFx4, 364 endpoints late). Clock ports enter the clock structure, and
+# constant or unused ports do not switch.
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set port_buffer_skip {clk axi_clk}
 set block [ord::get_db_block]
@@ -61,10 +63,9 @@ foreach bterm [$block getBTerms] {
             incr inserted
         }
     }
-    set_dont_touch [get_cells [$port_cell getName]]
     incr kept
 }
-puts "eco: $inserted port buffers inserted, $kept held"
+puts "eco: $inserted port buffers inserted, $kept in place"
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -72,5 +73,5 @@ puts "eco: $inserted port buffers inserted, $kept held"
 
 # Setup and hold on the extracted wires of the routed top. The clock roots
 # and partition branches are held by dont_touch, so only data paths change.
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold  -hold_margin  $hold_margin
