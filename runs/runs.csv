@@ -12,3 +12,7 @@ p05,8d55136,make views LEVEL=dpr_pipe THREADS=8,dpr_pipe,views,20.7,0.0,12.2,326
 t06,76dacc2,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 eco,chixoy_dpr,eco (final GDS merge fails),-16.9,-16.9,9.9,134 edges over adjusted capacity; all with free tracks,0,10372.6,78923,views of 23:59 (133.056 x 198.720 um): die 371.520 x 408.240 um; aspect 0.910; 1199 M4 pins of each copy on track
 p06,3053a14,make views LEVEL=dpr_pipe THREADS=8 (scratch folder; copied into build/dpr_pipe),dpr_pipe,views,31.1,0.0,12.3,214 edges over adjusted capacity; all with free tracks,0,10615.5,68539,M5 straps of the banks own at 1.35 um: sign-off IR drop VDD 0.60% and VSS 0.52%; SS skew 15.6 ps; clock-pin slew 48.7 ps at SS; views and final files in build/dpr_pipe are from this run
 p07,9c0bd3f + constraints reading dpr_pipe.budget.tcl (trial; not kept),make views LEVEL=dpr_pipe THREADS=4 (scratch folder),dpr_pipe,views,-53.3,-29996.1,10.4,85 edges over adjusted capacity; all with free tracks,0,10809.3,69248,top budgets of run t05: phv_valid and phv_last to u_phv_input.ring_count -53.3 ps (8 endpoints); scan_en -27.0 ps (free in the flow only); scan_out -13.7; rst_n to bo_valid -6.4; phv_ready -3.1; cfg -2.2 ps
+t07,6608c75,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,views (GDS merged),-13.1,-1388.6,9.9,98 edges over adjusted capacity; all with free tracks,0,10472.7,81119,spine RTL of f23312e; views of p06 (insertion 206.2 ps); ECO put back the phv1_valid port buffer but held it at BUFx4 (48 ps): 538 endpoints late; GDS holds the four partitions
+t08,8ad3865,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,views (GDS merged),-1.4,-15.0,9.9,98 edges over adjusted capacity; all with free tracks,0,10462.2,81082,ECO sizes the port buffers (phv1_valid BUFx6f) and its setup repair removes no buffer; final files in build/chixoy_dpr are from this run
+t09,8ad3865 + last setup pass (not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,views (GDS merged),-1.5,-14.1,9.9,98 edges over adjusted capacity; all with free tracks,0,10462.2,81082,a setup pass after the hold repair changed nothing: the repair stops at -0.07 ps on its estimates
+t10,8ad3865 + ECO setup margin 5 ps (not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,views (GDS merged),-1.4,-15.0,9.9,98 edges over adjusted capacity; all with free tracks,0,10462.2,81082,same repair steps as t08; t11 with the margin also on the hold repair gave the same ECO figures (-1.4 / -14.6 ps)
