@@ -1,0 +1,18 @@
+name,figure,value
+dpr_pipe,bench_cycles,4379
+dpr_pipe,bench_phv_per_kcycle,500.3
+dpr_pipe,bench_phv_per_kcycle_large,250
+dpr_pipe,bench_read_latency_max,6
+dpr_pipe,bench_read_latency_spread,0
+dpr_pipe,cell_area_um2,10615.5
+dpr_pipe,core_area_um2,25728.9
+dpr_pipe,die_area_um2,26440.9
+dpr_pipe,excepted_endpoints,0
+dpr_pipe,exceptions,4
+dpr_pipe,hold_slack_ns,0.01224
+dpr_pipe,period_ns,0.709
+dpr_pipe,power_mw,232.496
+dpr_pipe,setup_slack_ns,0.03889
+dpr_pipe,synth_cells,55873
+dpr_pipe,timed_endpoints,55422
+dpr_pipe,wire_length_um,636284
