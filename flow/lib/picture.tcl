@@ -17,5 +17,8 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 0.12 {*}$options $build_dir/reports/$stage.png
+# Microns per pixel; a coarser value gives a small picture for the README.
+set resolution 0.12
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution {*}$options $build_dir/reports/$stage.png
 puts "picture: $build_dir/reports/$stage.png"
