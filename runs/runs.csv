@@ -16,3 +16,4 @@ t07,6608c75,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,v
 t08,8ad3865,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,views (GDS merged),-1.4,-15.0,9.9,98 edges over adjusted capacity; all with free tracks,0,10462.2,81082,ECO sizes the port buffers (phv1_valid BUFx6f) and its setup repair removes no buffer; final files in build/chixoy_dpr are from this run
 t09,8ad3865 + last setup pass (not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,views (GDS merged),-1.5,-14.1,9.9,98 edges over adjusted capacity; all with free tracks,0,10462.2,81082,a setup pass after the hold repair changed nothing: the repair stops at -0.07 ps on its estimates
 t10,8ad3865 + ECO setup margin 5 ps (not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,views (GDS merged),-1.4,-15.0,9.9,98 edges over adjusted capacity; all with free tracks,0,10462.2,81082,same repair steps as t08; t11 with the margin also on the hold repair gave the same ECO figures (-1.4 / -14.6 ps)
+t12,a9524f0 + M5 straps at 5.4 um (scratch folder; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 BUILD_DIR=build/chixoy_dpr_t3/scratch views,chixoy_dpr,views (GDS merged),-5.2,-12.2,8.5,23 edges over adjusted capacity; all with free tracks,0,10406.7,80709,sign-off IR now takes each dpr_pipe at 232.5 mW from its own run (964 mW in all): VDD 16.9% and VSS 13.8% at the supply pins of u_pipe2; the top grid over the partitions must carry their current
