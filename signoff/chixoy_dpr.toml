@@ -103,3 +103,8 @@ driver = "BUFx4_ASAP7_75t_R"
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
 reason = "the slave ignores address bits 1:0 and the protection type (interface specification, section 4.4)"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a scan chain passes between the spine's and a partition's clock trees, or between the core and AXI trees"
