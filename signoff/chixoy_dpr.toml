@@ -40,10 +40,10 @@ from   = ["rst_n", "axi_aresetn"]
 reason = "asynchronous reset inputs, each synchronized in its own clock domain"
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_pipe*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are stitched after the floorplan"
+reason = "scan flops, chains and lockup latches are stitched after the floorplan; the partitions' scan inputs then come from the spine's share of each chain and are read only in shift mode"
 
 [[timing.port]]                # north edge in shift: the functional budget
 name = "phv*"
