@@ -40,6 +40,11 @@ detailed_route \
 # Fill
 # ----------------------------------------------------------------------------
 
+# Placement blockages kept logic out of a level's channels. Fill must still
+# cover every row, or the wells of the channel repeaters reach no tap.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
