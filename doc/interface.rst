@@ -261,7 +261,11 @@ data bits), and 0 in bits 29:27.
 
 ``ECC_CORRECTED`` counts every node of every group that the walker fetches
 (four nodes a group, on each fetch) that had a single-bit error; configuration
-reads are not counted. The counters are 32 bits and wrap. A write of any value clears a counter. A
+reads are not counted. The graph memories are not cleared by any reset, and a
+node's content is unspecified until it is written, so a fetch of a group that
+holds an unwritten node adds an unspecified amount to ``ECC_CORRECTED`` and a
+walk that reaches one has an unspecified outcome. Software writes every node
+of every group before it enables a tenant. The counters are 32 bits and wrap. A write of any value clears a counter. A
 counter event in the same cycle as the clearing write is lost.
 
 ``TENANT`` reads back bits 0 and 5:4 and 0 elsewhere; the other bits of a write
