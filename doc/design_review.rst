@@ -195,3 +195,31 @@ is in the specification's text.
      - One rule: the instant the core reset reaches the slave, with the node
        contents then either old or new.
      - Top bench run ``test=reset_axi``.
+
+3. Results
+==========
+
+The results of the tests and runs named above are listed in the following
+table, from the partition's whole sign-off run on layout p06, the top's whole
+run on layout t08, and the project's own checks on those layouts.
+
+=========  ================================================================
+ID         Result
+=========  ================================================================
+DR-1       ``phv_per_kcycle`` 500.3 (partition) and 500 (top) on the rate
+           workload; ``phv_per_kcycle_large`` 250, the recorded conflict
+DR-2       AXI ports met in ``func`` at SS and FF in the top's run; AXI
+           traffic runs pass on the RTL
+DR-3       Reset runs pass on the RTL at both levels
+DR-4       Beat-phase and reset runs pass on the RTL at both levels
+DR-5       ``test=streams`` passes; the partition build at ``LANES`` = 36 was
+           simulated once during development, not in the bench's runs
+DR-6       ``test=registers`` and ``test=ecc`` pass, and gate-level runs pass
+           with the project's memory models
+DR-7       2,276 north pins placed at 12.3, 8.8 and 5.9 pins per micron on M3,
+           M5 and M7; the top routes with no router violation
+DR-8       West ports met in both modes in the top's run
+RR-1 to    The tests named pass on the RTL; RR-4's limit holds in the
+RR-11      partition (48.7 ps at SS) and at the top; RR-9's spine grid is
+           built, but the top's static drop (16.9%) is still over its limit
+=========  ================================================================
