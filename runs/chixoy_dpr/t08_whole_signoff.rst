@@ -10,7 +10,7 @@ Sign-off of chixoy_dpr on run t08: FAIL
 ======
 
 The whole sign-off ran on the layout of run t08 (commit 8ad3865) with the
-sources and configuration of commit a9524f0, by ``signoff run
+sources and configuration of commit 763814e, by ``signoff run
 signoff/chixoy_dpr.toml -j 6 --record``, after the partition's whole run had
 passed on layout p06. It took 49 minutes, most of it in DRC.
 
