@@ -243,6 +243,33 @@ tapcell -distance $tap_distance \
     -halo_width_y   $halo_y
 
 # ----------------------------------------------------------------------------
+# M7 pairs over the middle of each partition
+# ----------------------------------------------------------------------------
+
+# Sign-off feeds a partition's supply current at the middle of each of its
+# M6 supply pins, some 9 mA a pin and rail, and an M6 pin has 1.3 ohm/um.
+# So one M7 pair, ground west and power east, straddles the middle of every
+# partition column, and the pitch divides the distance between the columns.
+set middles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition} continue
+    set box [$inst getBBox]
+    lappend middles [flow_dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set middles [lsort -real -unique $middles]
+if {[llength $middles] != 2} {
+    error "floorplan: expected two partition columns, found [llength $middles]"
+}
+lassign [dict get $straps M7] m7_width m7_target m7_offset m7_gap
+set column_distance [expr {[lindex $middles 1] - [lindex $middles 0]}]
+set m7_pitch  [expr {$column_distance / round($column_distance / $m7_target)}]
+set m7_pitch  [expr {round($m7_pitch * 1000) / 1000.0}]
+set m7_offset [expr {fmod([lindex $middles 0] - ($m7_width + $m7_gap) / 2, $m7_pitch)}]
+dict set straps M7 [list $m7_width $m7_pitch $m7_offset $m7_gap]
+puts [format "floorplan: M7 pairs at pitch %.3f, offset %.3f, around x %s" \
+    $m7_pitch $m7_offset [join $middles ", "]]
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -18,9 +18,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 dict for {layer strap} $straps {
-    lassign $strap width pitch offset
+    lassign $strap width pitch offset gap
     add_pdn_stripe -grid top -layer $layer -width $width -pitch $pitch -offset $offset \
-        -spacing [expr {$pitch / 2 - $width}]
+        -spacing $gap
 }
 
 # M6 to M7 and M8 to M9 need wider cut pitches than pdngen's own, or the

@@ -10,17 +10,19 @@ proc port_names {pattern} {
 # Spans along an edge that the straps of one layer cover, widened by two
 # tracks, since a pin end beside a strap end needs more than the plain
 # spacing. The grid centres the ground strap on the offset and the power
-# strap half a pitch further on.
+# strap one width and gap further on.
 proc strap_spans {name} {
     if {![dict exists $::straps $name]} {
         return {}
     }
-    lassign [dict get $::straps $name] width pitch offset
+    lassign [dict get $::straps $name] width pitch offset gap
     set guard [flow_dbu_to_um [[[ord::get_db_tech] findLayer $name] getPitch]]
     set reach [expr {$width / 2 + 2 * $guard}]
     set spans {}
-    for {set centre $offset} {$centre < max($::die_width, $::die_height) + $pitch} {set centre [expr {$centre + $pitch / 2}]} {
-        lappend spans [list [expr {$centre - $reach}] [expr {$centre + $reach}]]
+    for {set ground $offset} {$ground < max($::die_width, $::die_height) + $pitch} {set ground [expr {$ground + $pitch}]} {
+        foreach centre [list $ground [expr {$ground + $width + $gap}]] {
+            lappend spans [list [expr {$centre - $reach}] [expr {$centre + $reach}]]
+        }
     }
     return $spans
 }

@@ -81,20 +81,26 @@ set south_groups     {bo2 bo0 bo1 bo3}
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Straps: width, pitch and offset of the power net; the ground net sits half
-# a pitch further on. M5 and M6 serve the spine's cells, M7 reaches the
-# partitions' M6 supply pins, and M8 and M9 form the mesh under the bumps.
+# Straps: width, pitch, offset of the first ground strap's centre, and the
+# gap from each ground strap to its power strap. M5 and M6 serve the spine's
+# cells. The M7 pitch is a target: floorplan.tcl fits it and the offset to
+# the partitions. M8 and M9 are meshes of straps under 0.5 um wide, which
+# need only 0.04 um of spacing.
 set straps [dict create \
-    M5  {0.120 10.8  1.200} \
-    M6  {0.288 10.8  1.200} \
-    M7  {0.544 10.8  2.700} \
-    M8  {1.600 21.6  4.000} \
-    M9  {1.600 21.6  4.000}]
+    M5  {0.120  5.4    1.200  2.580} \
+    M6  {0.288 10.8    1.200  5.112} \
+    M7  {0.544 10.8    0.0    0.100} \
+    M8  {0.480  1.080  0.240  0.060} \
+    M9  {0.480  1.080  0.240  0.060}]
 
-# Bumps of each supply on a square grid, the ground grid offset by half a
-# pitch both ways
-set bump_pitch       50.0
+# Supply bumps alternate between the rails on a square lattice of about the
+# bump pitch; bumps.tcl fits the pitch to the partition columns and the die
+# height. Each rail then has a bump every pitch * sqrt(2) on the diagonals.
+set bump_pitch       22.0
 set bump_size        16.0
+
+# Sign-off feed points under each pad: columns and rows
+set bump_points      {8 4}
 
 # ----------------------------------------------------------------------------
 # Scan
