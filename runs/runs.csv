@@ -17,3 +17,6 @@ t08,8ad3865,make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,v
 t09,8ad3865 + last setup pass (not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,views (GDS merged),-1.5,-14.1,9.9,98 edges over adjusted capacity; all with free tracks,0,10462.2,81082,a setup pass after the hold repair changed nothing: the repair stops at -0.07 ps on its estimates
 t10,8ad3865 + ECO setup margin 5 ps (not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 views,chixoy_dpr,views (GDS merged),-1.4,-15.0,9.9,98 edges over adjusted capacity; all with free tracks,0,10462.2,81082,same repair steps as t08; t11 with the margin also on the hold repair gave the same ECO figures (-1.4 / -14.6 ps)
 t12,a9524f0 + M5 straps at 5.4 um (scratch folder; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=8 BUILD_DIR=build/chixoy_dpr_t3/scratch views,chixoy_dpr,views (GDS merged),-5.2,-12.2,8.5,23 edges over adjusted capacity; all with free tracks,0,10406.7,80709,sign-off IR now takes each dpr_pipe at 232.5 mW from its own run (964 mW in all): VDD 16.9% and VSS 13.8% at the supply pins of u_pipe2; the top grid over the partitions must carry their current
+t13,e775b1a + grid for the partitions' current (scratch folder build/chixoy_dpr_t4),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t4 views,chixoy_dpr,views (GDS merged),0.0,0.0,10.8,28 edges over adjusted capacity; all with free tracks,87,10359.0,79105,M7 pairs over the partitions' middles and M8/M9 meshes of 0.48 um straps at 1.08 um: sign-off IR VDD 16.9% to 2.01% (VSS not finished); sign-off setup passes (t08: -9.2 ps) and hold +10.1 ps; 87 M7 violations at edge pins under the new pairs
+t14,e775b1a + t13 grid + hold margin 4 ps (scratch folder; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t4/margin views,chixoy_dpr,views (GDS merged),0.0,0.0,10.7,35 edges over adjusted capacity; all with free tracks,87,10265.0,77530,sign-off setup and hold as t13 (0.0 / +10.0 ps): the margin stays at 10 ps
+t15,11ddcea + t13 grid + pins clear of the M7 pairs + M5 at 5.4 um + bumps at 21.7 um (scratch folder build/chixoy_dpr_t4/r4),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t4/r4 views,chixoy_dpr,views (GDS merged),0.0,0.0,8.8,19 edges over adjusted capacity; all with free tracks,0,10367.9,77864,sign-off on its files: IR VDD 1.89% at u_pipe2 with 32 feed points a pad (2.21% with 8) and VSS 2.29% east of the monitor keep-out; setup passes (+16.5 ps on flops; 0.0 at a scan lockup latch) and hold +8.3 ps
