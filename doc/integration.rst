@@ -55,8 +55,9 @@ drop an unfinished stream when it falls.
 The subsystem reserves a 20 by 20 um placement and routing blockage on M1 to
 M7 at its north edge, 12 um east of the spine axis, for the chip's process and
 voltage monitor. The subsystem uses M1 to M7 for signals. Its power mesh is on
-M8 and M9 and must be fed from the chip's bumps, at the pitch that the top's
-sign-off configuration models. Of the 3% static drop allowed per rail, 2.0% is
+M8 and M9 and must be fed from the chip's bumps: VDD and VSS pads of 16 um
+alternate on a lattice of about 21.7 um (each rail on a 30.7 um diagonal), as
+``flow/chixoy_dpr/bumps.tcl`` writes them for sign-off. Of the 3% static drop allowed per rail, 2.0% is
 spent in the top from the bump points and 1.0% in each partition.
 
 5. Scan

@@ -300,7 +300,13 @@ The partition grid has rails on M1 and M2 and straps on M5 and M6. M5 straps
 cross every memory's M4 supply pins, and the partition's supply pins are its M6
 straps. The top's grid is a mesh on M8 and M9 that reaches the partitions'
 M6 pins through M7. The spine's own rows have M1 and M2 rails and M5 and M6
-straps, joined to the mesh through M7. The static IR-drop limit of 3% per rail is shared between
+straps, joined to the mesh through M7.
+
+Each partition draws about 330 mA a rail, which the top must bring to the
+middle of its M6 supply pins. A pair of M7 straps, one of each rail,
+straddles the middle of each partition column, and M8 and M9 are meshes of
+0.48 um straps at 1.08 um a rail, fed from pads that alternate between the
+rails on a lattice of about 21.7 um. The static IR-drop limit of 3% per rail is shared between
 the levels, since their drops add: at most 1.0% in the partition, from its
 pins, and at most 2.0% in the top, from the bumps. The memories count 1.5 mW
 each (64 by 64) and 1.2 mW each (256 by 34).
