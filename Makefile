@@ -212,18 +212,20 @@ signoff-run-%:
 signoff-checks-%:
 	$(call step,$(SIGNOFF_DIR),checks-$*,$(MAKE) --no-print-directory -k LEVEL=$* checks)
 
-# CI: the sources' sign-off groups, the flow through detailed routing bottom
-# up, the early sign-off on each placed layout, equivalence of each level's
+# CI: the flow through detailed routing bottom up, then the sources' sign-off
+# groups (the top's sign-off configuration reads the bump feed points that its
+# floorplan writes), the early sign-off on each placed layout, equivalence of each level's
 # last netlist, and the floorplan and scan targets. A level that has not
 # routed yet runs as far as it goes while the pending list has LEVEL_flow_route,
 # and its targets are open while it has LEVEL_targets.
 CI_DIR    = $(FLOW_ROOT)/build/ci
-CI_PARTS  = $(addprefix sources-,$(LEVELS)) $(addprefix flow-,$(LEVELS)) \
+CI_PARTS  = $(addprefix flow-,$(LEVELS)) $(addprefix sources-,$(LEVELS)) \
             $(addprefix early-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) \
             $(addprefix targets-,$(LEVELS))
 
 # Sign-off groups on the sources, with mutants since the benches of both
-# levels pass and coverage since the RTL was frozen. CI_SIGNOFF_ONLY_LEVEL, where set, takes a level's place.
+# levels pass and coverage since the RTL was frozen. CI_SIGNOFF_ONLY_LEVEL,
+# where set, takes a level's place.
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 # The early run takes the placed DEF, else the synthesized netlist.
