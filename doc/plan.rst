@@ -234,7 +234,18 @@ and are registered at the spine's west side: about 150 ps of wire against about
 690 ps available. Clocks, resets, ``test_mode`` and ``scan_en`` are not
 registered.
 
-5.3 Partition ports
+5.3 Timing exceptions
+---------------------
+
+The top's functional constraints cut setup paths through the partitions'
+``scan_in`` and ``scan_en`` pins, since the partitions' timing models cannot
+see the scan enable that functional mode holds at 0. The cut is proved by the
+partition's own sign-off: its ``equiv`` check compares the final netlist, with
+``scan_in`` free and ``scan_en`` and ``test_mode`` at 0, against the
+synthesized netlist, which has no scan path, and passed on run p06, so with
+``scan_en`` at 0 no value at ``scan_in`` reaches a register or an output.
+
+5.4 Partition ports
 -------------------
 
 Every partition port is driven or captured by a spine station register within
