@@ -201,7 +201,7 @@ is in the specification's text.
 
 The results of the tests and runs named above are listed in the following
 table, from the partition's whole sign-off run on layout p06, the top's whole
-run on layout t08, and the project's own checks on those layouts.
+run on layout t16, and the project's own checks on those layouts.
 
 =========  ================================================================
 ID         Result
@@ -220,6 +220,7 @@ DR-7       2,276 north pins placed at 12.3, 8.8 and 5.9 pins per micron on M3,
            M5 and M7; the top routes with no router violation
 DR-8       West ports met in both modes in the top's run
 RR-1 to    The tests named pass on the RTL; RR-4's limit holds in the
-RR-11      partition (48.7 ps at SS) and at the top; RR-9's spine grid is
-           built, but the top's static drop (16.9%) is still over its limit
+RR-11      partition (48.7 ps at SS) but one pin of the top's tree reaches
+           65.3 ps at SS; RR-9's grid is built, with the top's static drop
+           at 1.89% on VDD and 2.28% on VSS, the latter over its 2.0%
 =========  ================================================================
