@@ -22,7 +22,12 @@ dpr_pipe    b2110b4 to ff4ed53  29 of 30      18 of 20      3
 dpr_pipe    5961f40             30 of 30      20 of 20      0
 chixoy_dpr  ca1afaf             24 of 30      20 of 20      7
 chixoy_dpr  3b08197             28 of 30      20 of 20      2
+chixoy_dpr  f12afb0             27 of 30      20 of 20      3
 ==========  ==================  ============  ============  ===============
+
+The last row is from the top's whole sign-off run on layout t16. Commit
+f12afb0 made the bench write every node of each group it uses, which changed
+the random draws that follow, and a third mutant then survived (section 3).
 
 2. Tests added
 ==============
@@ -51,3 +56,12 @@ Two mutants of the top survive, and no test at the ports can catch them:
   staging register ignores without the valid that travels with an issued
   beat, and a slot is never read and written in the same cycle. A copy with
   every bank's read enable tied to 1 passed all ten top runs.
+
+A third survivor appeared with the bench of commit f12afb0 and has no test
+yet; it is a miss of the bench, listed here:
+
+- ``dpr_crossbar_lane.v`` line 47, bit 597 of the row stuck at 1 at lane 0 of
+  pipe 0, which is bit 2 of row byte 53 (byte 1 of container 13). A lane-0 byte
+  taken from row byte 53 with that bit at 0 would show it; the top bench's
+  streams no longer draw that case. The partition's own bench, whose draw is
+  separate, catches every mutant of its level.

@@ -20,3 +20,4 @@ t12,a9524f0 + M5 straps at 5.4 um (scratch folder; not kept),make LEVEL=chixoy_d
 t13,e775b1a + grid for the partitions' current (scratch folder build/chixoy_dpr_t4),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t4 views,chixoy_dpr,views (GDS merged),0.0,0.0,10.8,28 edges over adjusted capacity; all with free tracks,87,10359.0,79105,M7 pairs over the partitions' middles and M8/M9 meshes of 0.48 um straps at 1.08 um: sign-off IR VDD 16.9% to 2.01% (VSS not finished); sign-off setup passes (t08: -9.2 ps) and hold +10.1 ps; 87 M7 violations at edge pins under the new pairs
 t14,e775b1a + t13 grid + hold margin 4 ps (scratch folder; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t4/margin views,chixoy_dpr,views (GDS merged),0.0,0.0,10.7,35 edges over adjusted capacity; all with free tracks,87,10265.0,77530,sign-off setup and hold as t13 (0.0 / +10.0 ps): the margin stays at 10 ps
 t15,11ddcea + t13 grid + pins clear of the M7 pairs + M5 at 5.4 um + bumps at 21.7 um (scratch folder build/chixoy_dpr_t4/r4),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t4/r4 views,chixoy_dpr,views (GDS merged),0.0,0.0,8.8,19 edges over adjusted capacity; all with free tracks,0,10367.9,77864,sign-off on its files: IR VDD 1.89% at u_pipe2 with 32 feed points a pad (2.21% with 8) and VSS 2.29% east of the monitor keep-out; setup passes (+16.5 ps on flops; 0.0 at a scan lockup latch) and hold +8.3 ps
+t16,d33708c,make views LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=6,chixoy_dpr,views (GDS merged),-0.0,0.0,8.8,19 edges over adjusted capacity; all with free tracks,0,10367.9,77864,committed scripts of t15 plus fill in every row; whole sign-off FAIL on IR VSS 2.28% only (t16_whole_signoff.rst); flat timing passes
