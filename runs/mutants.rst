@@ -61,7 +61,7 @@ A third survivor appeared with the bench of commit f12afb0 and has no test
 yet; it is a miss of the bench, listed here:
 
 - ``dpr_crossbar_lane.v`` line 47, bit 597 of the row stuck at 1 at lane 0 of
-  pipe 0, which is bit 2 of row byte 53 (byte 1 of container 13). A lane-0 byte
+  pipe 0, which is bit 5 of row byte 53 (byte 1 of container 13). A lane-0 byte
   taken from row byte 53 with that bit at 0 would show it; the top bench's
   streams no longer draw that case. The partition's own bench, whose draw is
   separate, catches every mutant of its level.

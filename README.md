@@ -53,14 +53,14 @@ every run with its commit and command.
 | Rate, alternating 16-node tenants | 500 (conflict with requirement 2) | 250, not met | partition bench |
 | Read latency, issue to staging | 6 cycles, equal for every bank | 6, spread 0 | partition bench |
 | Size | about 315,000 cells and 84 SRAMs placed | 352,020 cells (4 x 68,539 + 77,864), 84 SRAMs | p06, t16 |
-| Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 28 / 20 | sign-off p06, t08 |
+| Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 27 / 20 | sign-off p06, t16 |
 
 ## Open items
 
 - Top static IR drop on VSS in the spine's north strip, east of the monitor keep-out, where the top's M6 straps stop at the keep-out (run t16); VDD meets its share.
 - Top clock tree: skew 39.7 ps and insertion 496 ps at SS against the plan's 30 and 350 ps (the top balances its registers to the partitions' flops, 225 ps inside each partition), and one pin at 65.3 ps of slew at SS.
 - Partition budgets: the partition closed against 30% of the period at its ports; the budgets derived from the top's routes (`constraints/dpr_pipe.budget.tcl`) ask 443 ps outside on the PHV inputs, which the partition alone misses by 53 ps (trial p07). Flat timing of both levels, which covers these paths, closes.
-- Two mutants of the top survive and no test at the ports can reach them (`runs/mutants.rst`).
+- Three mutants of the top survive: two that no test at the ports can reach, and one (a crossbar bit of lane 0) that the bench stopped drawing after its last change and that has no test yet (`runs/mutants.rst`).
 - `make signoff` from a clean checkout was not run whole in this release; the sign-off runs above used the builds of the runs named, made by the same make targets.
 
 ## Using the repository
