@@ -16,7 +16,7 @@ SIGNOFF PASS (layout of run p06, sources of commit 4ebc922). The subsystem
 `chixoy_dpr` is **not signed off**. Its whole run on layout t16 (the committed
 scripts of commit d33708c) passes timing, layout, LVS, DRC, equivalence and the
 benches, and fails static IR drop on VSS in the spine's north strip beside the
-monitor keep-out (2.28% against 2.0%). Flat timing of both levels closes in
+monitor keep-out (2.27% against 2.0%). Flat timing of both levels closes in
 all four placements. The project's own checks at the top fail on clock skew and
 insertion delay against the plan's limits and on one clock-tree pin's slew.
 Each miss stands in `signoff/pending` with its figure, and the list below says
@@ -45,7 +45,7 @@ every run with its commit and command.
 | Monitor keep-out | 20 x 20 um, 12 um east of the axis | clear of cells and M1-M7 wires | `make channels`, t16 |
 | Partition start utilization | 56% | 55.8% | p06 |
 | Routing layers | partition M1-M6, top M1-M7 | as specified | sign-off p06, t16 |
-| Static IR drop per rail | 1.0% partition + 2.0% top | partition 0.60% / 0.52%; top VDD 1.89%, VSS 2.28% | sign-off p06; t16 |
+| Static IR drop per rail | 1.0% partition + 2.0% top | partition 0.60% / 0.52%; top VDD 1.89%, VSS 2.27% | sign-off p06; t16 |
 | SLVT share | at most 28% per level | partition 6.9%; top 15.2% | `make slvt_share`, p06, t16 |
 | Clock skew, insertion, SS | 30 ps, 350 ps (plan) | partition 15.6 / 232 ps; top 39.7 / 496 ps | `make clock_tree`, p06, t16 |
 | Clock-tree slew, every corner and mode | 60 ps | partition 48.7 ps at SS; top 65.3 ps at one pin | `make clock_slew`, p06, t16 |
