@@ -222,5 +222,5 @@ DR-8       West ports met in both modes in the top's run
 RR-1 to    The tests named pass on the RTL; RR-4's limit holds in the
 RR-11      partition (48.7 ps at SS) but one pin of the top's tree reaches
            65.3 ps at SS; RR-9's grid is built, with the top's static drop
-           at 1.89% on VDD and 2.28% on VSS, the latter over its 2.0%
+           at 1.89% on VDD and 2.27% on VSS, the latter over its 2.0%
 =========  ================================================================
