@@ -42,12 +42,16 @@ the scan clock on both ``clk`` and ``axi_clk``.
 3. Resets
 =========
 
-Both resets are asynchronous inputs and may be asserted at any time. Each must
-stay low for at least four cycles of its own clock. After ``rst_n`` is
-released, ``phv<p>_ready`` and ``bo<p>_up`` rise after a fixed number of
-``clk`` cycles, given in the interface specification. The receiver of each
-burst link must grant all its buffers as credits when ``bo<p>_up`` rises and
-drop an unfinished stream when it falls.
+Both resets are asynchronous inputs and may be asserted at any time. ``rst_n``
+must stay low for at least eight ``clk`` cycles and ``axi_aresetn`` for at
+least four ``axi_clk`` cycles (interface specification, section 2.2). After
+``rst_n`` is released, ``phv<p>_ready`` and ``bo<p>_up`` rise after a fixed
+number of ``clk`` cycles, given in the interface specification. The receiver of
+each burst link must drop an unfinished stream when ``bo<p>_up`` falls and take
+its earlier credits as void; from the rise of ``bo<p>_up`` it grants each
+buffer once, when the buffer is empty, so buffers that still hold bursts from
+before the reset are granted only as they drain (interface specification,
+section 3.5).
 
 4. Floorplan and power
 ======================

@@ -210,9 +210,14 @@ receiver must grant at least two buffers.
 
 ``bo_up`` is registered and is high from the second rising edge after
 ``rst_n`` goes high until ``rst_n`` goes low again. While it is low the
-partition sends no burst and ignores ``bo_credit``. The receiver grants all its
-buffers as credits once ``bo_up`` is high, and drops a stream that has no
-``bo_last`` when ``bo_up`` falls.
+partition sends no burst and ignores ``bo_credit``. When ``bo_up`` falls, the
+receiver drops a stream that has no ``bo_last`` and takes every credit that it
+granted before as void. From the rise of ``bo_up``, it grants each buffer
+exactly once for each use, and only when the buffer is empty: buffers that are
+empty at the rise are granted then, and buffers that still hold bursts of
+complete streams from before the reset are granted as those bursts leave them.
+A receiver that granted all its buffers at the rise while some still held
+bursts would be sent more bursts than it has buffers.
 
 3.6 Configuration port
 ----------------------
