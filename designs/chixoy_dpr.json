@@ -77,6 +77,7 @@
       "+test=reset_axi",
       "+test=reset_aside",
       "+test=reset_both",
+      "+test=reset_held",
       "+test=random_start",
       "+test=random_start +seed=2"
     ]
