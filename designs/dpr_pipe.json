@@ -57,7 +57,8 @@
       "+test=reset +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=graphs +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
