@@ -29,16 +29,17 @@ AXI4-Lite slave to ``axi_clk``.
 
 The clocks are listed in the following table.
 
-=============  ==========  ===========  =============================================
-Clock          Port        Period       Notes
-=============  ==========  ===========  =============================================
-``core_clk``   ``clk``     0.709 ns     All pipe logic and the spine stations
-``axi_clk``    ``axi_clk`` 1.418 ns     ``clk`` divided by two by the chip's clock
-                                        controller; each rising edge coincides with
-                                        a rising edge of ``clk``
-``scan_clk``   ``clk``,    10.0 ns      Shift mode only
+=============  ============  ===========  =============================================
+Clock          Port          Period       Notes
+=============  ============  ===========  =============================================
+``core_clk``   ``clk``       0.709 ns     All pipe logic and the spine stations
+``axi_clk``    ``axi_clk``   1.418 ns     ``clk`` divided by two by the chip's clock
+                                          controller; each rising edge coincides with
+                                          a rising edge of ``clk``, within the pin
+                                          skew of the integration notes, section 2
+``scan_clk``   ``clk``,      10.0 ns      Shift mode only
                ``axi_clk``
-=============  ==========  ===========  =============================================
+=============  ============  ===========  =============================================
 
 Transfers between ``core_clk`` and ``axi_clk`` are synchronous and timed at
 0.709 ns. No synchronizer sits between the two domains.
@@ -156,17 +157,17 @@ A PHV is accepted, and counted in ``PHV_IN``, at the transfer of its beat 1.
 Each tenant ``t`` (0 to 63) owns 16 graph nodes. A node holds 27 bits, listed
 in the following table.
 
-=========  ============  ======================================================
-Bits       Field         Meaning
-=========  ============  ======================================================
-4:0        ``hv_sel``    Header-validity bit tested at this node
-9:5        ``first``     First container of the span
-14:10      ``last``      Last container of the span
-16:15      ``tail``      Bytes taken from container ``last``, minus one
-20:17      ``next_valid`` Successor when the tested bit is 1
-24:21      ``next_skip`` Successor when the tested bit is 0
-26:25      reserved      Stored and read back, not used
-=========  ============  ======================================================
+=========  ==============  ======================================================
+Bits       Field           Meaning
+=========  ==============  ======================================================
+4:0        ``hv_sel``      Header-validity bit tested at this node
+9:5        ``first``       First container of the span
+14:10      ``last``        Last container of the span
+16:15      ``tail``        Bytes taken from container ``last``, minus one
+20:17      ``next_valid``  Successor when the tested bit is 1
+24:21      ``next_skip``   Successor when the tested bit is 0
+26:25      reserved        Stored and read back, not used
+=========  ==============  ======================================================
 
 The tenant register gives ``enable`` and ``groups``, the number of four-node
 groups in use (1 to 4), so nodes 0 to ``4*groups-1`` exist.
@@ -240,23 +241,23 @@ The word addresses of the partition are listed in the following table. Every
 register is 32 bits. A read of an unlisted address, or a write to one or to
 ``CREDIT_LEVEL``, answers with ``cfg_rsp_err`` = 1 and changes nothing.
 
-===============  =============  ======  ===========================================
-Address          Name           Access  Content
-===============  =============  ======  ===========================================
-0x000 to 0x3FF   ``NODE``       RW      Node ``addr[3:0]`` of tenant ``addr[9:4]``
-0x400 to 0x43F   ``TENANT``     RW      Tenant ``addr[5:0]``: bit 0 ``enable``,
-                                        bits 5:4 ``groups`` minus one
-0x440            ``PHV_IN``     RW      PHVs accepted
-0x441            ``BURST_OUT``  RW      Bursts sent
-0x442            ``DROP_DISABLED`` RW   PHVs dropped, tenant disabled
-0x443            ``DROP_ECC``   RW      PHVs dropped, uncorrectable node
-0x444            ``ECC_CORRECTED`` RW   Nodes fetched by the walker with a
-                                        corrected error
-0x445            ``CREDIT_OVERFLOW`` RW Credits returned past 31
-0x446            ``BEAT_DISCARD`` RW    Beats discarded by the beat phase
-0x447            ``CREDIT_LEVEL`` RO    Credits held, bits 4:0
-0x448            ``ERR_INJECT`` RW      Code bits to flip at the next node write
-===============  =============  ======  ===========================================
+===============  ===================  ======  ===========================================
+Address          Name                 Access  Content
+===============  ===================  ======  ===========================================
+0x000 to 0x3FF   ``NODE``             RW      Node ``addr[3:0]`` of tenant ``addr[9:4]``
+0x400 to 0x43F   ``TENANT``           RW      Tenant ``addr[5:0]``: bit 0 ``enable``,
+                                              bits 5:4 ``groups`` minus one
+0x440            ``PHV_IN``           RW      PHVs accepted
+0x441            ``BURST_OUT``        RW      Bursts sent
+0x442            ``DROP_DISABLED``    RW      PHVs dropped, tenant disabled
+0x443            ``DROP_ECC``         RW      PHVs dropped, uncorrectable node
+0x444            ``ECC_CORRECTED``    RW      Nodes fetched by the walker with a
+                                              corrected error
+0x445            ``CREDIT_OVERFLOW``  RW      Credits returned past 31
+0x446            ``BEAT_DISCARD``     RW      Beats discarded by the beat phase
+0x447            ``CREDIT_LEVEL``     RO      Credits held, bits 4:0
+0x448            ``ERR_INJECT``       RW      Code bits to flip at the next node write
+===============  ===================  ======  ===========================================
 
 A node write stores bits 26:0 of the write data under the check bits that the
 partition computes; bits 31:27 are ignored. A node read returns the corrected
@@ -307,7 +308,11 @@ graph the walker holds or is fetching           invalidated; PHVs whose beat 1 i
                                                 accepted after the response use the
                                                 new values, earlier ones the old or
                                                 the new
-Counter read in the same cycle as a counter    The order is free: the read returns
+``TENANT`` write that changes ``enable``        PHVs of that tenant whose beat 1 is
+                                                accepted after the response see the
+                                                new ``enable``; earlier ones may be
+                                                dropped or sent
+Counter read in the same cycle as a counter     The order is free: the read returns
 event, or ``CREDIT_LEVEL`` read with a credit   the value before or after the event
 or a burst
 Counter event and clearing write, same cycle    The write wins

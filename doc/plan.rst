@@ -138,15 +138,15 @@ request twice.
 
 The clocks are listed in the following table.
 
-============  ==============  ============  ==================================
-Clock         Source          Period        Reaches
-============  ==============  ============  ==================================
-core_clk      port ``clk``    709 ps        Partitions, stations, core side
-axi_clk       port            1,418 ps      AXI side of the slave
+============  ================  ============  ==================================
+Clock         Source            Period        Reaches
+============  ================  ============  ==================================
+core_clk      port ``clk``      709 ps        Partitions, stations, core side
+axi_clk       port              1,418 ps      AXI side of the slave
               ``axi_clk``
-scan_clk      ports ``clk``   10 ns         Every scan flop in shift mode
+scan_clk      ports ``clk``     10 ns         Every scan flop in shift mode
               and ``axi_clk``
-============  ==============  ============  ==================================
+============  ================  ============  ==================================
 
 The chip's clock controller derives ``axi_clk`` from the source of ``clk`` by
 dividing by two and shares it with the AXI master. The constraints define it as

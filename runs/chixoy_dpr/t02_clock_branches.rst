@@ -35,17 +35,17 @@ steps, since 12 left the AXI tree 138 ps short.
 The clock tree stage on the same placement, before and after, is compared in
 the following table (SS, estimated wires).
 
-==============================  ===============  ===============
-Figure                          Before           After
-==============================  ===============  ===============
-Root branches (ps)              about 400 to 620 538.4 to 560.7
-Core register mean (ps)         523.1            511.5
-AXI register mean (ps)          500.5            516.9
-Partition pins (ps)             295.2 to 300.5   292.0 to 297.4
-Spine less partitions (ps)      15.4             4.5
-Setup WNS / TNS                 -126.8 / -17,059 -103.3 / -1,294
-Hold WNS                        -122.9           -25.1
-==============================  ===============  ===============
+==========================  ================  ===============
+Figure                      Before            After
+==========================  ================  ===============
+Root branches (ps)          about 400 to 620  538.4 to 560.7
+Core register mean (ps)     523.1             511.5
+AXI register mean (ps)      500.5             516.9
+Partition pins (ps)         295.2 to 300.5    292.0 to 297.4
+Spine less partitions (ps)  15.4              4.5
+Setup WNS / TNS             -126.8 / -17,059  -103.3 / -1,294
+Hold WNS                    -122.9            -25.1
+==========================  ================  ===============
 
 4. Open
 =======

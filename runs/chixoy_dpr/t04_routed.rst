@@ -45,15 +45,15 @@ net is kept as built after the tree stage (run t05).
 The two runs are compared in the following table (flow figures, slow and
 fast corners, extracted wires after the ECO stage).
 
-===============================  ============  ============
-Figure                           t04           t05
-===============================  ============  ============
-Setup WNS / TNS (ps)             -39.7 / -205  0.0 / 0.0
-Hold WNS (ps)                    +12.2         +13.2
-Router violations                0             0
-Global route overflow (edges)    18            12, all with free tracks
-Cells / area (um2)               74,750 / 9,799  76,495 / 9,926
-===============================  ============  ============
+=============================  ==============  ========================
+Figure                         t04             t05
+=============================  ==============  ========================
+Setup WNS / TNS (ps)           -39.7 / -205    0.0 / 0.0
+Hold WNS (ps)                  +12.2           +13.2
+Router violations              0               0
+Global route overflow (edges)  18              12, all with free tracks
+Cells / area (um2)             74,750 / 9,799  76,495 / 9,926
+=============================  ==============  ========================
 
 Sign-off timing of t04 (``--only timing``, ``build/so_top_timing``, stopped
 once t05 was routed) failed slack with

@@ -22,14 +22,14 @@ again, on the routed database of t07.
 The repair sized the new buffer to ``BUFx6f`` (19.2 ps, was 48.0 ps), and
 the routed top improved as the following table shows.
 
-==================================  ==============  ==============
-Figure                              t07             t08
-==================================  ==============  ==============
-Setup WNS / TNS, flow (ps)          -13.1 / -1388.6 -1.4 / -15.0
-Hold WNS, flow (ps)                 +9.9            +9.9
-Router violations after the ECO     0               0
-Cells / area (um2)                  81,119 / 10,473 81,082 / 10,462
-==================================  ==============  ==============
+===============================  ===============  ===============
+Figure                           t07              t08
+===============================  ===============  ===============
+Setup WNS / TNS, flow (ps)       -13.1 / -1388.6  -1.4 / -15.0
+Hold WNS, flow (ps)              +9.9             +9.9
+Router violations after the ECO  0                0
+Cells / area (um2)               81,119 / 10,473  81,082 / 10,462
+===============================  ===============  ===============
 
 Three further runs tried to take the last 1.4 ps, and each gave the same
 ECO figures, so none was kept:

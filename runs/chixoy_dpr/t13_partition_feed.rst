@@ -2,9 +2,9 @@
 .. t13_partition_feed.rst   Run t13: top grid sized for the partitions' current
 .. ============================================================================
 
-=================================================
+===================================================
 Run t13: top grid sized for the partitions' current
-=================================================
+===================================================
 
 Scratch run in build/chixoy_dpr_t4, from synthesis, on commit e775b1a with
 the new grid and bump scripts; the final files in build/chixoy_dpr were

@@ -14,12 +14,12 @@ buffer on each side of the pin register's enable multiplexer, so moving
 the buffer after the multiplexer onto the data input would not have
 shortened them. A smaller hold margin would take delay off both.
 
-==================================  ==============  ==============
-Figure                              t13             t14
-==================================  ==============  ==============
-Setup / hold, sign-off (ps)         0.0 / +10.1     0.0 / +10.0
-Setup / hold, flow after ECO (ps)   0.0 / +10.8     0.0 / +10.7
-Cells / area (um2)                  79,105 / 10,359 77,530 / 10,265
-==================================  ==============  ==============
+=================================  ===============  ===============
+Figure                             t13              t14
+=================================  ===============  ===============
+Setup / hold, sign-off (ps)        0.0 / +10.1      0.0 / +10.0
+Setup / hold, flow after ECO (ps)  0.0 / +10.8      0.0 / +10.7
+Cells / area (um2)                 79,105 / 10,359  77,530 / 10,265
+=================================  ===============  ===============
 
 Sign-off timing passed with either margin, so the margin stays at 10 ps.
