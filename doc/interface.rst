@@ -213,7 +213,8 @@ receiver must grant at least two buffers.
 ``rst_n`` goes high until ``rst_n`` goes low again. While it is low the
 partition sends no burst and ignores ``bo_credit``. When ``bo_up`` falls, the
 receiver drops a stream that has no ``bo_last`` and takes every credit that it
-granted before as void. From the rise of ``bo_up``, it grants each buffer
+granted before as void. The bursts of the dropped stream leave their buffers,
+which are empty from the fall. From the rise of ``bo_up``, it grants each buffer
 exactly once for each use, and only when the buffer is empty: buffers that are
 empty at the rise are granted then, and buffers that still hold bursts of
 complete streams from before the reset are granted as those bursts leave them.
@@ -419,7 +420,9 @@ above and were not measured.
 
 A credit counts only in a cycle in which ``bo<p>_up`` is high at the pins.
 While ``bo<p>_up`` is low, ``bo<p>_credit`` is ignored and ``bo<p>_valid`` is
-low.
+low. The receiver rule of section 3.5 holds at the pins of each pipe, with
+``bo<p>_up`` and ``bo<p>_credit`` in place of ``bo_up`` and ``bo_credit``.
+Credits still in the spine when ``bo<p>_up`` falls are void with the others.
 
 4.3 Resets of the subsystem
 ---------------------------

@@ -23,11 +23,17 @@ dpr_pipe    5961f40             30 of 30      20 of 20      0
 chixoy_dpr  ca1afaf             24 of 30      20 of 20      7
 chixoy_dpr  3b08197             28 of 30      20 of 20      2
 chixoy_dpr  f12afb0             27 of 30      20 of 20      3
+dpr_pipe    e835a33             30 of 30      20 of 20      0
+chixoy_dpr  cc709eb             28 of 30      20 of 20      2
 ==========  ==================  ============  ============  ===============
 
-The last row is from the top's whole sign-off run on layout t16. Commit
-f12afb0 made the bench write every node of each group it uses, which changed
-the random draws that follow, and a third mutant then survived (section 3).
+The row of f12afb0 is from the top's whole sign-off run on layout t16. That
+commit made the bench write every node of each group it uses, which changed
+the random draws that follow, and a third mutant then survived. The last two
+rows are from ``--only design,bench,coverage,mutants`` runs on the benches
+with the receiver rule of the interface specification, section 3.5, and the
+partition's ``graphs`` run and the top's ``reset_held`` run added
+(runs/dpr_pipe/walker_cases.rst and runs/chixoy_dpr/link_cases.rst).
 
 2. Tests added
 ==============
@@ -57,11 +63,11 @@ Two mutants of the top survive, and no test at the ports can catch them:
   beat, and a slot is never read and written in the same cycle. A copy with
   every bank's read enable tied to 1 passed all ten top runs.
 
-A third survivor appeared with the bench of commit f12afb0 and has no test
-yet; it is a miss of the bench, listed here:
-
-- ``dpr_crossbar_lane.v`` line 47, bit 597 of the row stuck at 1 at lane 0 of
-  pipe 0, which is bit 5 of row byte 53 (byte 1 of container 13). A lane-0 byte
-  taken from row byte 53 with that bit at 0 would show it; the top bench's
-  streams no longer draw that case. The partition's own bench, whose draw is
-  separate, catches every mutant of its level.
+A third survivor appeared with the bench of commit f12afb0:
+``dpr_crossbar_lane.v`` line 47, a bit of the row stuck at 1 in pipe 0, which
+this record first placed at lane 0. Its first failing line under the
+sign-off's mutant run matches that of a copy of the RTL with row bit 597
+stuck at 1 at lane 15. The top bench's ``reset_held`` run (commit cc709eb)
+now takes every row byte to every lane of every pipe with each bit at 0 and
+at 1, and catches it; copies with the bit stuck at lane 0 and at lane 15 both
+fail that run.
