@@ -18,6 +18,16 @@ create_generated_clock -name axi_clk -source [get_ports clk] -master_clock core_
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The two clock pins are driven over separate routes, so their rising edges
+# may differ by up to the integration limit of 20 ps, either way
+# (integration notes, section 2). Transfers between the domains carry it in
+# both directions on top of the uncertainty above.
+set pin_skew 20
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+    set_clock_uncertainty -from $launch -to $capture -setup [expr {21 + $pin_skew}]
+    set_clock_uncertainty -from $launch -to $capture -hold  [expr {8 + $pin_skew}]
+}
+
 # Clock-pin slew: the sign-off's limit at the typical corner, held here at
 # every corner, since the tree is built to meet it at the slow one.
 set_max_transition -clock_path 60 [all_clocks]

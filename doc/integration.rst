@@ -36,7 +36,12 @@ macros have a single timing view, which the constraints derate by 10%.
 ``axi_clk`` must be ``clk`` divided by two, from the same source, with each
 rising edge coincident with a rising edge of ``clk``, and shared with the AXI
 master. The subsystem times transfers between the two domains at one ``clk``
-period and has no synchronizer between them. In shift mode the tester drives
+period and has no synchronizer between them. The rising edges of the two
+clocks at the subsystem's pins may differ by at most 20 ps, either way, at
+every corner; this is an integration limit on the chip's clock controller and
+its routes. The functional constraints add it to the setup and hold
+uncertainty between ``core_clk`` and ``axi_clk`` in both directions. In shift
+mode the same limit holds between the two pins. In shift mode the tester drives
 the scan clock on both ``clk`` and ``axi_clk``.
 
 3. Resets

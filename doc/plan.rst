@@ -151,7 +151,10 @@ scan_clk      ports ``clk``     10 ns         Every scan flop in shift mode
 The chip's clock controller derives ``axi_clk`` from the source of ``clk`` by
 dividing by two and shares it with the AXI master. The constraints define it as
 a clock generated from ``clk`` at the ``axi_clk`` port, so the AXI ports are
-timed against the clock that the master uses. A divider inside the subsystem
+timed against the clock that the master uses. The two clocks reach their pins over
+separate routes, so their rising edges may differ there; the integration notes
+(section 2) bound that skew at 20 ps either way, and the functional
+constraints add it to the uncertainty of the transfers between the domains. A divider inside the subsystem
 would place the slave's phase on either of two ``clk`` edges after its reset,
 and would clock the AXI logic at 709 ps while it was timed at 1,418 ps.
 

@@ -122,6 +122,12 @@ foreach half {north south} {
     }
     set half_net [clock_buffer $branch_net $clock_partition_buffer clock_partitions_$half \
         [list $spine_axis $row_y] $pins]
+
+    # A repeater halfway along the spine axis: on the full 100 um the
+    # north half buffer's input reached 65.3 ps of slew at SS (run t16).
+    set half_buffer [[[[$block findNet $half_net] getFirstOutput] getInst] getName]
+    clock_buffer $branch_net $clock_partition_buffer clock_partitions_${half}_repeater \
+        [list $spine_axis [expr {($centreline + $row_y) / 2}]] [list $half_buffer/A]
     foreach pin $pins {
         lassign [[$block findITerm $pin] getAvgXY] found pin_x pin_y
         set pin_x [flow_dbu_to_um $pin_x]

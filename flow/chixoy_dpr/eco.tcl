@@ -75,3 +75,63 @@ puts "eco: $inserted port buffers inserted, $kept in place"
 # and partition branches are held by dont_touch, so only data paths change.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold  -hold_margin  $hold_margin
+
+# ----------------------------------------------------------------------------
+# Last repair, aimed at sign-off's reading of the port paths
+# ----------------------------------------------------------------------------
+
+# This session picks one reference register of the port budgets for both
+# corners, and sign-off one for each; sign-off read the north inputs up to
+# 10 ps later than this session did (run t17: +3.8 ps here, -6.0 ps in
+# sign-off at phv3_data[8]). The north and south budgets are aimed tighter
+# by the port margin until the constraints are read again below.
+set outside [at_mean_arrival core_clk]
+foreach {ports budget} {phv* 320 bo* 250} {
+    set aimed [expr {$budget + $eco_port_margin}]
+    set_input_delay  {*}$outside -max $aimed [get_ports -filter "direction == input"  $ports]
+    set_output_delay {*}$outside -max $aimed [get_ports -filter "direction == output" $ports]
+}
+
+# Hold buffers that earlier stages put on those paths stay, since no repair
+# takes them out (run t19: 92 ps of them at SS on phv2_data[229], whose hold
+# slack at FF was 66.6 ps). Each path under the setup margin at the slow
+# corner gives back the hold buffer with the most hold slack through it at
+# the fast corner, where that is above the limit. Hold repair then mends any
+# endpoint that this left short, and a last setup pass sizes the rest.
+proc eco_hold_slack {pin} {
+    set ends [find_timing_paths -path_delay min -through [get_pins $pin] -scene fast \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return ""
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+
+set given_back {}
+set late_ends [find_timing_paths -path_delay max -scene slow -slack_max $eco_setup_margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+foreach end $late_ends {
+    set best       ""
+    set best_slack $eco_hold_give_back
+    foreach point [get_property $end points] {
+        set name [get_full_name [get_property $point pin]]
+        if {![regexp {^(hold[0-9]+)/Y$} $name -> inst] || $inst in $given_back} continue
+        set slack [eco_hold_slack $name]
+        if {$slack ne "" && $slack > $best_slack} {
+            set best       $inst
+            set best_slack $slack
+        }
+    }
+    if {$best ne ""} {
+        lappend given_back $best
+    }
+}
+puts "eco: [llength $late_ends] paths under the setup margin, [llength $given_back] hold buffers given back"
+if {[llength $given_back]} {
+    remove_buffers {*}[get_cells $given_back]
+    repair_timing -hold -hold_margin $hold_margin
+}
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+
+# The constraints as written, for the routing and reports that follow
+flow_read_constraints

@@ -248,7 +248,7 @@ tapcell -distance $tap_distance \
 
 # Sign-off feeds a partition's supply current at the middle of each of its
 # M6 supply pins, some 9 mA a pin and rail, and an M6 pin has 1.3 ohm/um.
-# So one M7 pair, ground west and power east, straddles the middle of every
+# So one M7 pair, power west and ground east, straddles the middle of every
 # partition column, and the pitch divides the distance between the columns.
 set middles {}
 foreach inst [$block getInsts] {
@@ -268,6 +268,24 @@ set m7_offset [expr {fmod([lindex $middles 0] - ($m7_width + $m7_gap) / 2, $m7_p
 dict set straps M7 [list $m7_width $m7_pitch $m7_offset $m7_gap]
 puts [format "floorplan: M7 pairs at pitch %.3f, offset %.3f, around x %s" \
     $m7_pitch $m7_offset [join $middles ", "]]
+
+# ----------------------------------------------------------------------------
+# Ground strap beside the keep-out
+# ----------------------------------------------------------------------------
+
+# The keep-out cuts every strap that it touches. The first ground strap of
+# M5 east of it stood on its east edge, so the spine's north strip there
+# took ground over the M1 and M2 rails from 5 um further east, and the drop
+# on VSS peaked at 2.27% (run t16). The M5 lattice moves east by the least
+# amount that puts a ground strap just outside that edge; the M7 pair there
+# has its ground strap on the east side (grid.tcl).
+set keep_east [expr {$spine_axis + $keepout_offset + $keepout_size}]
+lassign [dict get $straps M5] m5_width m5_pitch m5_offset m5_gap
+set target    [expr {$keep_east + $keepout_strap_clearance + $m5_width / 2}]
+set shift     [expr {fmod(fmod($target - $m5_offset, $m5_pitch) + $m5_pitch, $m5_pitch)}]
+set m5_offset [expr {round(($m5_offset + $shift) * 1000) / 1000.0}]
+dict set straps M5 [list $m5_width $m5_pitch $m5_offset $m5_gap]
+puts [format "floorplan: M5 straps moved %.3f um east, a ground strap centred at %.3f um" $shift $target]
 
 # ----------------------------------------------------------------------------
 # Pins

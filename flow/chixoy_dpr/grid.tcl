@@ -19,8 +19,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 
 dict for {layer strap} $straps {
     lassign $strap width pitch offset gap
+    set first [expr {$layer in $strap_first_power ? "POWER" : "GROUND"}]
     add_pdn_stripe -grid top -layer $layer -width $width -pitch $pitch -offset $offset \
-        -spacing $gap
+        -spacing $gap -starts_with $first
 }
 
 # M6 to M7 and M8 to M9 need wider cut pitches than pdngen's own, or the

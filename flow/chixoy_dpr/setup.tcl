@@ -58,6 +58,9 @@ set keepout_offset   12.0
 set keepout_size     20.0
 set keepout_layers   {M1 M2 M3 M4 M5 M6 M7}
 
+# A ground strap of M5 stands this far east of the keep-out
+set keepout_strap_clearance 0.2
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -81,17 +84,22 @@ set south_groups     {bo2 bo0 bo1 bo3}
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Straps: width, pitch, offset of the first ground strap's centre, and the
-# gap from each ground strap to its power strap. M5 and M6 serve the spine's
-# cells. The M7 pitch is a target: floorplan.tcl fits it and the offset to
-# the partitions. M8 and M9 are meshes of straps under 0.5 um wide, which
-# need only 0.04 um of spacing.
+# Straps: width, pitch, offset of the first strap's centre, and the gap
+# between the two straps of a pair. M5 and M6 serve the spine's cells. The
+# M7 pitch is a target: floorplan.tcl fits it and the offset to the
+# partitions. M8 and M9 are meshes of straps under 0.5 um wide, which need
+# only 0.04 um of spacing. Each pair starts with its ground strap, but on
+# M7 with its power strap: the M7 pair that stands on the keep-out's east
+# edge then keeps its ground strap outside it, where the drop on VSS peaked
+# at 2.27% (run t16), and the power strap that the keep-out cuts has a
+# power bump above the strip.
 set straps [dict create \
     M5  {0.120  5.4    1.200  2.580} \
     M6  {0.288 10.8    1.200  5.112} \
     M7  {0.544 10.8    0.0    0.100} \
     M8  {0.480  1.080  0.240  0.060} \
     M9  {0.480  1.080  0.240  0.060}]
+set strap_first_power {M7}
 
 # Supply bumps alternate between the rails on a square lattice of about the
 # bump pitch; bumps.tcl fits the pitch to the partition columns and the die
@@ -122,8 +130,17 @@ set signal_layers     {M2 M7}
 set clock_layers      {M4 M7}
 set route_adjustment  0.25
 set place_density     0.55
-set hold_margin       0.010
-set setup_margin      0.0
+
+# Repair margins are in the SDC's unit, ps. Hold repair pads the ends that
+# meet hold narrowly on its own (RSZ-9495). The ECO's last setup pass aims
+# past zero by the setup margin and tightens the north and south port
+# budgets by the port margin, and it gives back a hold buffer only where
+# the hold slack through it at FF is above the last figure.
+set hold_margin        0.0
+set setup_margin       0.0
+set eco_setup_margin   12.0
+set eco_port_margin    12.0
+set eco_hold_give_back 30.0
 
 # ----------------------------------------------------------------------------
 # Clock tree
