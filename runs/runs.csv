@@ -21,3 +21,9 @@ t13,e775b1a + grid for the partitions' current (scratch folder build/chixoy_dpr_
 t14,e775b1a + t13 grid + hold margin 4 ps (scratch folder; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t4/margin views,chixoy_dpr,views (GDS merged),0.0,0.0,10.7,35 edges over adjusted capacity; all with free tracks,87,10265.0,77530,sign-off setup and hold as t13 (0.0 / +10.0 ps): the margin stays at 10 ps
 t15,11ddcea + t13 grid + pins clear of the M7 pairs + M5 at 5.4 um + bumps at 21.7 um (scratch folder build/chixoy_dpr_t4/r4),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t4/r4 views,chixoy_dpr,views (GDS merged),0.0,0.0,8.8,19 edges over adjusted capacity; all with free tracks,0,10367.9,77864,sign-off on its files: IR VDD 1.89% at u_pipe2 with 32 feed points a pad (2.21% with 8) and VSS 2.29% east of the monitor keep-out; setup passes (+16.5 ps on flops; 0.0 at a scan lockup latch) and hold +8.3 ps
 t16,d33708c,make views LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=6,chixoy_dpr,views (GDS merged),-0.0,0.0,8.8,19 edges over adjusted capacity; all with free tracks,0,10367.9,77864,committed scripts of t15 plus fill in every row; whole sign-off FAIL on IR VSS 2.28% only (t16_whole_signoff.rst); flat timing passes
+t17,2567e65 + keep-out straps (M5 and M7 moved east) + clock-half repeaters + pin-skew uncertainty (scratch folder build/chixoy_dpr_t5; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t5 views,chixoy_dpr,views (GDS merged),3.8,0.0,7.6,all edges with free tracks,0,10690.1,82059,sign-off IR VSS 1.52% (keep-out strip cured) but VDD 2.27% at u_pipe2: the M7 pairs 0.28 um off the partitions' middles; sign-off setup -6.0 ps at phv3_data[8] (3 endpoints) against +3.8 ps in the flow; clock slew 56.2 ps at SS; flat setup -0.22 ps
+t18,t17 + double-width trunk clock nets (scratch folder; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t18 views,chixoy_dpr,views (GDS merged),-1.8,-2.6,10.2,all edges with free tracks,0,10684.5,82653,trunk rule cut the spine's mean latency by 19 ps but the partition balance then delayed the branches back and left the spine 13.4 ps early (one delay buffer a step)
+t19,2ab40dd + M7 pairs power-first and only M5 moved + hold margin 0 + ECO setup pass at 12 ps (scratch folder; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t19 views,chixoy_dpr,views (GDS merged),3.7,0.0,10.4,46 edges over adjusted capacity; all with free tracks,0,10258.4,78072,sign-off IR VDD 1.91% (u_pipe3) and VSS 1.98% (u_pipe2); keep-out strip 0.99%; sign-off setup -7.8 ps at phv2_data[229] (80 endpoints): the north inputs of the south pipes' stations carry 92 ps of hold buffers at SS
+t20 to t22,t19 + placement regions for the pin stations (scratch folders; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t2x views,chixoy_dpr,global route (t20 t21) or placement (t22),-374.7 (t22 placed),-819555.3 (t22 placed),,t20 and t21 failed global route,not run,,,bands of 50 and 30 um: 13789 nets across 4501 tracks at the north band's edge; bands of 100 um: congestion at u_pipe1's pins; region for the south pipes' PHV pin stations alone: the north pipes' stations moved south and placed timing fell to -374.7 ps
+t23,t19 + hold buffers given back in the ECO (scratch folder; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t23 views,chixoy_dpr,views (GDS merged),3.7,0.0,10.4,46 edges over adjusted capacity; all with free tracks,0,10251.5,77989,374 hold buffers given back; sign-off setup -8.1 ps at phv2_data[229] (65 endpoints): the flow's own reading put that path above the margin
+t24,t23 + port budgets aimed 12 ps tighter in the ECO (scratch folder; scripts committed as 4b4846e),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t24 views,chixoy_dpr,views (GDS merged),3.7,0.0,10.4,46 edges over adjusted capacity; all with free tracks,0,10233.9,77688,854 hold buffers given back and 470 put in again; sign-off setup +7.0 ps and hold +10.4 ps (--only parasitics and slack)

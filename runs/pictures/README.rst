@@ -14,5 +14,5 @@ following table.
 Picture           Run     Commit       Command
 ================  ======  ===========  ==================================================================
 dpr_pipe.png      p06     3053a14      ``PICTURE_RESOLUTION=0.4 make picture LEVEL=dpr_pipe STAGE=route``
-chixoy_dpr.png    t08     8ad3865      ``PICTURE_RESOLUTION=0.9 make picture LEVEL=chixoy_dpr STAGE=route``
+chixoy_dpr.png    t25     4b4846e      ``PICTURE_RESOLUTION=0.9 make picture LEVEL=chixoy_dpr STAGE=route``
 ================  ======  ===========  ==================================================================
