@@ -12,7 +12,7 @@ Chixoy-DPR design review
 The plan was reviewed against the Chixoy-DPR requirements before design work
 began, by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix taken into the plan, and the test or run
-that answers it. Section 3 gives what those tests and runs showed.
+that answers it. Section 4 gives what those tests and runs showed.
 
 .. list-table::
    :header-rows: 1
@@ -196,12 +196,91 @@ is in the specification's text.
        contents then either old or new.
      - Top bench run ``test=reset_axi``.
 
-3. Results
+3. Second review of the plan
+============================
+
+The plan and the specification were read once more against the requirements,
+working six further cases through them. Each held for the plan of record,
+which cleared the held graph only on graph writes, kept 432 bits of decoded
+nodes, ended a walk only at a successor not greater than the node, had the
+receiver grant all its buffers when ``bo<p>_up`` rose, and left the skew
+between the two clock pins unbounded. The cases and their answers are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - SR-1
+     - A write that raises a tenant's ``groups`` leaves the held graph valid,
+       so the next PHV of that tenant walks into node registers that were
+       never loaded for it.
+     - high
+     - None needed in the RTL: a ``TENANT`` write to the tenant held or
+       being fetched clears the held graph (interface specification,
+       section 3.9).
+     - Partition bench run ``test=graphs``: the write swept over 42 cycle
+       offsets around a fetch.
+   * - SR-2
+     - The ``clk`` and ``axi_clk`` pins are driven over separate routes, and
+       a skew between them that no check contains takes the hold or setup
+       margin of the transfers between the domains.
+     - high
+     - An integration limit of 20 ps either way between the two pins
+       (integration notes, section 2), added to the setup and hold
+       uncertainty between ``core_clk`` and ``axi_clk`` in both directions
+       in the functional constraints.
+     - Sign-off timing of the top in ``func``; the hold margin between the
+       two trees in ``shift``.
+   * - SR-3
+     - A node write that lands while the tenant's groups are fetched, with
+       another tenant held, lets the fetched graph with the old node become
+       the held one.
+     - high
+     - None needed in the RTL: the held tenant is set when a fetch starts, so
+       the write clears it (finding RR-1).
+     - Partition bench run ``test=graphs``: node writes in each group swept
+       over 42 cycle offsets, for ``groups`` of 2 to 4.
+   * - SR-4
+     - A held graph without error status lets later PHVs of the tenant walk
+       an uncorrectable node unflagged.
+     - high
+     - None needed in the RTL: the held graph keeps one uncorrectable flag
+       per node, and walks from it apply the drop rule.
+     - Partition bench run ``test=graphs``: two to five PHVs back to back
+       over the uncorrectable node.
+   * - SR-5
+     - After a reset of the subsystem, a receiver that grants all its
+       buffers while some still hold bursts from before the reset is sent
+       more bursts than it has buffers.
+     - high
+     - The rule is restated: when ``bo_up`` falls, earlier credits are void;
+       from its rise, each buffer is granted once, when it is empty
+       (interface specification, section 3.5). The benches' receivers follow
+       it and fail on an overrun.
+     - Partition bench run ``test=graphs`` and top bench run
+       ``test=reset_held``: resets at their minimum length with receivers
+       holding bursts.
+   * - SR-6
+     - A successor at or above ``4*groups`` makes one tenant's output depend
+       on the node registers of the tenant before it.
+     - medium
+     - None needed in the RTL or the model: a walk ends at such a successor
+       (interface specification, section 3.4).
+     - Partition bench run ``test=graphs``: every ``groups`` of 1 to 3 with
+       every successor from ``4*groups`` to 15, after a 16-node tenant.
+
+4. Results
 ==========
 
 The results of the tests and runs named above are listed in the following
-table, from the partition's whole sign-off run on layout p06, the top's whole
-run on layout t16, and the project's own checks on those layouts.
+table, from the partition's whole sign-off runs on layout p06, the top's
+whole run on layout t25, and the project's own checks on those layouts.
 
 =========  ================================================================
 ID         Result
@@ -219,8 +298,20 @@ DR-6       ``test=registers`` and ``test=ecc`` pass, and gate-level runs pass
 DR-7       2,276 north pins placed at 12.3, 8.8 and 5.9 pins per micron on M3,
            M5 and M7; the top routes with no router violation
 DR-8       West ports met in both modes in the top's run
-RR-1 to    The tests named pass on the RTL; RR-4's limit holds in the
-RR-11      partition (48.7 ps at SS) but one pin of the top's tree reaches
-           65.3 ps at SS; RR-9's grid is built, with the top's static drop
-           at 1.89% on VDD and 2.27% on VSS, the latter over its 2.0%
+RR-1 to    The tests named pass on the RTL; RR-4's limit holds at both
+RR-11      levels (partition 48.7 ps, top 57.4 ps at SS, run t25); RR-9's
+           grid is built, with the top's static drop at 1.90% on VDD and
+           1.98% on VSS (run t25)
+SR-1,      ``test=graphs`` passes on the RTL; each case's check failed on a
+SR-3,      copy of the RTL without the rule that it tests
+SR-4,
+SR-6
+SR-2       The functional constraints carry the 20 ps pin skew, and the
+           top's timing in ``func`` passes with it (run t25). The ``shift``
+           constraints have one clock on both pins and do not carry it; a
+           timing session on the layout of t25 with the two trees as
+           separate clocks gave 35.0 ps of hold slack between them at FF, a
+           measurement that no standing check repeats
+SR-5       ``test=graphs`` and ``test=reset_held`` pass; with the old rule,
+           both benches' overrun checks fail
 =========  ================================================================

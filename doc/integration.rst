@@ -40,9 +40,13 @@ period and has no synchronizer between them. The rising edges of the two
 clocks at the subsystem's pins may differ by at most 20 ps, either way, at
 every corner; this is an integration limit on the chip's clock controller and
 its routes. The functional constraints add it to the setup and hold
-uncertainty between ``core_clk`` and ``axi_clk`` in both directions. In shift
-mode the same limit holds between the two pins. In shift mode the tester drives
-the scan clock on both ``clk`` and ``axi_clk``.
+uncertainty between ``core_clk`` and ``axi_clk`` in both directions.
+
+In shift mode the tester drives the scan clock on both ``clk`` and
+``axi_clk``, and the same limit holds between the two pins. The shift
+constraints define one clock on both pins and so do not carry the skew; on
+the layout of run t25, a timing session with the two trees as separate clocks
+gave at least 35.0 ps of hold slack between them at FF and 65.4 ps at SS.
 
 3. Resets
 =========
