@@ -48,7 +48,11 @@ Transfers between ``core_clk`` and ``axi_clk`` are synchronous and timed at
 ----------
 
 The resets are listed in the following table. A reset shorter than its
-minimum length has an unspecified effect.
+minimum length has an unspecified effect. The resets act in functional
+operation, with ``scan_en`` and ``test_mode`` at 0: the scan flops have no
+reset of their own and take their reset value through their data input, so
+while ``scan_en`` is 1 they shift instead. A reset counts toward its minimum
+length only in cycles in which ``scan_en`` and ``test_mode`` are 0.
 
 ==================  =========  ===================  ================  ============================
 Reset               Level      Kind                 Minimum length    Clears
