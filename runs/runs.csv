@@ -27,3 +27,4 @@ t19,2ab40dd + M7 pairs power-first and only M5 moved + hold margin 0 + ECO setup
 t20 to t22,t19 + placement regions for the pin stations (scratch folders; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t2x views,chixoy_dpr,global route (t20 t21) or placement (t22),-374.7 (t22 placed),-819555.3 (t22 placed),,t20 and t21 failed global route,not run,,,bands of 50 and 30 um: 13789 nets across 4501 tracks at the north band's edge; bands of 100 um: congestion at u_pipe1's pins; region for the south pipes' PHV pin stations alone: the north pipes' stations moved south and placed timing fell to -374.7 ps
 t23,t19 + hold buffers given back in the ECO (scratch folder; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t23 views,chixoy_dpr,views (GDS merged),3.7,0.0,10.4,46 edges over adjusted capacity; all with free tracks,0,10251.5,77989,374 hold buffers given back; sign-off setup -8.1 ps at phv2_data[229] (65 endpoints): the flow's own reading put that path above the margin
 t24,t23 + port budgets aimed 12 ps tighter in the ECO (scratch folder; scripts committed as 4b4846e),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t24 views,chixoy_dpr,views (GDS merged),3.7,0.0,10.4,46 edges over adjusted capacity; all with free tracks,0,10233.9,77688,854 hold buffers given back and 470 put in again; sign-off setup +7.0 ps and hold +10.4 ps (--only parasitics and slack)
+t25,4b4846e (sign-off sources e3b4bf3),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 views,chixoy_dpr,views (GDS merged),3.7,0.0,10.4,46 edges over adjusted capacity; all with free tracks,0,10233.9,77688,same netlist and layout as t24; whole sign-off PASS (29 passed): setup +7.0 ps and hold +10.4 ps; IR VDD 1.90% and VSS 1.98%; clock slew 57.4 ps; flat timing passes with per-bank read slack 347.0 to 405.5 ps at SS

@@ -1,19 +1,19 @@
 name,figure,value
 chixoy_dpr,bench_cycles,8005
 chixoy_dpr,bench_phv_per_kcycle,500
-chixoy_dpr,cell_area_um2,10367.9
+chixoy_dpr,cell_area_um2,10233.9
 chixoy_dpr,core_area_um2,151469
 chixoy_dpr,die_area_um2,151669
 chixoy_dpr,excepted_endpoints,24
 chixoy_dpr,exceptions,10
-chixoy_dpr,hold_slack_ns,0.008298
+chixoy_dpr,hold_slack_ns,0.010404
 chixoy_dpr,max_delays_ns,2.127
 chixoy_dpr,period_ns,0.709
-chixoy_dpr,power_mw,965.122
-chixoy_dpr,setup_slack_ns,0
-chixoy_dpr,synth_cells,37352
+chixoy_dpr,power_mw,964.43
+chixoy_dpr,setup_slack_ns,0.006991
+chixoy_dpr,synth_cells,37338
 chixoy_dpr,timed_endpoints,65234
-chixoy_dpr,wire_length_um,1.32539e+06
+chixoy_dpr,wire_length_um,1.32292e+06
 dpr_pipe,bench_cycles,4379
 dpr_pipe,bench_phv_per_kcycle,500.3
 dpr_pipe,bench_phv_per_kcycle_large,250

@@ -11,19 +11,18 @@ AXI4-Lite slave for graph writes, readback and tenant enables.
 
 <img src="runs/pictures/chixoy_dpr.png" width="300" alt="Routed layout of chixoy_dpr">
 
-**Status.** The partition `dpr_pipe` is signed off: its whole sign-off run gives
-SIGNOFF PASS (layout of run p06, sources of commit 4ebc922). The subsystem
-`chixoy_dpr` is **not signed off**. Its whole run on layout t16 (the committed
-scripts of commit d33708c) passes timing, layout, LVS, DRC, equivalence and the
-benches, and fails static IR drop on VSS in the spine's north strip beside the
-monitor keep-out (2.27% against 2.0%). Flat timing of both levels closes in
-all four placements. The project's own checks at the top fail on clock skew and
-insertion delay against the plan's limits and on one clock-tree pin's slew.
-Each miss stands in `signoff/pending` with its figure, and the list below says
-what else is open. The requirements' rate for alternating 16-node tenants
-cannot be met by four single-port graph memories and is recorded at 250 PHVs
-per 1,000 cycles. The figures below come from the runs named; runs p06 and t16
-are the ones in the hand-off.
+**Status.** Both levels are signed off. The partition `dpr_pipe` gives
+SIGNOFF PASS on layout p06 with the bench of commit 2ab40dd (twelve runs), and
+the subsystem `chixoy_dpr` gives SIGNOFF PASS on layout t25 (scripts of commit
+4b4846e, sources of commit e3b4bf3; `runs/chixoy_dpr/t25_whole_signoff.rst`).
+Flat timing of both levels closes in all four placements. The project's own
+checks at the top fail only on clock skew and insertion delay against the
+plan's limits. Each miss stands in `signoff/pending` with its figure, and the
+list below says what else is open. The requirements' rate for alternating
+16-node tenants cannot be met by four single-port graph memories and is
+recorded at 250 PHVs per 1,000 cycles. The RTL is frozen at commit f23312e;
+no RTL change has been made since. The figures below come from the runs
+named; runs p06 and t25 are the ones in the hand-off.
 
 ## Targets and results
 
@@ -32,35 +31,37 @@ every run with its commit and command.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | partition PASS; top FAIL on IR drop | p06; t16 |
-| Core clock at SS, setup | 709 ps, slack >= 0 | partition +38.9 ps; top met | sign-off p06; t16 |
-| Hold at SS and FF | slack >= 0 | partition +12.2 ps; top met | sign-off p06; t16 |
-| Flat timing, both levels, four placements | slack >= 0 | setup 0.00 ps, hold +14.5 ps (func, SS); func FF, shift SS and FF met | `make flat_timing`, t16 |
-| Read slack per bank, flat, SS | >= 0 | 347.0 ps (sideband bank) to 405.5 ps, equal in all four placements | `make flat_timing`, t16 |
-| AXI4-Lite clock | 705 MHz, derived from clk | generated clock at the `axi_clk` port; met | sign-off t16 |
-| Scan shift | 100 MHz | met, +493 ps flat at SS | t16 |
-| Port budgets N / S / W | 320 / 250 / 700 ps | as specified (sdc check passes), met | sign-off t16 |
-| Outline | near square, 0.9 to 1.1 | 371.5 x 408.2 um, 1.10 height over width | `make outline`, t16 |
-| Channels | at most 12 um, plain | 10.8 um, repeaters only | `make channels`, t16 |
-| Monitor keep-out | 20 x 20 um, 12 um east of the axis | clear of cells and M1-M7 wires | `make channels`, t16 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS; top PASS | p06; t25 |
+| Core clock at SS, setup | 709 ps, slack >= 0 | partition +38.9 ps; top +7.0 ps | sign-off p06; t25 |
+| Hold at SS and FF | slack >= 0 | partition +12.2 ps; top +10.4 ps | sign-off p06; t25 |
+| Flat timing, both levels, four placements | slack >= 0 | setup +3.69 ps, hold +28.8 ps (func, SS); hold +10.4 ps (func, FF); shift met | `make flat_timing`, t25 |
+| Read slack per bank, flat, SS | >= 0 | 347.0 ps (sideband bank) to 405.5 ps, equal in all four placements | `make flat_timing`, t25 |
+| AXI4-Lite clock | 705 MHz, derived from clk | generated clock at the `axi_clk` port; met with 20 ps of pin skew added between the domains | sign-off t25 |
+| Scan shift | 100 MHz | met, +509 ps flat at SS | t25 |
+| Port budgets N / S / W | 320 / 250 / 700 ps | as specified (sdc check passes), met | sign-off t25 |
+| Outline | near square, 0.9 to 1.1 | 371.5 x 408.2 um, 1.10 height over width | `make outline`, t25 |
+| Channels | at most 12 um, plain | 10.8 um, repeaters only | `make channels`, t25 |
+| Monitor keep-out | 20 x 20 um, 12 um east of the axis | clear of cells and M1-M7 wires | `make channels`, t25 |
 | Partition start utilization | 56% | 55.8% | p06 |
-| Routing layers | partition M1-M6, top M1-M7 | as specified | sign-off p06, t16 |
-| Static IR drop per rail | 1.0% partition + 2.0% top | partition 0.60% / 0.52%; top VDD 1.89%, VSS 2.27% | sign-off p06; t16 |
-| SLVT share | at most 28% per level | partition 6.9%; top 15.2% | `make slvt_share`, p06, t16 |
-| Clock skew, insertion, SS | 30 ps, 350 ps (plan) | partition 15.6 / 232 ps; top 39.7 / 496 ps | `make clock_tree`, p06, t16 |
-| Clock-tree slew, every corner and mode | 60 ps | partition 48.7 ps at SS; top 65.3 ps at one pin | `make clock_slew`, p06, t16 |
+| Routing layers | partition M1-M6, top M1-M7 | as specified | sign-off p06, t25 |
+| Static IR drop per rail | 1.0% partition + 2.0% top | partition 0.60% / 0.52%; top VDD 1.90%, VSS 1.98% | sign-off p06; t25 |
+| SLVT share | at most 28% per level | partition 6.9%; top 11.2% | `make slvt_share`, p06, t25 |
+| Clock skew, insertion, SS | 30 ps, 350 ps (plan) | partition 15.6 / 232 ps; top 42.0 / 486 ps | `make clock_tree`, p06, t25 |
+| Clock-tree slew, every corner and mode | 60 ps | partition 48.7 ps; top 57.4 ps (both at SS) | `make clock_slew`, p06, t25 |
 | Rate, rate workload | 500 PHVs per 1,000 cycles | partition 500.3; top 500 | benches |
 | Rate, alternating 16-node tenants | 500 (conflict with requirement 2) | 250, not met | partition bench |
 | Read latency, issue to staging | 6 cycles, equal for every bank | 6, spread 0 | partition bench |
-| Size | about 315,000 cells and 84 SRAMs placed | 352,020 cells (4 x 68,539 + 77,864), 84 SRAMs | p06, t16 |
-| Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 27 / 20 | sign-off p06, t16 |
+| Size | about 315,000 cells and 84 SRAMs placed | 351,844 cells (4 x 68,539 + 77,688), 84 SRAMs | p06, t25 |
+| Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 28 / 20 | sign-off p06; `--only` run of cc709eb; both passed again in the whole runs |
 
 ## Open items
 
-- Top static IR drop on VSS in the spine's north strip, east of the monitor keep-out, where the top's M6 straps stop at the keep-out (run t16); VDD meets its share.
-- Top clock tree: skew 39.7 ps and insertion 496 ps at SS against the plan's 30 and 350 ps (the top balances its registers to the partitions' flops, 225 ps inside each partition), and one pin at 65.3 ps of slew at SS.
+- Top clock tree: skew 42.0 ps and insertion 486 ps at SS against the plan's 30 and 350 ps (the top balances its registers to the partitions' flops, 206 ps inside each partition).
 - Partition budgets: the partition closed against 30% of the period at its ports; the budgets derived from the top's routes (`constraints/dpr_pipe.budget.tcl`) ask 443 ps outside on the PHV inputs, which the partition alone misses by 53 ps (trial p07). Flat timing of both levels, which covers these paths, closes.
-- Three mutants of the top survive: two that no test at the ports can reach, and one (a crossbar bit of lane 0) that the bench stopped drawing after its last change and that has no test yet (`runs/mutants.rst`).
+- The top's static drop on VSS, 1.98% at u_pipe2 against 2.0%, has little margin.
+- The route stage of the top misses setup by 14.6 ps in the flow's own timing; the ECO stage closes it, and CI, which stops at routing, reads the miss against its pending row.
+- In shift mode the constraints do not carry the 20 ps pin skew between `clk` and `axi_clk`; one timing session on the layout of t25 measured 35.0 ps of hold slack between the two trees at FF, and no standing check repeats it.
+- Two mutants of the top survive that no test at the ports can reach (`runs/mutants.rst`).
 - `make signoff` from a clean checkout was not run whole in this release; the sign-off runs above used the builds of the runs named, made by the same make targets.
 
 ## Using the repository
