@@ -10,10 +10,12 @@ BUILD_DIR  := $(FLOW_ROOT)/build/$(LEVEL)
 LIB        := $(FLOW_ROOT)/flow/lib
 SETUP      := $(FLOW_ROOT)/flow/$(LEVEL)
 SDC        := $(wildcard $(FLOW_ROOT)/constraints/$(LEVEL).*.sdc)
+# The constraints with the files they read (the partition's port budgets)
+CONSTRAINTS = $(SDC) $(wildcard $(FLOW_ROOT)/constraints/$(LEVEL).*.tcl)
 TIME       := /usr/bin/time -f "%e s, %M kB"
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # Levels bottom up, and the hardened blocks that each level places
 LEVELS            := dpr_pipe chixoy_dpr
@@ -23,7 +25,7 @@ export FLOW_ROOT LEVEL BUILD_DIR THREADS
 export SYNTH_NETLIST := $(BUILD_DIR)/synth/$(LEVEL).v
 
 .PHONY: synth floorplan place cts route eco final views flow-ci picture clean-level \
-        eqcheck signoff ci
+        equivalence signoff ci
 .DEFAULT_GOAL := views
 
 # ----------------------------------------------------------------------------
@@ -52,7 +54,7 @@ define stage
 	fi
 endef
 
-COMMON     := $(LIB)/platform.tcl $(LIB)/util.tcl $(SETUP)/setup.tcl $(SDC) tools/tools.mk
+COMMON     := $(LIB)/platform.tcl $(LIB)/util.tcl $(SETUP)/setup.tcl $(CONSTRAINTS) tools/tools.mk
 
 # The level's floorplan scripts: all but those of the clock tree and the ECO
 LEVEL_FLOORPLAN := $(filter-out $(SETUP)/clock.tcl $(SETUP)/eco.tcl,$(wildcard $(SETUP)/*.tcl))
@@ -80,9 +82,12 @@ route: cts
 	$(call stage,route,$(BUILD_DIR)/cts.odb $(LIB)/stage_route.tcl \
 	    $(COMMON),$(PNR_RUN) $(LIB)/stage_route.tcl)
 
+# A level's ECO may aim at the budgets of the blocks it places.
+ECO_INPUTS_chixoy_dpr = $(SETUP)/budgets.tcl constraints/dpr_pipe.budget.tcl
+
 eco: route
 	$(call stage,eco,$(BUILD_DIR)/route.odb $(LIB)/stage_eco.tcl $(SETUP)/eco.tcl \
-	    $(COMMON),$(PNR_RUN) $(LIB)/stage_eco.tcl)
+	    $(LIB)/give_back.tcl $(ECO_INPUTS_$(LEVEL)) $(COMMON),$(PNR_RUN) $(LIB)/stage_eco.tcl)
 
 final: eco
 	$(call stage,final,$(BUILD_DIR)/eco.odb $(LIB)/stage_final.tcl $(LIB)/merge_gds.py \
@@ -90,7 +95,8 @@ final: eco
 	    $(GDS_RUN) $(LIB)/merge_gds.py)
 
 # Each corner's views are written in a session of their own, so that no view
-# takes another corner's clock-to-output.
+# takes another corner's clock-to-output. The constraints of each mode follow
+# (flow/lib/handoff.mk).
 views: final
 	$(call stage,views_SS,$(BUILD_DIR)/final.odb $(LIB)/stage_views.tcl $(COMMON), \
 	    VIEW_CORNER=SS $(PNR_RUN) $(LIB)/stage_views.tcl)
@@ -98,6 +104,7 @@ views: final
 	    VIEW_CORNER=TT $(PNR_RUN) $(LIB)/stage_views.tcl)
 	$(call stage,views_FF,$(BUILD_DIR)/final.odb $(LIB)/stage_views.tcl $(COMMON), \
 	    VIEW_CORNER=FF $(PNR_RUN) $(LIB)/stage_views.tcl)
+	@$(MAKE) --no-print-directory handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -106,29 +113,31 @@ views: final
 # The level's last netlist against its RTL in functional mode: scan held off
 # and the scan outputs left out. The latest of the final netlist and the
 # routed databases is taken, else the latest placed one. A hardened block is
-# compared at its pins, on its own proof, which runs first.
-EQCHECK_HOLD     = scan_en=0 test_mode=0
-EQCHECK_REMOVE   = scan_out
-EQCHECK_BOXES    = $(BLOCKS_$(LEVEL))
-EQCHECK_BOX_TIES = $(if $(EQCHECK_BOXES),scan_in)
-EQCHECK_INPUTS   = $(BUILD_DIR)/final/$(LEVEL).v $(BUILD_DIR)/eco.odb $(BUILD_DIR)/route.odb \
-                   $(BUILD_DIR)/cts.odb $(BUILD_DIR)/place.odb $(SYNTH_NETLIST) \
-                   $(sort $(wildcard rtl/*.v)) designs/$(LEVEL).json $(EQCHECK_SCRIPTS) $(COMMON)
+# compared at its pins, on its own proof, which runs first. The command, its
+# options and the lines of its verdict are those of tools/equivalence.mk.
+EQUIVALENCE_HOLD     = scan_en=0 test_mode=0
+EQUIVALENCE_REMOVE   = scan_out
+EQUIVALENCE_BOXES    = $(BLOCKS_$(LEVEL))
+EQUIVALENCE_BOX_TIES = $(if $(EQUIVALENCE_BOXES),scan_in)
+EQUIVALENCE_INPUTS   = $(BUILD_DIR)/final/$(LEVEL).v $(BUILD_DIR)/eco.odb $(BUILD_DIR)/route.odb \
+                       $(BUILD_DIR)/cts.odb $(BUILD_DIR)/place.odb $(SYNTH_NETLIST) \
+                       $(sort $(wildcard rtl/*.v)) designs/$(LEVEL).json $(EQUIVALENCE_SCRIPTS) $(COMMON)
 
-eqcheck: $(addprefix eqcheck-,$(BLOCKS_$(LEVEL)))
-	$(call stage,eqcheck,$(EQCHECK_INPUTS),$(EQCHECK_RUN))
-	@grep -h "^eqcheck \|^PASS \|^FAIL " $(BUILD_DIR)/logs/eqcheck.log
+equivalence: $(addprefix equivalence-,$(BLOCKS_$(LEVEL)))
+	$(call stage,equivalence,$(EQUIVALENCE_INPUTS),$(EQUIVALENCE_RUN))
+	@$(EQUIVALENCE_VERDICT) $(BUILD_DIR)/logs/equivalence.log
 
-eqcheck-%:
-	@$(MAKE) --no-print-directory LEVEL=$* eqcheck
+equivalence-%:
+	@$(MAKE) --no-print-directory LEVEL=$* equivalence
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-# The flow through detailed routing, held to the landing's rules.
-flow-ci: route
-	$(PNR_RUN) $(LIB)/ci_check.tcl 2>&1 | tee $(BUILD_DIR)/logs/ci_check.log
+# The flow through its last layout stage, the ECO on the routed database,
+# held to the landing's rules.
+flow-ci: eco
+	CI_STAGE=eco $(PNR_RUN) $(LIB)/ci_check.tcl 2>&1 | tee $(BUILD_DIR)/logs/ci_check.log
 	@grep -q "^CI PASS" $(BUILD_DIR)/logs/ci_check.log
 
 # STAGE names the DEF to draw, the last routed one by default.
@@ -206,13 +215,17 @@ signoff:
 signoff-build-%:
 	$(call step,$(SIGNOFF_DIR),build-$*,$(MAKE) --no-print-directory LEVEL=$* views)
 
+# The whole runs write their figures to runs/signoff.csv, which a release
+# run then compares against; SIGNOFF_RECORD= leaves them to be compared.
+SIGNOFF_RECORD ?= --record
+
 signoff-run-%:
-	$(call step,$(SIGNOFF_DIR),run-$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES))
+	$(call step,$(SIGNOFF_DIR),run-$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD))
 
 signoff-checks-%:
 	$(call step,$(SIGNOFF_DIR),checks-$*,$(MAKE) --no-print-directory -k LEVEL=$* checks)
 
-# CI: the flow through detailed routing bottom up, then the sources' sign-off
+# CI: the flow through its ECO on the routed database, bottom up, then the sources' sign-off
 # groups (the top's sign-off configuration reads the bump feed points that its
 # floorplan writes), the early sign-off on each placed layout, equivalence of each level's
 # last netlist, and the floorplan and scan targets. A level that has not
@@ -220,7 +233,7 @@ signoff-checks-%:
 # and its targets are open while it has LEVEL_targets.
 CI_DIR    = $(FLOW_ROOT)/build/ci
 CI_PARTS  = $(addprefix flow-,$(LEVELS)) $(addprefix sources-,$(LEVELS)) \
-            $(addprefix early-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS)) \
+            $(addprefix early-,$(LEVELS)) $(addprefix equivalence-,$(LEVELS)) \
             $(addprefix targets-,$(LEVELS))
 
 # Sign-off groups on the sources, with mutants since the benches of both
@@ -250,8 +263,8 @@ ci-early-%:
 	$(call step,$(CI_DIR),early-$*,signoff run signoff/$*.toml --early $(call early_input,$*) \
 	    -j $(THREADS) --out $(CI_DIR)/early/$*)
 
-ci-eqcheck-%:
-	$(call step,$(CI_DIR),eqcheck-$*,$(MAKE) --no-print-directory LEVEL=$* eqcheck)
+ci-equivalence-%:
+	$(call step,$(CI_DIR),equivalence-$*,$(MAKE) --no-print-directory LEVEL=$* equivalence)
 
 ci-targets-%:
 	$(call step,$(CI_DIR),targets-$*,$(MAKE) --no-print-directory -k LEVEL=$* floorplan_targets utilization_start, \

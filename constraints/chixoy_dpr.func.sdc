@@ -65,10 +65,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # The partitions' timing models can't see their scan enable, so the case
 # above stops at their pins. Their scan inputs reach only the chains' first
-# flops, which take them while scan_en is high, so these inputs and the
-# enable itself are not timed for setup in this mode. Shift mode times the
-# chains from the lockup latches, which launch half a cycle early here.
-set_false_path -setup -through [get_pins {u_pipe*/scan_in[*] u_pipe*/scan_en}]
+# flops, which take them while scan_en is high, and their scan outputs reach
+# only the lockup latches, whose outputs go only to scan inputs and the
+# scan_out ports; so these pins and the enable itself are not timed for
+# setup in this mode. The top's equivalence check (scan_en and test_mode at
+# 0, the scan outputs left out) shows that no register or functional output
+# depends on them. Shift mode times the chains.
+set_false_path -setup -through [get_pins {u_pipe*/scan_in[*] u_pipe*/scan_out[*] u_pipe*/scan_en}]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -11,6 +11,16 @@
 # trees form one clock in this mode.
 create_clock -name scan_clk -period 10000 [get_ports {clk axi_clk}]
 
+# The two clock pins are driven over separate routes, so their rising edges
+# may differ by up to the integration limit of 20 ps, either way
+# (integration notes, section 2), in this mode as in the functional one. A
+# source latency of -20 ps early and +20 ps late at axi_clk times every
+# transfer between the two trees with that skew in both directions; within
+# one tree the tool's reconvergence pessimism removal takes it out again.
+set pin_skew 20
+set_clock_latency -source -early [expr {-$pin_skew}] [get_ports axi_clk]
+set_clock_latency -source -late  $pin_skew           [get_ports axi_clk]
+
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 

@@ -56,45 +56,20 @@ set_load 4 [all_outputs]
 # Port budgets, counted from the registers' mean clock arrival
 # ----------------------------------------------------------------------------
 
+# Every port meets a spine station register. The budget of each port group
+# is the share of the period outside the partition that the top takes, from
+# dpr_pipe.budget.tcl (plan, section 5.4).
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] dpr_pipe.budget.tcl]
 set outside [at_mean_arrival core_clk]
 
-# Every port meets a spine station register. The share outside the
-# partition starts at 30% of the period for inputs and outputs alike.
-set input_budget  [expr {round(0.30 * $period)}]
-set output_budget [expr {round(0.30 * $period)}]
-
-# PHV link
-set phv_inputs  [get_ports {phv_valid phv_last phv_data[*] phv_hv[*] phv_tenant[*] phv_tag[*]}]
-set phv_outputs [get_ports phv_ready]
-set_input_delay  {*}$outside -max $input_budget  $phv_inputs
-set_input_delay  {*}$outside -min 0              $phv_inputs
-set_output_delay {*}$outside -max $output_budget $phv_outputs
-set_output_delay {*}$outside -min 0              $phv_outputs
-
-# Burst link and credits
-set burst_inputs  [get_ports bo_credit]
-set burst_outputs [get_ports {bo_valid bo_last bo_bytes[*] bo_tag[*] bo_data[*] bo_up}]
-set_input_delay  {*}$outside -max $input_budget  $burst_inputs
-set_input_delay  {*}$outside -min 0              $burst_inputs
-set_output_delay {*}$outside -max $output_budget $burst_outputs
-set_output_delay {*}$outside -min 0              $burst_outputs
-
-# Configuration port
-set cfg_inputs  [get_ports {cfg_req_valid cfg_req_write cfg_req_addr[*] cfg_req_wdata[*]}]
-set cfg_outputs [get_ports {cfg_rsp_valid cfg_rsp_rdata[*] cfg_rsp_err}]
-set_input_delay  {*}$outside -max $input_budget  $cfg_inputs
-set_input_delay  {*}$outside -min 0              $cfg_inputs
-set_output_delay {*}$outside -max $output_budget $cfg_outputs
-set_output_delay {*}$outside -min 0              $cfg_outputs
-
-# Reset, already synchronous from the spine's reset distribution
-set_input_delay  {*}$outside -max $input_budget  [get_ports rst_n]
-set_input_delay  {*}$outside -min 0              [get_ports rst_n]
-
-# Scan and test controls come from spine registers in both modes.
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay  {*}$outside -max $input_budget  $test_inputs
-set_input_delay  {*}$outside -min 0              $test_inputs
-set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0              [get_ports {scan_out[*]}]
+foreach {group direction patterns} $budget_groups {
+    set ports [get_ports $patterns]
+    if {$direction eq "input"} {
+        set_input_delay  {*}$outside -max $budget(func,$group) $ports
+        set_input_delay  {*}$outside -min 0 $ports
+    } else {
+        set_output_delay {*}$outside -max $budget(func,$group) $ports
+        set_output_delay {*}$outside -min 0 $ports
+    }
+}

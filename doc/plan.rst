@@ -164,17 +164,76 @@ clock pins, which are at the same height on every placement. The ``axi_clk``
 tree feeds only the AXI slave and is balanced to the core tree's insertion
 delay at the spine.
 
-The trees of each level are held to the limits in the following table, at
-the slow corner unless the table says otherwise. The skew limit is the clock
-allowance of the bank read budget (section 5.1) less the registers' setup.
+The trees are held to limits at each level, at the slow corner unless the
+table says otherwise. A partition is measured from its clock pin to its own
+registers. The top is measured from the ``clk`` port to the partition clock
+pins and to its own registers. A boundary register is a register of the top
+that launches into a partition input or captures from a partition output,
+and it is compared with the partition's registers, whose arrival is taken as
+the arrival at the clock pin plus the partition's mean insertion delay.
 
-=============================================  ==============
-Item                                           Limit
-=============================================  ==============
-Skew between registers of one clock            30 ps
-Insertion delay, port to register              350 ps
-Slew at any pin of the tree, every corner      60 ps
-=============================================  ==============
+=====================================================  ==========  ===========
+Item                                                   Level       Limit
+=====================================================  ==========  ===========
+Skew between registers of one clock                    each        30 ps
+Insertion delay, clock pin to register                 partition   240 ps
+Insertion delay, ``clk`` port to each partition pin    top         250 ps
+Insertion delay, ``clk`` port to register              top         470 ps
+Skew of a boundary register to the partition's         top         15 ps
+registers, either way
+Unshared clock path on each side of a boundary         both        250 ps
+register path
+Slew at any pin of the tree, every corner              each        60 ps
+=====================================================  ==========  ===========
+
+The skew limit within a level is the clock allowance of the bank read budget
+(section 5.1) less the registers' setup.
+
+A register path across the partition boundary has the same 40 ps clock
+allowance as the bank read. It pays the skew between its two registers and
+the derates on the clock path that the two registers do not share, 5% late on
+the launch side and 5% early on the capture side. Neither level's own analysis
+sees all of that cost, since the partition is timed from its clock pin and the
+top sees the partition through its timing model, so the limits are set per
+level. At 250 ps of unshared clock path on each side the derates take 25 ps,
+and the skew may take the other 15 ps. The partition's own insertion delay is
+the larger part of the unshared path on the partition side, so it is held at
+240 ps, the tree as closed on run p06 (206 ps mean, 232 ps at most) with a
+little margin. The insertion delay to the partition clock pins is the
+trunk: the west channel, four buffer stages from the spine's centre to the
+pins and one balance step, 250 ps. The top's registers are balanced to the
+partition's registers, so their insertion delay is at most the 250 ps to the
+pin, the partition's 206 ps mean and the 15 ps of boundary skew, 470 ps.
+
+Layout t25 shows what the boundary paths cost when they share only the trunk's
+entry. The following table gives its breakdown from the flat timing of both
+levels at the slow corner, as ``make LEVEL=chixoy_dpr clock_breakdown``
+reports it (late arrivals).
+
+=====================================================  ====================
+Item                                                   Run t25
+=====================================================  ====================
+``clk`` port to the end of the west channel            58.2 ps
+End of the channel to each partition clock pin         180.1 to 180.9 ps
+Partition's own insertion delay, flat                  207.6 to 223.6 ps,
+                                                       mean 214.6 ps
+Top registers, ``core_clk``                            444.0 to 486.0 ps
+Top registers, ``axi_clk``                             461.6 to 466.7 ps
+Skew of boundary register pairs                        -25.8 to +34.8 ps
+Unshared clock path, both sides of a pair              up to 767.6 ps
+Derate cost of a boundary pair, flat                   up to 56.8 ps
+Skew and derate cost of a boundary pair                up to 79.9 ps
+=====================================================  ====================
+
+On t25 the spine's root and the partition branch part at the end of the west
+channel, so each side of a boundary path has about 380 ps of unshared clock
+path. 5% of both sides is 38 ps. The flat timing measures 55 to 57 ps,
+because each derated stage also passes a slower slew to the next, so the
+derate costs about 1.5 times the 5% figure. These paths then used up to 80 ps
+of clock allowance, and the flat setup margin of t25 (+3.7 ps) lies on one of
+them, from a partition register to a lockup latch of the spine. The 250 ps
+limit on the unshared path is met only where a boundary register takes its
+clock from the partition's own branch of the trunk.
 
 The constraints set the 60 ps limit, which sign-off applies at the typical
 corner, with ``set_max_transition -clock_path`` at every corner, and the tree
@@ -252,9 +311,42 @@ synthesized netlist, which has no scan path, and passed on run p06, so with
 -------------------
 
 Every partition port is driven or captured by a spine station register within
-one cycle of wire. The partition budgets are written from the top's routes in
-the partition constraints and leave the rest of the period to the spine's
-wire.
+one cycle of wire. A port budget is the share of the period spent outside the
+partition, counted, as the partition's constraints count it, from the mean
+clock arrival at the partition's registers (the arrival at its clock pin plus
+its own mean insertion delay). An input's budget covers the spine register's
+clock-to-output time and the wire to the pin; an output's covers the wire from
+the pin, the logic before the spine register and its setup time. The share
+inside the partition is the period, less the 21 ps of uncertainty, less the
+budget. One set of constraints serves all four placements, so each budget
+holds for the worst of them.
+
+The ports fall into groups by function, so that pins whose paths differ
+inside the partition get budgets of their own: the PHV link's two control
+inputs, which reach the ring counter, apart from its data; ``bo_valid``, which
+the reset gates, apart from the burst's data; ``cfg_req_valid`` apart from the
+request's fields. ``constraints/dpr_pipe.budget.tcl`` holds the groups and the
+budgets in both modes, and both partition constraints read it.
+
+Each budget is the most that the routed top takes over the four placements
+(``make LEVEL=chixoy_dpr budgets``: the top after its ECO, extracted wires,
+slow corner), plus a margin of 20 ps for the change between one top run and
+the next. The reset is set from the other side. ``rst_n`` reaches
+``phv_ready`` and ``bo_valid`` through the partition's gates, since no port
+accepts a transfer in reset, so its budget and theirs share one period:
+709 - 21 - 395 (``phv_ready``) - 120 (``rst_n``) leaves 173 ps inside, where
+the gate took 137 ps. The top took 198 ps at ``rst_n`` only because its
+repairs had no reason to size the driver (an INVx1), so the reset's budget is
+120 ps, and the top's ECO aims each partition input pin at its group's
+budget less 12 ps. Groups that the top does not time in a mode keep 30% of
+the period; in shift mode the chains pass the top's lockup latches, which open
+half a scan period late, so the scan groups take about half the period.
+
+``make LEVEL=chixoy_dpr budget_check`` measures what the top takes, by group
+and placement, in both modes, writes the table to
+``build/chixoy_dpr/reports/budgets_MODE.txt`` and fails where a group takes
+more than its budget. Flat timing of both levels (``make flat_timing``) still
+judges every path across the boundary as it is.
 
 6. Floorplan
 ============
@@ -341,3 +433,46 @@ has a buffer tree at each level.
 
 Cells are LVT and SLVT, with RVT where slack allows. SLVT cells are at most 28%
 of the cells of each level.
+
+10. Size
+========
+
+The size follows from the lane count, which stays at 32, and from the
+spine's stations. The design is built at that size and is neither padded
+nor cut. The placed subsystem holds 351,844 cells and 84 memories, against
+the requirements' figure of about 315,000. Each partition places 68,539
+cells (run p06), against the estimate of 70,000. The top places 77,688
+cells (run t25), against the estimate of 33,000, because the layout flow
+adds 40,350 cells to the 37,338 that synthesis gives.
+
+The top's cells are listed by function in the following table, from
+``make cell_mix`` on the databases of run t25.
+
+==================================================  ===========  =============
+Function                                            Synthesis    Placed (t25)
+==================================================  ===========  =============
+PHV station registers, pin and inner                9,096        9,096
+Burst station registers, pin and inner              4,304        4,304
+Credit and configuration stations, bridge, AXI      547          547
+slave, reset synchronizers and tree
+Clock gates and scan lockup latches                 16           64
+Logic (half of it inverters at flop pins)           23,375       23,474
+Port buffers and west channel repeaters             0            2,911
+Clock tree and clock delay buffers                  0            637
+Design repair buffers (slew, load, length)          0            12,653
+Setup repair buffers                                0            7,787
+Hold buffers                                        0            16,215
+Total                                               37,338       77,688
+==================================================  ===========  =============
+
+The registers are the PHV and burst stations of section 3, two on each
+link of each pipe. The logic is mostly the pin stations' load multiplexers
+and the inverters that restore each register's polarity, since the scan
+flop has a QN output only. The repair buffers make up 36,655 cells of the
+placed top. Run record ``runs/chixoy_dpr/t25_cell_mix.rst`` traces them.
+Most hold buffers of t25 carry more delay than the final clock arrivals
+need, because they were inserted on placement and global-route estimates.
+A trial that takes out those with spare slack at both corners removed 9,420
+of them, and about 12,000 design repair buffers answer a crosstalk rule of
+the router's repair that no limit asks for. Both are estimates until a run
+with the changed flow confirms them, so the placed size stands at 77,688.

@@ -1,15 +1,35 @@
 # ============================================================================
-# budget_run.tcl   Session that derives the partition port budgets
+# budget_run.tcl   Session that measures the partition port budgets
 # ============================================================================
+
+# MODE selects the top's constraints: func (core_clk, 709 ps) or shift
+# (scan_clk, 10 ns). BUDGET_FILE names the budgets to compare against, the
+# committed ones by default. The session ends with BUDGETS PASS or FAIL.
 
 source $::env(FLOW_ROOT)/flow/lib/util.tcl
 
-set stage [expr {[info exists ::env(BUDGET_STAGE)] ? $::env(BUDGET_STAGE) : "route"}]
-flow_open $stage
+set stage [expr {[info exists ::env(BUDGET_STAGE)] ? $::env(BUDGET_STAGE) : "eco"}]
+set mode  $::env(MODE)
+set budget_file [expr {[info exists ::env(BUDGET_FILE)] ? $::env(BUDGET_FILE) \
+                           : "$flow_root/constraints/dpr_pipe.budget.tcl"}]
+source $budget_file
+source $flow_root/flow/chixoy_dpr/budgets.tcl
+
+set sdc_file $flow_root/constraints/chixoy_dpr.$mode.sdc
+set clock_period [dict get {func 709.0 shift 10000.0} $mode]
+set uncertainty  21.0
+
+flow_open $stage slow
 flow_clock_tree_built
 if {$stage in {route eco final}} {
     extract_parasitics -for_timing -ext_model_file $rcx_rules
 } else {
     estimate_parasitics -placement
 }
-source $flow_root/flow/chixoy_dpr/budgets.tcl
+set over [budgets_measure $mode $clock_period $uncertainty \
+              $build_dir/reports/budgets_$mode.txt]
+if {$over} {
+    puts "BUDGETS FAIL: $over groups over their budget or without one in mode $mode"
+} else {
+    puts "BUDGETS PASS: every group within its budget in mode $mode"
+}

@@ -1,74 +1,109 @@
 # ============================================================================
-# budgets.tcl   Partition port budgets from the top's timing
+# budgets.tcl   Partition port budgets taken by the top
 # ============================================================================
 
-# Run on a top database with its tree built and parasitics estimated or
-# extracted. A budget is the share of the period spent outside the
-# partition, counted as the partition's constraints count it: from the mean
-# clock arrival at the partition's own registers, which is the arrival at
-# its clock pin plus its own mean insertion delay.
+# Run on a top database with its tree built and parasitics extracted, in the
+# constraints of one mode. A budget is the share of the period spent outside
+# the partition, counted as the partition's constraints count it: from the
+# mean clock arrival at the partition's own registers, which is the arrival
+# at its clock pin plus its own mean insertion delay.
 #
-#   input   budget = data arrival at the pin - partition mean arrival
-#   output  budget = period - uncertainty - (required time at the pin
-#                    - partition mean arrival)
+#   input   taken = data arrival at the pin - partition mean arrival
+#   output  taken = period - uncertainty - (required time at the pin
+#                   - partition mean arrival)
 #
-# The worst over the four placements, plus a margin, holds for every group
-# of ports, since one set of constraints serves all four copies.
+# The port groups and the committed budgets are those of
+# constraints/dpr_pipe.budget.tcl. The table gives, for each group and
+# placement, the most that the top takes and its pin; a group over its
+# budget in any placement is a failure.
 
-set period      709.0
-set uncertainty 21.0
-
-set latency_file $partition_views/dpr_pipe.latency
-if {![file exists $latency_file]} {
-    error "budgets: $latency_file with the partition's mean insertion delay in ps is missing"
-}
-set partition_latency [string trim [read [open $latency_file]]]
-
-proc budget_group {name} {
-    foreach {pattern group} {phv_* phv bo_* burst cfg_* cfg rst_n reset scan_* test test_mode test} {
-        if {[string match $pattern $name]} {
-            return $group
+# The group of a partition port in dpr_pipe.budget.tcl
+proc budget_group_of {port} {
+    foreach {group direction patterns} $::budget_groups {
+        foreach pattern $patterns {
+            # get_ports reads "name[*]" as a bus; string match needs the
+            # brackets escaped
+            if {[string match [string map {"[*]" "\\[*\\]"} $pattern] $port]} {
+                return $group
+            }
         }
     }
-    return other
+    error "budgets: the partition port $port is in no port group of dpr_pipe.budget.tcl"
 }
 
-set worst [dict create]
-foreach inst [flow_insts_of $partition] {
-    set copy [$inst getName]
-    set clock_pin [get_pins $copy/clk]
-    set mean [expr {[get_property $clock_pin arrival_max_rise] + $partition_latency}]
-    foreach pin [get_pins $copy/*] {
-        set port [get_property $pin lib_pin_name]
-        if {$port eq "clk"} continue
+# The partition's mean insertion delay in ps, from the copy the top is built on
+proc budget_partition_latency {} {
+    set latency_file $::partition_views/dpr_pipe.latency
+    if {![file exists $latency_file]} {
+        error "budgets: $latency_file with the partition's mean insertion delay in ps is missing"
+    }
+    return [string trim [read [open $latency_file]]]
+}
 
-        # The top's functional constraints leave scan inputs and the scan
-        # enable of the partitions out of setup, so they give no budget.
-        if {[string match scan_in* $port] || $port eq "scan_en"} continue
-        set group [budget_group $port]
-        if {[get_property $pin direction] eq "input"} {
+proc budgets_measure {mode period uncertainty report_file} {
+    global partition budget_groups budget
+
+    set partition_latency [budget_partition_latency]
+
+    set taken [dict create]
+    set copies {}
+    foreach inst [flow_insts_of $partition] {
+        set copy [$inst getName]
+        lappend copies $copy
+        set mean [expr {[get_property [get_pins $copy/clk] arrival_max_rise] + $partition_latency}]
+        foreach pin [get_pins $copy/*] {
+            set port [get_property $pin lib_pin_name]
+            if {$port eq "clk"} continue
+            set group [budget_group_of $port]
+            set slack [get_property $pin slack_max]
+            # A pin that no path of this mode reaches has no slack and gives
+            # no budget (the top cuts setup through scan inputs in func).
+            if {![string is double -strict $slack] || $slack > 1e20} continue
             set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-            set budget  [expr {$arrival - $mean}]
-            set key     "$group input"
+            if {[get_property $pin direction] eq "input"} {
+                set value [expr {$arrival - $mean}]
+            } else {
+                set value [expr {$period - $uncertainty - ($arrival + $slack - $mean)}]
+            }
+            set key [list $group $copy]
+            if {![dict exists $taken $key] || $value > [lindex [dict get $taken $key] 0]} {
+                dict set taken $key [list $value $port]
+            }
+        }
+    }
+
+    set out [open $report_file w]
+    puts $out "# Partition port budgets taken by the top in mode $mode, in ps outside the"
+    puts $out "# partition from its registers' mean clock arrival, slow corner; written by"
+    puts $out "# flow/chixoy_dpr/budgets.tcl. Columns: group, placement, taken, pin, budget, left."
+    set over 0
+    foreach {group direction patterns} $budget_groups {
+        set limit [expr {[info exists budget($mode,$group)] ? $budget($mode,$group) : ""}]
+        set worst ""
+        foreach copy $copies {
+            if {![dict exists $taken [list $group $copy]]} continue
+            lassign [dict get $taken [list $group $copy]] value port
+            set left [expr {$limit eq "" ? "-" : [format %.1f [expr {$limit - $value}]]}]
+            puts $out [format "%-14s %-8s %7.1f  %-22s %5s %7s" $group $copy $value $port $limit $left]
+            if {$worst eq "" || $value > [lindex $worst 0]} {
+                set worst [list $value $copy/$port]
+            }
+        }
+        if {$worst eq ""} {
+            puts [format "budgets: %-5s %-14s no path in this mode" $mode $group]
+            continue
+        }
+        lassign $worst value where
+        if {$limit eq ""} {
+            puts [format "budgets: %-5s %-14s %7.1f ps at %s, no budget" $mode $group $value $where]
+            incr over
+        } elseif {$value > $limit} {
+            puts [format "budgets: %-5s %-14s %7.1f ps at %s, over the budget of %s ps" $mode $group $value $where $limit]
+            incr over
         } else {
-            set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-            set slack   [get_property $pin slack_max]
-            set budget  [expr {$period - $uncertainty - ($arrival + $slack - $mean)}]
-            set key     "$group output"
-        }
-        if {![dict exists $worst $key] || $budget > [lindex [dict get $worst $key] 0]} {
-            dict set worst $key [list $budget $copy/$port]
+            puts [format "budgets: %-5s %-14s %7.1f ps at %s, budget %s ps" $mode $group $value $where $limit]
         }
     }
+    close $out
+    return $over
 }
-
-set table [open $build_dir/reports/dpr_pipe.budget.tcl w]
-puts $table "# Partition port budgets in ps, worst of the four placements plus $budget_margin ps"
-dict for {key entry} [lsort -stride 2 -index 0 $worst] {
-    lassign $key group direction
-    lassign $entry budget worst_pin
-    set rounded [expr {int(ceil($budget + $budget_margin))}]
-    puts $table [format "set %-24s %4d    ;# %s" "budget($group,$direction)" $rounded $worst_pin]
-    puts [format "budgets: %-6s %-6s %7.1f ps at %s" $group $direction $budget $worst_pin]
-}
-close $table

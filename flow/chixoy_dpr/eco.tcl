@@ -86,52 +86,67 @@ repair_timing -hold  -hold_margin  $hold_margin
 # sign-off at phv3_data[8]). The north and south budgets are aimed tighter
 # by the port margin until the constraints are read again below.
 set outside [at_mean_arrival core_clk]
-foreach {ports budget} {phv* 320 bo* 250} {
-    set aimed [expr {$budget + $eco_port_margin}]
+foreach {ports port_budget} {phv* 320 bo* 250} {
+    set aimed [expr {$port_budget + $eco_port_margin}]
     set_input_delay  {*}$outside -max $aimed [get_ports -filter "direction == input"  $ports]
     set_output_delay {*}$outside -max $aimed [get_ports -filter "direction == output" $ports]
 }
 
-# Hold buffers that earlier stages put on those paths stay, since no repair
-# takes them out (run t19: 92 ps of them at SS on phv2_data[229], whose hold
-# slack at FF was 66.6 ps). Each path under the setup margin at the slow
-# corner gives back the hold buffer with the most hold slack through it at
-# the fast corner, where that is above the limit. Hold repair then mends any
-# endpoint that this left short, and a last setup pass sizes the rest.
-proc eco_hold_slack {pin} {
-    set ends [find_timing_paths -path_delay min -through [get_pins $pin] -scene fast \
-        -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} {
-        return ""
-    }
-    return [get_property [lindex $ends 0] slack]
-}
-
-set given_back {}
-set late_ends [find_timing_paths -path_delay max -scene slow -slack_max $eco_setup_margin \
-    -group_path_count 100000 -endpoint_path_count 1]
-foreach end $late_ends {
-    set best       ""
-    set best_slack $eco_hold_give_back
-    foreach point [get_property $end points] {
-        set name [get_full_name [get_property $point pin]]
-        if {![regexp {^(hold[0-9]+)/Y$} $name -> inst] || $inst in $given_back} continue
-        set slack [eco_hold_slack $name]
-        if {$slack ne "" && $slack > $best_slack} {
-            set best       $inst
-            set best_slack $slack
+# The partitions are closed against the port budgets of
+# constraints/dpr_pipe.budget.tcl, so each partition pin is aimed at its
+# group's budget less the port margin (plan, section 5.4). A max delay on
+# the paths to an input pin, or through an output pin, replaces the period
+# in their required time, so one of D ps moves their slack by D less the
+# period. An input pin's is set so that it meets when the data reach the pin
+# by the partition's mean clock arrival plus the aimed budget; an output
+# pin's so that it meets when the pin's required time is no earlier than
+# the mean arrival plus the period, less the uncertainty and the aimed
+# budget. No pin is aimed looser than its clock. Every figure is read before
+# the first max delay is set, since each new exception makes the timer
+# update again; the exceptions go once the repairs are done.
+source $flow_root/constraints/dpr_pipe.budget.tcl
+source $flow_root/flow/chixoy_dpr/budgets.tcl
+set partition_latency [budget_partition_latency]
+set clock_period [get_property [get_clocks core_clk] period]
+set clock_uncertainty 21.0
+set aims {}
+foreach inst [flow_insts_of $partition] {
+    set copy [$inst getName]
+    set mean [expr {[get_property [get_pins $copy/clk] arrival_max_rise] + $partition_latency}]
+    foreach pin [get_pins $copy/*] {
+        set port [get_property $pin lib_pin_name]
+        if {$port eq "clk"} continue
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack > 1e20} continue
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        set aimed   [expr {$budget(func,[budget_group_of $port]) - $eco_port_margin}]
+        if {[get_property $pin direction] eq "input"} {
+            set delay [expr {$clock_period + $mean + $aimed - ($arrival + $slack)}]
+            set way   -to
+        } else {
+            set delay [expr {$clock_period + $arrival - ($mean + $clock_period - $clock_uncertainty - $aimed)}]
+            set way   -through
+        }
+        if {$delay < $clock_period} {
+            lappend aims [get_full_name $pin] $way $delay
         }
     }
-    if {$best ne ""} {
-        lappend given_back $best
-    }
 }
-puts "eco: [llength $late_ends] paths under the setup margin, [llength $given_back] hold buffers given back"
-if {[llength $given_back]} {
-    remove_buffers {*}[get_cells $given_back]
-    repair_timing -hold -hold_margin $hold_margin
+foreach {pin way delay} $aims {
+    set_max_delay $delay $way [get_pins $pin]
 }
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+set aimed_pins [expr {[llength $aims] / 3}]
+puts "eco: $aimed_pins partition pins aimed at their budgets"
+
+# Hold buffers that earlier stages put on those paths stay, since no repair
+# takes them out (run t19: 92 ps of them at SS on phv2_data[229], whose hold
+# slack at FF was 66.6 ps); flow/lib/give_back.tcl gives back those with
+# hold slack to spare, mends hold again and makes a last setup pass.
+source $flow_root/flow/lib/give_back.tcl
+eco_give_back_hold $eco_setup_margin $eco_hold_give_back $hold_margin
+foreach {pin way delay} $aims {
+    unset_path_exceptions $way [get_pins $pin]
+}
 
 # The constraints as written, for the routing and reports that follow
 flow_read_constraints

@@ -17,7 +17,6 @@ set sdc_modes    {func shift}
 set partition       dpr_pipe
 set partition_views $flow_root/build/chixoy_dpr/partition/views
 set level_lefs      [list $partition_views/dpr_pipe.lef]
-set budget_margin   20.0
 set level_libraries [dict create \
     SS  $partition_views/dpr_pipe_SS.lib \
     TT  $partition_views/dpr_pipe_TT.lib \

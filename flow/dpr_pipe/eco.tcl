@@ -5,3 +5,23 @@
 # Setup and hold on the extracted wires of the routed partition
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+
+# The last setup pass aims every port group at its budget
+# (constraints/dpr_pipe.budget.tcl) less the port margin. Hold buffers on
+# paths short of setup by that margin go back where they have hold slack to
+# spare (run p10: four of them, 120 ps, on phv_data[44] to its input
+# register). The constraints as written are read again for the stages that
+# follow.
+source $flow_root/constraints/dpr_pipe.budget.tcl
+set outside [at_mean_arrival core_clk]
+foreach {group direction patterns} $budget_groups {
+    set aimed [expr {$budget(func,$group) + $eco_port_margin}]
+    if {$direction eq "input"} {
+        set_input_delay  {*}$outside -max $aimed [get_ports $patterns]
+    } else {
+        set_output_delay {*}$outside -max $aimed [get_ports $patterns]
+    }
+}
+source $flow_root/flow/lib/give_back.tcl
+eco_give_back_hold $setup_margin $eco_hold_give_back $hold_margin
+flow_read_constraints

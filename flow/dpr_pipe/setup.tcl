@@ -51,3 +51,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer  M5
 set hold_margin       10
 set setup_margin      0
+# The ECO's last setup pass aims the port budgets this much tighter, since
+# sign-off reads the registers' mean clock arrival by corner and read the
+# PHV inputs 8 ps later than the flow did (run p08).
+set eco_port_margin   12
+set eco_hold_give_back 30

@@ -1,10 +1,10 @@
 # ============================================================================
-# ci_check.tcl   Landing rules on the routed database
+# ci_check.tcl   Landing rules on the routed database after its ECO
 # ============================================================================
 
 source $::env(FLOW_ROOT)/flow/lib/util.tcl
 
-set stage route
+set stage eco
 if {[info exists ::env(CI_STAGE)]} { set stage $::env(CI_STAGE) }
 
 flow_read_lefs

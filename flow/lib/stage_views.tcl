@@ -31,6 +31,10 @@ foreach line [split $text \n] {
     if {![string match "set_driving_cell*" [string trim $line]]} { puts $copy $line }
 }
 close $copy
+# Files that the constraints source from their own folder go with the copy.
+foreach file [glob -nocomplain $flow_root/constraints/$design_name.*.tcl] {
+    file copy -force $file $views_dir
+}
 
 set ::clock_tree_built 1
 read_sdc $view_sdc
