@@ -50,7 +50,7 @@ run_check handoff_sdc {
     read_spef [need_file [corner_path [setting CHECK_SPEF] $corner]]
 
     # The committed constraints are read as sign-off reads them. The hand-off
-    # file must read alone: no sign-off variable, no helper, no Tcl.
+    # file must read alone: no sign-off variable, no sourced file, no Tcl.
     set ::clock_tree_built 1
     if {$side eq "committed"} {
         set ::env(SIGNOFF_MODE)   $mode
@@ -64,7 +64,7 @@ run_check handoff_sdc {
         set path [need_file [setting HANDOFF_SDC]]
         check_plain_sdc $path
         if {[llength [info commands at_mean_arrival]]} {
-            fail "the sign-off helper is loaded before the hand-off SDC"
+            fail "the sign-off installation's sdc.tcl is loaded before the hand-off SDC"
         }
         read_sdc $path
     } else {

@@ -315,3 +315,109 @@ SR-2       The functional constraints carry the 20 ps pin skew, and the
 SR-5       ``test=graphs`` and ``test=reset_held`` pass; with the old rule,
            both benches' overrun checks fail
 =========  ================================================================
+
+5. Closure review
+=================
+
+Main at commit 2e9e3dd (both levels signed off on p06 and t25) was read
+against what a chip integration team would still refuse. Each finding, its
+answer and the run that shows it are listed below; RV-7 and RV-8 concern the
+hand-off. The scratch runs are rows of ``runs/runs.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - ID
+     - Finding
+     - Answer
+     - Run and result
+   * - RV-1
+     - The partition was signed off against 30% of the period at every
+       port, while the top took up to 467 ps outside on the PHV inputs; the
+       budgets of run t05 in ``dpr_pipe.budget.tcl`` were stale and missed
+       by 53 ps inside the partition (trial p07).
+     - Fourteen port groups by function, so that the ring counter's two
+       control inputs, ``bo_valid`` and ``cfg_req_valid`` have budgets apart
+       from the data beside them; each budget is what the top of t25 took
+       plus 20 ps, and the reset's is set by its gates to ``phv_ready`` and
+       ``bo_valid`` (plan, section 5.4). Both partition constraints and the
+       partition's sign-off configuration read them. The top's ECO aims each
+       partition pin at its budget less 12 ps; the partition's ECO aims its
+       ports 12 ps tighter and gives back hold buffers on short paths. ``make
+       LEVEL=chixoy_dpr budget_check`` measures what the top takes by group
+       and placement and fails over a budget.
+     - Scratch p12: partition sign-off slack passes (36 of 36). Scratch
+       t27 on p12: ``budget_check`` passes in both modes; flat timing
+       passes in all four placements (setup +7.84 ps, hold +18.76 ps at SS,
+       func). The whole runs are those of the release build.
+   * - RV-2
+     - Top insertion 486 ps and skew 42.0 ps at SS against the plan's 350
+       and 30 ps, a limit not derived for a hierarchy; boundary paths pay
+       the derate on the unshared top branch.
+     - Limits per level in the plan (section 4.1): the partition 240 ps,
+       the top 250 ps to the partition pins and 470 ps to its registers,
+       boundary skew 15 ps, with the derate cost of boundary paths measured
+       (55 to 57 ps on t25). ``make clock_tree`` holds each level to them;
+       ``make LEVEL=chixoy_dpr clock_breakdown`` gives the breakdown. Three
+       attempts on the trunk: the double-width trunk (t18), a stronger
+       root drive (c01) and the boundary stations on their partition's
+       branch (c03).
+     - c03 cut the boundary derate from 56.8 to 39.1 ps and raised the flat
+       setup margin to +15.6 ps, but added 10,276 hold buffers and 59.3 ps
+       of top skew, with no sign-off run; not kept
+       (``runs/chixoy_dpr/clock_trunk_trials.rst``). Open: t27 has 31.7 ps
+       of skew, 485.9 ps of insertion and up to 40.6 ps of boundary skew;
+       the partition pins at 239.7 ps meet their limit.
+   * - RV-3
+     - CI read the route stage's setup miss (-14.6 ps) against a pending
+       row, while the ECO stage closed it.
+     - CI judges the flow's last stage, the routed database after its ECO
+       (``make flow-ci``), and the pending row is gone.
+     - t27: ECO stage setup +19.7 ps, hold +10.2 ps; p12: +6.9 and +10.8
+       ps. CI in a fresh clone of the release commit, as recorded in the
+       release record.
+   * - RV-4
+     - In shift mode one clock stands on both pins, so no check timed the
+       20 ps ``clk``-to-``axi_clk`` pin skew.
+     - The shift constraints give ``axi_clk`` a source latency of -20 ps
+       early and +20 ps late, so every transfer between the two trees is
+       timed with the skew in both directions at every corner; the manual
+       figure is gone from the documents.
+     - On the layout of t25 the worst shift hold slack into the AXI tree
+       fell from 14.5 to 7.0 ps at FF with the latency; the release build's
+       sign-off times it.
+   * - RV-5
+     - The top synthesizes to 37,338 cells and places 77,688; the flow adds
+       about 40,000 cells.
+     - ``make cell_mix`` counts the top's cells by function at every stage;
+       the plan's size section gives the breakdown. Of the 40,350 added
+       cells, 16,215 are hold buffers, 12,653 design repair buffers and
+       7,787 setup repair buffers (t25).
+     - Causes found (``runs/chixoy_dpr/t25_cell_mix.rst``): the hold
+       buffers are mostly padding inserted on estimated wires, not clock
+       skew (a trial that removes those with spare slack at both corners
+       took out 9,420, on placement estimates), and about 12,000 repair
+       buffers answer a crosstalk rule of the router's repair. Neither
+       change is in the flow yet, so the size stands as measured.
+   * - RV-6
+     - The Makefile named the equivalence tool in a target, its variables
+       and a grep of its log lines.
+     - The target and variables are ``equivalence``; the tool's options and
+       verdict lines are in ``tools/equivalence.mk``.
+     - ``make ci`` runs ``equivalence-dpr_pipe`` and
+       ``equivalence-chixoy_dpr``.
+   * - RV-7
+     - The hand-off constraints source a file of the sign-off installation
+       and read its environment variable.
+     - ``make views`` writes a self-contained SDC per mode from the final
+       database, with the port delays as numbers; ``make handoff`` reads
+       each back alone and compares its worst slack with the committed
+       constraints at every corner.
+     - Integration notes, section 1; release record.
+   * - RV-8
+     - The views came from scratch folders and mixed commits.
+     - ``make signoff`` from a fresh clone builds both levels and ends with
+       ``make handoff``, whose manifest names the commit and checks that
+       the top was built on the partition views handed over.
+     - Release record in ``runs/``.

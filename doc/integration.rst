@@ -49,7 +49,7 @@ would otherwise count the clock port's driver into every arc.
 
 The committed constraints (``constraints/<level>.<mode>.sdc``) stay the
 source. They set each port budget against the registers' mean clock arrival
-through the sign-off installation's helper, and hold the test controls by
+through a file of the sign-off installation, and hold the test controls by
 case analysis only where ``SIGNOFF_MODE`` is set. The hand-off SDC of each
 mode is written from the final database in a session that has read those
 constraints with ``SIGNOFF_MODE`` set, as sign-off reads them. It holds only
@@ -72,7 +72,7 @@ hand-off file alone, with no ``SIGNOFF_*`` variable and no command other than
 plain SDC (``checks/handoff_sdc.tcl``). The worst setup and hold slacks must
 agree within 0.01 ps, and the worst slack of paths from inputs and to outputs
 within 10 ps. The cases in ``tests/cases/checks`` show the check failing on a
-changed budget and on a file that still needs the helper. On the layouts of
+changed budget and on a file that still sources the sign-off installation. On the layouts of
 runs p06 and t25 the worst setup and hold slacks agreed within 0.001 ps at
 every corner and mode. Port-path slack moved by up to 0.22 ps in the
 partition and up to 6.3 ps at the top (shift mode, SS), so the committed

@@ -205,6 +205,14 @@ pins and one balance step, 250 ps. The top's registers are balanced to the
 partition's registers, so their insertion delay is at most the 250 ps to the
 pin, the partition's 206 ps mean and the 15 ps of boundary skew, 470 ps.
 
+``make clock_tree`` holds each level to the insertion and skew limits. At
+the top it reads the partition through its timing model, so the boundary
+skew is taken against the partition's mean insertion delay as measured in
+the partition's own constraints (206.2 ps on p06; the flat timing of t25
+gives 214.6 ps), and only at the slow corner, where that figure is known.
+The unshared clock path is read from the flat breakdown,
+``make LEVEL=chixoy_dpr clock_breakdown``.
+
 Layout t25 shows what the boundary paths cost when they share only the trunk's
 entry. The following table gives its breakdown from the flat timing of both
 levels at the slow corner, as ``make LEVEL=chixoy_dpr clock_breakdown``
@@ -214,7 +222,7 @@ reports it (late arrivals).
 Item                                                   Run t25
 =====================================================  ====================
 ``clk`` port to the end of the west channel            58.2 ps
-End of the channel to each partition clock pin         180.1 to 180.9 ps
+End of the channel to each partition clock pin         180.1 to 180.8 ps
 Partition's own insertion delay, flat                  207.6 to 223.6 ps,
                                                        mean 214.6 ps
 Top registers, ``core_clk``                            444.0 to 486.0 ps
@@ -307,6 +315,14 @@ partition's own sign-off: its ``equiv`` check compares the final netlist, with
 synthesized netlist, which has no scan path, and passed on run p06, so with
 ``scan_en`` at 0 no value at ``scan_in`` reaches a register or an output.
 
+They also cut setup paths through the partitions' ``scan_out`` pins, which
+reach only the lockup latches that the layout inserts, whose outputs go only
+to scan inputs and the ``scan_out`` ports. The top's equivalence check
+(``make LEVEL=chixoy_dpr equivalence``, in CI and sign-off's ``equiv``)
+compares the final netlist, with ``scan_en`` and ``test_mode`` at 0 and the
+``scan_out`` ports left out, against the RTL, which has no lockup latch, so
+no functional register or output depends on those pins.
+
 5.4 Partition ports
 -------------------
 
@@ -333,14 +349,20 @@ Each budget is the most that the routed top takes over the four placements
 slow corner), plus a margin of 20 ps for the change between one top run and
 the next. The reset is set from the other side. ``rst_n`` reaches
 ``phv_ready`` and ``bo_valid`` through the partition's gates, since no port
-accepts a transfer in reset, so its budget and theirs share one period:
-709 - 21 - 395 (``phv_ready``) - 120 (``rst_n``) leaves 173 ps inside, where
-the gate took 137 ps. The top took 198 ps at ``rst_n`` only because its
-repairs had no reason to size the driver (an INVx1), so the reset's budget is
-120 ps, and the top's ECO aims each partition input pin at its group's
-budget less 12 ps. Groups that the top does not time in a mode keep 30% of
-the period; in shift mode the chains pass the top's lockup latches, which open
-half a scan period late, so the scan groups take about half the period.
+accepts a transfer in reset, so its budget and theirs share one period. The
+top took 198 ps at ``rst_n`` on t25 only because its repairs had no reason to
+size the driver (an INVx1); aimed, it took 162 ps (t26), the least that its
+reset register, clocked 9 ps after the partition's mean, gives. The reset's
+budget is 170 ps, and 709 - 21 - 170 - 395 (``phv_ready``) leaves 123 ps
+inside the partition for that gate, which the partition meets (p12). The
+top's ECO aims each partition pin at its group's budget less 12 ps, and the
+partition's ECO aims its ports 12 ps tighter than their budgets, since
+sign-off reads the mean clock arrival at each corner and read the PHV
+inputs 8 ps later than the flow (p08). Groups that the top does not time in
+a mode keep 30% of the period: its functional constraints cut setup through
+the partitions' scan pins, whose paths reach only the chains (section 5.3).
+In shift mode the chains pass the top's lockup latches, which open half a
+scan period late, so the scan groups keep 60% of the period.
 
 ``make LEVEL=chixoy_dpr budget_check`` measures what the top takes, by group
 and placement, in both modes, writes the table to

@@ -72,7 +72,7 @@ handoff-check:
 	    $(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) LEVEL=$$level handoff-check-level || exit 1; \
 	done
 
-# Bad inputs: a changed port budget, and a file that needs the sign-off helper
+# Bad inputs: a changed port budget, and a file that sources the sign-off installation
 HANDOFF_CASE = LEVEL=clock_case FINAL_NETLIST=$(CURDIR)/$(CASES)/clock_case.v \
                FINAL_SPEF=$(CURDIR)/$(CASES)/clock_case.spef SDC_func=$(CURDIR)/$(CASES)/handoff_case.sdc \
                HANDOFF_CORNERS=SS HANDOFF_MODES=func
@@ -80,8 +80,8 @@ HANDOFF_CASE = LEVEL=clock_case FINAL_NETLIST=$(CURDIR)/$(CASES)/clock_case.v \
 handoff_sdc_cases:
 	$(call expect_fail,handoff_budget,handoff_sdc.SS.func $(HANDOFF_CASE) \
 	    HANDOFF_SDC_FILE=$(CURDIR)/$(CASES)/handoff_case_budget.sdc,slack differs)
-	$(call expect_fail,handoff_helper,handoff_sdc.SS.func $(HANDOFF_CASE) \
-	    HANDOFF_SDC_FILE=$(CURDIR)/$(CASES)/handoff_case_helper.sdc,is not a plain SDC command)
+	$(call expect_fail,handoff_source,handoff_sdc.SS.func $(HANDOFF_CASE) \
+	    HANDOFF_SDC_FILE=$(CURDIR)/$(CASES)/handoff_case_source.sdc,is not a plain SDC command)
 
 check_cases: handoff_sdc_cases
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_case_helper.sdc   Hand-off form that still needs the helper, ps
+# handoff_case_source.sdc   Hand-off form that still sources the sign-off installation, ps
 # ============================================================================
 
 create_clock -name core_clk -period 709 [get_ports clk]
