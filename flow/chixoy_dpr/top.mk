@@ -69,3 +69,31 @@ budgets:
 	BUDGET_STAGE=$(BUDGET_STAGE) $(PNR_RUN) $(FLOW_ROOT)/flow/chixoy_dpr/budget_run.tcl \
 	    > $(BUILD_DIR)/logs/budgets.log 2>&1
 	grep "^budgets:" $(BUILD_DIR)/logs/budgets.log
+
+# Clock insertion, from the port to the partition pins and to the registers
+# of both levels, and the skew between registers that exchange data across
+# the partition boundary: flat at SS, on the final files, or with
+# BREAKDOWN_STAGE=cts or route on that stage's database, whose netlist and
+# parasitics are written first. Report in reports/clock_breakdown_STAGE.txt.
+BREAKDOWN_STAGE ?= final
+BREAKDOWN_FILES  = $(if $(filter final,$(BREAKDOWN_STAGE)),$(BUILD_DIR)/final,$(BUILD_DIR)/extract/$(BREAKDOWN_STAGE))
+BREAKDOWN_SPEF   = $(PARTITION_COPY)/final/dpr_pipe_{CORNER}.spef
+
+.PHONY: clock_breakdown
+clock_breakdown:
+	@test "$(LEVEL)" = chixoy_dpr || { echo "clock_breakdown: run with LEVEL=chixoy_dpr"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@if [ "$(BREAKDOWN_STAGE)" != final ]; then \
+	    EXTRACT_STAGE=$(BREAKDOWN_STAGE) $(PNR_RUN) $(LIB)/stage_extract.tcl \
+	        > $(BUILD_DIR)/logs/extract_$(BREAKDOWN_STAGE).log 2>&1 || \
+	        { tail -20 $(BUILD_DIR)/logs/extract_$(BREAKDOWN_STAGE).log; exit 1; }; \
+	fi
+	@CHECK_TOP=chixoy_dpr CHECK_CORNER=SS CHECK_BLOCK_LIBS=none CHECK_EXTRA_LEF=none \
+	    CHECK_NETLISTS="$(PARTITION_COPY)/final/dpr_pipe.v $(BREAKDOWN_FILES)/chixoy_dpr.v" \
+	    CHECK_SPEF="$(BREAKDOWN_FILES)/chixoy_dpr_{CORNER}.spef" \
+	    CHECK_BLOCK_SPEFS="$(foreach instance,$(PARTITIONS),$(instance)=$(BREAKDOWN_SPEF))" \
+	    CHECK_SDC_func=$(FLOW_ROOT)/constraints/chixoy_dpr.func.sdc FLAT_PARTITIONS="$(PARTITIONS)" \
+	    BREAKDOWN_FILE=$(BUILD_DIR)/reports/clock_breakdown_$(BREAKDOWN_STAGE).txt \
+	    $(TIMER) $(FLOW_ROOT)/flow/chixoy_dpr/clock_breakdown.tcl > $(BUILD_DIR)/logs/clock_breakdown_$(BREAKDOWN_STAGE).log 2>&1 || \
+	    { tail -20 $(BUILD_DIR)/logs/clock_breakdown_$(BREAKDOWN_STAGE).log; exit 1; }
+	@cat $(BUILD_DIR)/reports/clock_breakdown_$(BREAKDOWN_STAGE).txt
