@@ -50,10 +50,28 @@ KEEPOUT_OFFSET_UM = 12.0
 KEEPOUT_SIZE_UM   = 20.0
 SLVT_MAX_PCT      = 28
 
-# Skew is the register setup and skew allowance of the bank read path less
-# the flops' setup; insertion delay is bounded so the port budgets hold.
-CLOCK_SKEW_MAX_PS    = 30
-CLOCK_LATENCY_MAX_PS = 350
+# Clock limits at the slow corner by level (plan, section 4.1). Skew is
+# between a level's own registers. The partition is held from its clock
+# pin; the top at the partition clock pins, at its own registers, and at
+# the registers that exchange data with a partition, against the
+# partition's registers (pin arrival plus its mean insertion delay).
+CLOCK_SKEW_MAX_PS_dpr_pipe            = 30
+CLOCK_LATENCY_MAX_PS_dpr_pipe         = 240
+CLOCK_SKEW_MAX_PS_chixoy_dpr          = 30
+CLOCK_LATENCY_MAX_PS_chixoy_dpr       = 470
+CLOCK_PIN_LATENCY_MAX_PS_chixoy_dpr   = 250
+CLOCK_BOUNDARY_SKEW_MAX_PS_chixoy_dpr = 15
+CLOCK_BLOCK_CELL_chixoy_dpr           = $(PARTITION)
+CLOCK_BLOCK_LATENCY_chixoy_dpr        = $(BUILD)/chixoy_dpr/partition/views/$(PARTITION).latency
+CLOCK_BLOCK_LATENCY_CORNER            = SS
+
+# Any other level, such as a check case, takes the partition's limits
+CLOCK_SKEW_MAX_PS          = $(or $(CLOCK_SKEW_MAX_PS_$(LEVEL)),$(CLOCK_SKEW_MAX_PS_dpr_pipe))
+CLOCK_LATENCY_MAX_PS       = $(or $(CLOCK_LATENCY_MAX_PS_$(LEVEL)),$(CLOCK_LATENCY_MAX_PS_dpr_pipe))
+CLOCK_PIN_LATENCY_MAX_PS   = $(or $(CLOCK_PIN_LATENCY_MAX_PS_$(LEVEL)),none)
+CLOCK_BOUNDARY_SKEW_MAX_PS = $(or $(CLOCK_BOUNDARY_SKEW_MAX_PS_$(LEVEL)),none)
+CLOCK_BLOCK_CELL           = $(or $(CLOCK_BLOCK_CELL_$(LEVEL)),none)
+CLOCK_BLOCK_LATENCY        = $(or $(CLOCK_BLOCK_LATENCY_$(LEVEL)),none)
 
 SCAN_CHAINS_dpr_pipe   = 4
 SCAN_CHAINS_chixoy_dpr = 16
@@ -174,6 +192,9 @@ flat_timing: $(FLAT_RUNS)
 $(CLOCK_TREE_RUNS):
 	$(call check_run,$@,$(CHECK_ENV) CHECK_CORNER=$(run_corner) CHECK_MODE=$(run_mode) \
 	    CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) CLOCK_LATENCY_MAX_PS=$(CLOCK_LATENCY_MAX_PS) \
+	    CLOCK_PIN_LATENCY_MAX_PS=$(CLOCK_PIN_LATENCY_MAX_PS) CLOCK_BOUNDARY_SKEW_MAX_PS=$(CLOCK_BOUNDARY_SKEW_MAX_PS) \
+	    CLOCK_BLOCK_CELL=$(CLOCK_BLOCK_CELL) CLOCK_BLOCK_LATENCY_FILE=$(CLOCK_BLOCK_LATENCY) \
+	    CLOCK_BLOCK_LATENCY_CORNER=$(CLOCK_BLOCK_LATENCY_CORNER) \
 	    $(TIMER) $(CHECKS)/clock_tree.tcl)
 
 $(CLOCK_SLEW_RUNS):

@@ -164,17 +164,76 @@ clock pins, which are at the same height on every placement. The ``axi_clk``
 tree feeds only the AXI slave and is balanced to the core tree's insertion
 delay at the spine.
 
-The trees of each level are held to the limits in the following table, at
-the slow corner unless the table says otherwise. The skew limit is the clock
-allowance of the bank read budget (section 5.1) less the registers' setup.
+The trees are held to limits at each level, at the slow corner unless the
+table says otherwise. A partition is measured from its clock pin to its own
+registers. The top is measured from the ``clk`` port to the partition clock
+pins and to its own registers. A boundary register is a register of the top
+that launches into a partition input or captures from a partition output,
+and it is compared with the partition's registers, whose arrival is taken as
+the arrival at the clock pin plus the partition's mean insertion delay.
 
-=============================================  ==============
-Item                                           Limit
-=============================================  ==============
-Skew between registers of one clock            30 ps
-Insertion delay, port to register              350 ps
-Slew at any pin of the tree, every corner      60 ps
-=============================================  ==============
+=====================================================  ==========  ===========
+Item                                                   Level       Limit
+=====================================================  ==========  ===========
+Skew between registers of one clock                    each        30 ps
+Insertion delay, clock pin to register                 partition   240 ps
+Insertion delay, ``clk`` port to each partition pin    top         250 ps
+Insertion delay, ``clk`` port to register              top         470 ps
+Skew of a boundary register to the partition's         top         15 ps
+registers, either way
+Unshared clock path on each side of a boundary         both        250 ps
+register path
+Slew at any pin of the tree, every corner              each        60 ps
+=====================================================  ==========  ===========
+
+The skew limit within a level is the clock allowance of the bank read budget
+(section 5.1) less the registers' setup.
+
+A register path across the partition boundary has the same 40 ps clock
+allowance as the bank read. It pays the skew between its two registers and
+the derates on the clock path that the two registers do not share, 5% late on
+the launch side and 5% early on the capture side. Neither level's own analysis
+sees all of that cost, since the partition is timed from its clock pin and the
+top sees the partition through its timing model, so the limits are set per
+level. At 250 ps of unshared clock path on each side the derates take 25 ps,
+and the skew may take the other 15 ps. The partition's own insertion delay is
+the larger part of the unshared path on the partition side, so it is held at
+240 ps, the tree as closed on run p06 (206 ps mean, 232 ps at most) with a
+little margin. The insertion delay to the partition clock pins is the
+trunk: the west channel, four buffer stages from the spine's centre to the
+pins and one balance step, 250 ps. The top's registers are balanced to the
+partition's registers, so their insertion delay is at most the 250 ps to the
+pin, the partition's 206 ps mean and the 15 ps of boundary skew, 470 ps.
+
+Layout t25 shows what the boundary paths cost when they share only the trunk's
+entry. The following table gives its breakdown from the flat timing of both
+levels at the slow corner, as ``make LEVEL=chixoy_dpr clock_breakdown``
+reports it (late arrivals).
+
+=====================================================  ====================
+Item                                                   Run t25
+=====================================================  ====================
+``clk`` port to the end of the west channel            58.2 ps
+End of the channel to each partition clock pin         180.1 to 180.9 ps
+Partition's own insertion delay, flat                  207.6 to 223.6 ps,
+                                                       mean 214.6 ps
+Top registers, ``core_clk``                            444.0 to 486.0 ps
+Top registers, ``axi_clk``                             461.6 to 466.7 ps
+Skew of boundary register pairs                        -25.8 to +34.8 ps
+Unshared clock path, both sides of a pair              up to 767.6 ps
+Derate cost of a boundary pair, flat                   up to 56.8 ps
+Skew and derate cost of a boundary pair                up to 79.9 ps
+=====================================================  ====================
+
+On t25 the spine's root and the partition branch part at the end of the west
+channel, so each side of a boundary path has about 380 ps of unshared clock
+path. 5% of both sides is 38 ps. The flat timing measures 55 to 57 ps,
+because each derated stage also passes a slower slew to the next, so the
+derate costs about 1.5 times the 5% figure. These paths then used up to 80 ps
+of clock allowance, and the flat setup margin of t25 (+3.7 ps) lies on one of
+them, from a partition register to a lockup latch of the spine. The 250 ps
+limit on the unshared path is met only where a boundary register takes its
+clock from the partition's own branch of the trunk.
 
 The constraints set the 60 ps limit, which sign-off applies at the typical
 corner, with ``set_max_transition -clock_path`` at every corner, and the tree

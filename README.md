@@ -46,7 +46,7 @@ every run with its commit and command.
 | Routing layers | partition M1-M6, top M1-M7 | as specified | sign-off p06, t25 |
 | Static IR drop per rail | 1.0% partition + 2.0% top | partition 0.60% / 0.52%; top VDD 1.90%, VSS 1.98% | sign-off p06; t25 |
 | SLVT share | at most 28% per level | partition 6.9%; top 11.2% | `make slvt_share`, p06, t25 |
-| Clock skew, insertion, SS | 30 ps, 350 ps (plan) | partition 15.6 / 232 ps; top 42.0 / 486 ps | `make clock_tree`, p06, t25 |
+| Clock tree at SS, per level (plan) | skew 30 ps at each level; partition insertion 240 ps; top: 250 ps to the partition pins, 470 ps to its registers, boundary skew 15 ps | partition 15.6 / 232 ps; top skew 42.0 ps, pins 239.5 ps, registers 486.0 ps, boundary skew 2.6 to 39.9 ps | `make clock_tree`, p06, t25 |
 | Clock-tree slew, every corner and mode | 60 ps | partition 48.7 ps; top 57.4 ps (both at SS) | `make clock_slew`, p06, t25 |
 | Rate, rate workload | 500 PHVs per 1,000 cycles | partition 500.3; top 500 | benches |
 | Rate, alternating 16-node tenants | 500 (conflict with requirement 2) | 250, not met | partition bench |
@@ -56,7 +56,7 @@ every run with its commit and command.
 
 ## Open items
 
-- Top clock tree: skew 42.0 ps and insertion 486 ps at SS against the plan's 30 and 350 ps (the top balances its registers to the partitions' flops, 206 ps inside each partition).
+- Top clock tree: skew 42.0 ps, insertion 486.0 ps and boundary skew up to 39.9 ps at SS against the plan's 30, 470 and 15 ps. The boundary paths share only the trunk's entry and pay 55 to 57 ps of derate (`make LEVEL=chixoy_dpr clock_breakdown`).
 - Partition budgets: the partition closed against 30% of the period at its ports; the budgets derived from the top's routes (`constraints/dpr_pipe.budget.tcl`) ask 443 ps outside on the PHV inputs, which the partition alone misses by 53 ps (trial p07). Flat timing of both levels, which covers these paths, closes.
 - The top's static drop on VSS, 1.98% at u_pipe2 against 2.0%, has little margin.
 - The route stage of the top misses setup by 14.6 ps in the flow's own timing; the ECO stage closes it, and CI, which stops at routing, reads the miss against its pending row.
