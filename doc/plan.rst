@@ -160,9 +160,15 @@ and would clock the AXI logic at 709 ps while it was timed at 1,418 ps.
 
 Both clocks enter on the west edge at the centerline. The core root buffer sits
 at the spine's centre, with branches of equal length to the four partition
-clock pins, which are at the same height on every placement. The ``axi_clk``
-tree feeds only the AXI slave and is balanced to the core tree's insertion
-delay at the spine.
+clock pins, which are at the same height on every placement. The stations
+that exchange data with a partition (the registers in the fan-in of its
+inputs and the fan-out of its outputs, with their clock gates) take their
+clock from that partition's half branch, through two buffers beside the
+partition's branch buffer, one for the gates and one for the ungated
+registers. They are balanced to the partition's registers, and every other
+register of the spine hangs from the core root. The ``axi_clk`` tree feeds
+only the AXI slave and is balanced to the core tree's insertion delay at the
+spine.
 
 The trees are held to limits at each level, at the slow corner unless the
 table says otherwise. A partition is measured from its clock pin to its own
@@ -233,7 +239,10 @@ derate costs about 1.5 times the 5% figure. These paths then used up to 80 ps
 of clock allowance, and the flat setup margin of t25 (+3.7 ps) lies on one of
 them, from a partition register to a lockup latch of the spine. The 250 ps
 limit on the unshared path is met only where a boundary register takes its
-clock from the partition's own branch of the trunk.
+clock from the partition's own branch of the trunk. With the stations on the
+partition branches (trial c03) the pairs share the trunk down to the half
+buffers, the unshared path is at most 485.7 ps for both sides together, and
+the derate cost falls to 39.1 ps at most.
 
 The constraints set the 60 ps limit, which sign-off applies at the typical
 corner, with ``set_max_transition -clock_path`` at every corner, and the tree

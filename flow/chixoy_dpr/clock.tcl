@@ -85,6 +85,7 @@ proc clock_after_channel {port} {
 
 # Both clocks cross the west channel on the floorplan's repeaters
 set clock_structure {}
+set station_nets {}
 set core_entry_net  [clock_after_channel clk]
 set axi_entry_net   [clock_after_channel axi_clk]
 foreach name [list $core_entry_net $axi_entry_net] {
@@ -134,6 +135,95 @@ foreach half {north south} {
         set side  [expr {$pin_x < $spine_axis ? 1 : -1}]
         clock_buffer $half_net $clock_partition_buffer clock_[lindex [split $pin /] 0] \
             [list [expr {$pin_x + $side * $partition_branch_gap}] $row_y] [list $pin]
+        dict set pin_branches $pin [list $half_net [expr {$pin_x + $side * 2 * $partition_branch_gap}] $row_y]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Boundary stations on their partition's branch
+# ----------------------------------------------------------------------------
+
+# Registers of the spine in the fan-in of a partition's inputs or the
+# fan-out of its outputs, scan pins left out
+proc clock_boundary_registers {inst} {
+    set name  [$inst getName]
+    set block [ord::get_db_block]
+    set pins  {}
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        set port [get_property $pin lib_pin_name]
+        if {$port ne "clk" && ![string match scan_* $port]} { lappend pins $pin }
+    }
+    set inputs  [get_pins $pins -filter "direction == input"]
+    set outputs [get_pins $pins -filter "direction == output"]
+    set ends [concat [get_fanin -to $inputs -flat -startpoints_only] \
+                     [get_fanout -from $outputs -flat -endpoints_only]]
+    set found {}
+    foreach pin $ends {
+        if {[get_property $pin is_port]} continue
+        set register [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$register eq "NULL" || $register eq $inst} continue
+        if {[regexp {^(SDF|DFF)} [[$register getMaster] getName]]} { lappend found $register }
+    }
+    return [lsort -unique $found]
+}
+
+# A register on the root takes the partition's branch itself; one behind
+# a clock gate on the root moves with its gate. A register or gate found
+# for two partitions stays on the root.
+set station_owner [dict create]
+foreach pin $partition_pins {
+    set inst [$block findInst [lindex [split $pin /] 0]]
+    foreach register [clock_boundary_registers $inst] {
+        set clock_net [[$register findITerm CLK] getNet]
+        if {$clock_net eq "NULL"} continue
+        if {[$clock_net getName] eq $core_root_net} {
+            set sink [$register getName]/CLK
+        } else {
+            set driver [$clock_net getFirstOutput]
+            if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+            set gate [$driver getInst]
+            if {[[[$gate findITerm CLK] getNet] getName] ne $core_root_net} continue
+            set sink [$gate getName]/CLK
+        }
+        if {[dict exists $station_owner $sink] && [dict get $station_owner $sink] ne $pin} {
+            dict set station_owner $sink shared
+        } else {
+            dict set station_owner $sink $pin
+        }
+    }
+}
+
+# Each partition's stations hang from its half branch on two buffers beside
+# its branch buffer, one for the gates and one for the registers, so that
+# the tree builder balances neither against the other.
+set station_heads {}
+foreach pin $partition_pins {
+    lassign [dict get $pin_branches $pin] half_net station_x station_y
+    set name [lindex [split $pin /] 0]
+    set gates {}
+    set registers {}
+    dict for {sink owner} $station_owner {
+        if {$owner ne $pin} continue
+        if {[string match ICG* [[[$block findInst [lindex [split $sink /] 0]] getMaster] getName]]} {
+            lappend gates $sink
+        } else {
+            lappend registers $sink
+        }
+    }
+    foreach kind {gates registers} offset {-1.08 1.08} {
+        set sinks [set $kind]
+        if {![llength $sinks]} continue
+        foreach sink $sinks {
+            set iterm [$block findITerm $sink]
+            $iterm disconnect
+            $iterm connect [$block findNet $half_net]
+        }
+        set station_net [clock_buffer $half_net $clock_partition_buffer clock_stations_${kind}_$name \
+            [list $station_x [expr {$station_y + $offset}]] $sinks]
+        set head [[[[$block findNet $station_net] getFirstOutput] getInst] getName]
+        dict set station_heads $head/A $pin
+        lappend station_nets $station_net
+        puts "clock: $name stations, [llength $sinks] $kind on the partition's branch"
     }
 }
 
@@ -164,7 +254,7 @@ clock_fix_structure
 # The tree builder works below the fixed roots only, so it neither buffers
 # the branches again nor balances the partitions against the spine's flops.
 # The nets behind clock gates get a tree only when they are listed.
-set tree_nets [list $core_root_net $axi_entry_net $direct_net]
+set tree_nets [list $core_root_net $axi_entry_net $direct_net {*}$station_nets]
 foreach inst [flow_insts_of ICG*] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
@@ -204,7 +294,7 @@ proc clock_branch_register {head_pin} {
                 if {[string match SDFH* [$master getName]]} {
                     return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
                 }
-                if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+                if {![regexp {^(BUF|INV|HB|ICG)} [$master getName]]} continue
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal]} { lappend next [$output getNet] }
                 }
@@ -244,6 +334,42 @@ for {set step 0} {$step < $clock_balance_steps} {incr step} {
 puts [format "clock: %d root branches from %.1f to %.1f ps after %d steps" \
     [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] \
     [tcl::mathfunc::max {*}[dict values $arrivals]] $step]
+
+# ----------------------------------------------------------------------------
+# Boundary stations balanced to their partition
+# ----------------------------------------------------------------------------
+
+# A station head earlier than its partition's registers by more than the
+# tolerance gets one delay buffer in front of it each step.
+set latency_file $partition_views/dpr_pipe.latency
+if {[file exists $latency_file] && [dict size $station_heads]} {
+    set partition_latency [string trim [read [open $latency_file]]]
+    set station_leaves [dict create]
+    dict for {head pin} $station_heads {
+        dict set station_leaves $head [clock_branch_register $head]
+    }
+    for {set step 0} {$step < $clock_balance_steps} {incr step} {
+        set early {}
+        dict for {head pin} $station_heads {
+            set gap [expr {[clock_pin_latency $pin] + $partition_latency - [clock_pin_latency [dict get $station_leaves $head]]}]
+            if {$gap > $clock_balance_tolerance} { lappend early $head }
+        }
+        if {![llength $early]} break
+        foreach head $early {
+            set cell [get_cells [lindex [split $head /] 0]]
+            set net  [[[$block findITerm $head] getNet] getName]
+            unset_dont_touch $cell
+            clock_buffer $net $clock_delay_buffer clock_station_delay_[llength $::clock_structure] \
+                [lmap value [lrange [[$block findITerm $head] getAvgXY] 1 2] { flow_dbu_to_um $value }] [list $head]
+            set_dont_touch $cell
+        }
+        estimate_parasitics -placement
+    }
+    dict for {head pin} $station_heads {
+        puts [format "clock: station head %s at %.1f ps, partition %s registers at %.1f ps" $head \
+            [clock_pin_latency [dict get $station_leaves $head]] $pin [expr {[clock_pin_latency $pin] + $partition_latency}]]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Partitions balanced to the spine
