@@ -112,7 +112,7 @@ dict for {buffer end} $fast_buffers {
         set key "[pin_group [dict get $fast start]] to [pin_group $end]"
     }
     if {![dict exists $groups $key]} {
-        dict set groups $key {buffers 0 ends {} skew 0.0 nominal 0.0 skewed 0 slack 0.0 spare 0.0 balanced 0.0}
+        dict set groups $key {buffers 0 ends {} skew 0.0 nominal 0.0 skewed 0 slack 0.0 spare 0.0 balanced 0.0 shared 0.0}
     }
     dict with groups $key {
         incr buffers
@@ -137,8 +137,11 @@ dict for {buffer end} $fast_buffers {
             incr skewed
             set balanced [expr {$balanced + [spare_share $fast $slow \
                 [expr {max(0.0, [lindex $fast_skews 1])}] [expr {max(0.0, [lindex $slow_skews 1])}]]}]
+            set shared [expr {$shared + [spare_share $fast $slow \
+                [expr {max(0.0, [lindex $fast_skews 0])}] [expr {max(0.0, [lindex $slow_skews 0])}]]}]
         } else {
             set balanced [expr {$balanced + [spare_share $fast $slow 0 0]}]
+            set shared [expr {$shared + [spare_share $fast $slow 0 0]}]
         }
     }
 }
@@ -147,9 +150,9 @@ dict for {buffer end} $fast_buffers {
 # Table
 # ----------------------------------------------------------------------------
 
-set header {Launch {to capture} {Hold buffers} Ends {FF skew ps} {FF nominal skew ps} {FF slack ps} {Spare now} {Spare, nominal skew 0}}
+set header {Launch {to capture} {Hold buffers} Ends {FF skew ps} {FF nominal skew ps} {FF slack ps} {Spare now} {Spare, nominal skew 0} {Spare, skew 0}}
 set rows {}
-set totals {0 0 0.0 0.0}
+set totals {0 0 0.0 0.0 0.0}
 foreach key [lsort -command {apply {{a b} {
         expr {[dict get $::groups $b buffers] - [dict get $::groups $a buffers]}
     }}} [dict keys $groups]] {
@@ -160,15 +163,16 @@ foreach key [lsort -command {apply {{a b} {
             [expr {$skewed ? [format %.1f [expr {$skew / $skewed}]] : "-"}] \
             [expr {$skewed ? [format %.1f [expr {$nominal / $skewed}]] : "-"}] \
             [expr {$count ? [format %.1f [expr {$slack / $buffers}]] : "-"}] \
-            [format %.0f $spare] [format %.0f $balanced]]
+            [format %.0f $spare] [format %.0f $balanced] [format %.0f $shared]]
         lset totals 0 [expr {[lindex $totals 0] + $buffers}]
         lset totals 1 [expr {[lindex $totals 1] + $count}]
         lset totals 2 [expr {[lindex $totals 2] + $spare}]
         lset totals 3 [expr {[lindex $totals 3] + $balanced}]
+        lset totals 4 [expr {[lindex $totals 4] + $shared}]
     }
 }
 lappend rows [list All - [lindex $totals 0] [lindex $totals 1] - - - \
-    [format %.0f [lindex $totals 2]] [format %.0f [lindex $totals 3]]]
+    [format %.0f [lindex $totals 2]] [format %.0f [lindex $totals 3]] [format %.0f [lindex $totals 4]]]
 
 set widths {}
 foreach column [lsearch -all $header *] {
