@@ -90,7 +90,8 @@ final: eco
 	    $(GDS_RUN) $(LIB)/merge_gds.py)
 
 # Each corner's views are written in a session of their own, so that no view
-# takes another corner's clock-to-output.
+# takes another corner's clock-to-output. The constraints of each mode follow
+# (flow/lib/handoff.mk).
 views: final
 	$(call stage,views_SS,$(BUILD_DIR)/final.odb $(LIB)/stage_views.tcl $(COMMON), \
 	    VIEW_CORNER=SS $(PNR_RUN) $(LIB)/stage_views.tcl)
@@ -98,6 +99,7 @@ views: final
 	    VIEW_CORNER=TT $(PNR_RUN) $(LIB)/stage_views.tcl)
 	$(call stage,views_FF,$(BUILD_DIR)/final.odb $(LIB)/stage_views.tcl $(COMMON), \
 	    VIEW_CORNER=FF $(PNR_RUN) $(LIB)/stage_views.tcl)
+	@$(MAKE) --no-print-directory handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Equivalence

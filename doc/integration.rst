@@ -9,26 +9,92 @@ Chixoy-DPR integration notes
 1. Hand-off views
 =================
 
-``make views`` builds the views that chip integration takes. They are listed in
-the following table, with their place under ``build/``.
+``make views`` writes the views of one level from its final database, and
+``make views LEVEL=chixoy_dpr`` builds the top on the partition views of the
+same build, which it copies into ``build/chixoy_dpr/partition``. ``make
+handoff`` then collects the views of both levels into ``build/handoff/`` and
+writes ``build/handoff/MANIFEST.rst``, which gives each file's size and
+sha256, the commit, the run name given as ``HANDOFF_RUN`` and the build. It
+fails if a view is missing or older than its level's final database, if the
+top's copy of a partition view differs from the partition's own, or if the
+top's GDS does not place the partition four times. ``make signoff`` ends with
+this step.
 
-==================================  ==============================================
-View                                File
-==================================  ==============================================
-Subsystem GDS                       ``chixoy_dpr/final/chixoy_dpr.gds``
-Subsystem netlist                   ``chixoy_dpr/final/chixoy_dpr.v``
-Subsystem SPEF, per corner          ``chixoy_dpr/final/chixoy_dpr_<corner>.spef``
-Subsystem constraints               ``constraints/chixoy_dpr.func.sdc``,
-                                    ``constraints/chixoy_dpr.shift.sdc``
-Partition abstract                  ``dpr_pipe/views/dpr_pipe.lef``
-Partition timing model, per corner  ``dpr_pipe/views/dpr_pipe_<corner>.lib``
-Partition GDS, netlist and SPEF     ``dpr_pipe/final/``
-Partition budgets and constraints   ``constraints/dpr_pipe.func.sdc``,
-                                    ``constraints/dpr_pipe.shift.sdc``
-==================================  ==============================================
+The views are listed in the following table. Corner is SS, TT or FF and mode
+is ``func`` or ``shift``.
 
-The corners are SS (0.63 V, 100 C), TT and FF of the ASAP7 kit. The SRAM
-macros have a single timing view, which the constraints derate by 10%.
+======================  =======================================  ==============================================
+View                    File in ``build/handoff/``               Written by
+======================  =======================================  ==============================================
+Subsystem GDS           ``chixoy_dpr/chixoy_dpr.gds``            final stage, the four partitions merged in
+Subsystem netlist       ``chixoy_dpr/chixoy_dpr.v``              final stage
+Subsystem SPEF          ``chixoy_dpr/chixoy_dpr_<corner>.spef``  views stage, one session a corner
+Subsystem constraints   ``chixoy_dpr/chixoy_dpr.<mode>.sdc``     ``flow/lib/stage_sdc.tcl``, one session a mode
+Partition GDS           ``dpr_pipe/dpr_pipe.gds``                final stage
+Partition abstract      ``dpr_pipe/dpr_pipe.lef``                views stage at SS
+Partition timing model  ``dpr_pipe/dpr_pipe_<corner>.lib``       views stage, one session a corner
+Partition netlist       ``dpr_pipe/dpr_pipe.v``                  final stage
+Partition SPEF          ``dpr_pipe/dpr_pipe_<corner>.spef``      views stage, one session a corner
+Partition constraints   ``dpr_pipe/dpr_pipe.<mode>.sdc``         ``flow/lib/stage_sdc.tcl``, one session a mode
+======================  =======================================  ==============================================
+
+The corners are SS (0.63 V, 100 C), TT and FF of the ASAP7 kit. The kit has
+one set of extraction rules, so the SPEF files of one level differ only in
+the rounding of a few values between extraction runs. Each timing model is written in a session with its corner
+alone, from the constraints without their driving cells, because the model
+would otherwise count the clock port's driver into every arc.
+
+1.1 Constraints
+---------------
+
+The committed constraints (``constraints/<level>.<mode>.sdc``) stay the
+source. They set each port budget against the registers' mean clock arrival
+through the sign-off installation's helper, and hold the test controls by
+case analysis only where ``SIGNOFF_MODE`` is set. The hand-off SDC of each
+mode is written from the final database in a session that has read those
+constraints with ``SIGNOFF_MODE`` set, as sign-off reads them. It holds only
+SDC commands: clocks and generated clocks, uncertainties, derates, drivers
+and loads, the case analysis of its mode, the timing exceptions and each port
+delay as a number. Its header names the script, the commit and the mode.
+
+A port delay counts from the propagated clock arrival at one named register
+(``-reference_pin``), the one nearest the mean arrival at SS, TT and FF
+together. The file therefore applies to the level's final netlist with its
+SPEF, and the partition's file to the partition read as a netlist, not to its
+timing model. Sign-off picks that register at each corner apart, so slack on
+port paths differs between the two readings by the gap between the two
+registers' arrival.
+
+``make handoff`` checks each file before it collects it. For each level,
+corner and mode, one fresh OpenSTA session reads the final netlist, the SPEF
+and the committed constraints as sign-off does, and a second one reads the
+hand-off file alone, with no ``SIGNOFF_*`` variable and no command other than
+plain SDC (``checks/handoff_sdc.tcl``). The worst setup and hold slacks must
+agree within 0.01 ps, and the worst slack of paths from inputs and to outputs
+within 10 ps. The cases in ``tests/cases/checks`` show the check failing on a
+changed budget and on a file that still needs the helper. On the layouts of
+runs p06 and t25 the worst setup and hold slacks agreed within 0.001 ps at
+every corner and mode. Port-path slack moved by up to 0.22 ps in the
+partition and up to 6.3 ps at the top (shift mode, SS), so the committed
+constraints remain the reference for port timing at each corner.
+
+1.2 Estimates
+-------------
+
+The SRAM macros (``fakeregfile_64x64`` and ``fakeram7_256x34``) have a
+typical timing view only, which is read at every corner and derated by 10%
+in place of the 5% on standard cells. The following results rest on it and
+are estimates at SS and FF:
+
+- the partition's timing models at SS and FF, in every arc that starts or
+  ends at a memory pin, and any top-level slack read through them
+- slack of the bank read paths, memory writes and graph reads, in the
+  partition and in flat timing of both levels
+- the memory hold margins at the inputs of every macro
+
+The static IR drop rests on the memories' assumed power of 1.5 mW per
+64x64 and 1.2 mW per 256x34 macro, not on a characterized view, and is an
+estimate as well.
 
 2. Clocks
 =========

@@ -75,8 +75,9 @@ may be a link to a folder elsewhere.
 | Command | What it does |
 |---|---|
 | `make ci THREADS=8` | The test command: sign-off's source checks of both levels (lock, design, bench, coverage, mutants), both levels' flows through detailed routing, early sign-off, equivalence, and the floorplan and scan targets; ends with `N passed, N failed` |
-| `make views LEVEL=dpr_pipe` | The partition from RTL to GDS, and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make views LEVEL=chixoy_dpr PARTITION_BUILD=0` | The subsystem from RTL to GDS on the partition's views |
+| `make views LEVEL=dpr_pipe` | The partition from RTL to GDS, and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) |
+| `make views LEVEL=chixoy_dpr PARTITION_BUILD=0` | The subsystem from RTL to GDS on the partition's views, with its netlist, SPEF and SDC per mode |
+| `make handoff HANDOFF_RUN=NAME` | Both levels' views, checked and collected in `build/handoff/` with a manifest (`doc/integration.rst`, section 1) |
 | `make signoff` | Every level rebuilt from a clean checkout, then `signoff run` and the project's own checks for each |
 | `make checks LEVEL=...` | The project's own checks of one level: utilization, outline, channels and keep-out, SLVT share, clock skew and insertion delay, clock-tree slew at every corner and mode, flat timing with per-bank read slack, scan flush, four-state reset |
 
