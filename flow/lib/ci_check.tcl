@@ -17,25 +17,29 @@ set faults {}
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Every mode's constraints are read here; a name or an exception that matches
-# nothing is a fault. The main mode is read last and stays.
+# The main mode's constraints are read here and stay for the checks and the
+# slack below; the other modes' are read at the end, since a later read_sdc
+# adds to what an earlier one set (run t27's CI: the shift mode's source
+# latency on axi_clk stayed in the functional timing). In every mode a name
+# or an exception that matches nothing is a fault.
 set main_sdc $sdc_file
 set mode_files {}
 foreach mode $sdc_modes {
     set file $flow_root/constraints/$design_name.$mode.sdc
     if {$file ne $main_sdc} { lappend mode_files $file }
 }
-lappend mode_files $main_sdc
 
-foreach file $mode_files {
-    if {$file eq $main_sdc} { set ::clock_tree_built 1 }
+proc ci_read_constraints {file} {
     sta::with_output_to_variable text { read_sdc $file }
     foreach line [split $text \n] {
         if {[regexp {not found|does nothing|matches nothing} $line]} {
-            lappend faults "constraint: [file tail $file]: $line"
+            lappend ::faults "constraint: [file tail $file]: $line"
         }
     }
 }
+
+set ::clock_tree_built 1
+ci_read_constraints $main_sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 
@@ -155,6 +159,14 @@ foreach {kind slack} [list setup $setup hold $hold] {
     if {$slack < 0 && "${design_name}_flow_$kind" ni $pending} {
         lappend faults [format "slack: %s slack %.1f ps, not in signoff/pending" $kind $slack]
     }
+}
+
+# ----------------------------------------------------------------------------
+# The other modes' constraints
+# ----------------------------------------------------------------------------
+
+foreach file $mode_files {
+    ci_read_constraints $file
 }
 
 # ----------------------------------------------------------------------------
