@@ -148,3 +148,44 @@ on the west edge. ``test_mode`` must be high in shift and capture, to hold the
 clock gates open. The chains pass through ``SDFH`` flops, whose scan output is
 the inverted state, so a chain's output is inverted for an odd number of flops
 on it.
+
+6. Partition port budgets
+=========================
+
+The partition is hardened once and placed four times, so one set of port
+budgets serves every placement. Each budget is the time outside the
+partition, counted from the mean clock arrival at its registers, that the
+partition's constraints leave for the spine: ``constraints/dpr_pipe.budget.tcl``
+holds them, and the plan, section 5.4, derives them. The top's ECO aims each
+partition pin at its group's budget less 12 ps, and ``make LEVEL=chixoy_dpr
+budget_check`` measures what the top takes in each placement and fails over
+a budget. The functional budgets are the following; in shift mode the
+functional groups keep 3 ns and the scan groups 6 ns of the 10 ns period.
+
+=================  =========  ==========================================  ======
+Group              Direction  Ports                                       ps
+=================  =========  ==========================================  ======
+``phv_control``    input      ``phv_valid``, ``phv_last``                 332
+``phv_data``       input      ``phv_data``, ``phv_hv``, ``phv_tenant``,   487
+                              ``phv_tag``
+``phv_ready``      output     ``phv_ready``                               395
+``burst_credit``   input      ``bo_credit``                               383
+``burst_valid``    output     ``bo_valid``                                329
+``burst_data``     output     ``bo_last``, ``bo_bytes``, ``bo_tag``,      409
+                              ``bo_data``, ``bo_up``
+``cfg_valid``      input      ``cfg_req_valid``                           281
+``cfg_request``    input      ``cfg_req_write``, ``cfg_req_addr``,        387
+                              ``cfg_req_wdata``
+``cfg_response``   output     ``cfg_rsp_valid``, ``cfg_rsp_rdata``,       415
+                              ``cfg_rsp_err``
+``reset``          input      ``rst_n``                                   170
+``test_mode``,     input      ``test_mode``, ``scan_en``, ``scan_in``     213
+scan inputs
+``scan_out``       output     ``scan_out``                                213
+=================  =========  ==========================================  ======
+
+The reset reaches ``phv_ready`` and ``bo_valid`` through the partition's
+gates, so a chip that places the partition itself must keep the sum of the
+reset's and the output's time outside within the two budgets. The test
+controls and scan pins are not timed for setup in functional mode at the top
+(plan, section 5.3); the partition keeps 30% of the period on them.
