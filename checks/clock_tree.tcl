@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 
 # Clock pins of the registers that launch into a hardened block's inputs or
-# capture from its outputs; scan pins left out
+# capture from its outputs; scan pins, clock gates and the blocks left out
 proc boundary_registers {block_cell} {
     set pins {}
     foreach pin [get_pins -of_objects $block_cell] {
@@ -24,8 +24,8 @@ proc boundary_registers {block_cell} {
                         [get_fanout -from $outputs -flat -endpoints_only]] {
         if {[get_property $pin is_port]} continue
         set cell [get_cells -of_objects $pin]
-        if {[get_full_name $cell] eq [get_full_name $block_cell]} continue
-        if {[string match ICG* [get_property $cell ref_name]]} continue
+        set ref_name [get_property $cell ref_name]
+        if {$ref_name eq [get_property $block_cell ref_name] || [string match ICG* $ref_name]} continue
         foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
             lappend found [get_full_name $clock_pin]
         }

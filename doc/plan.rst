@@ -211,6 +211,14 @@ pins and one balance step, 250 ps. The top's registers are balanced to the
 partition's registers, so their insertion delay is at most the 250 ps to the
 pin, the partition's 206 ps mean and the 15 ps of boundary skew, 470 ps.
 
+``make clock_tree`` holds each level to the insertion and skew limits. At
+the top it reads the partition through its timing model, so the boundary
+skew is taken against the partition's mean insertion delay as measured in
+the partition's own constraints (206.2 ps on p06; the flat timing of t25
+gives 214.6 ps), and only at the slow corner, where that figure is known.
+The unshared clock path is read from the flat breakdown,
+``make LEVEL=chixoy_dpr clock_breakdown``.
+
 Layout t25 shows what the boundary paths cost when they share only the trunk's
 entry. The following table gives its breakdown from the flat timing of both
 levels at the slow corner, as ``make LEVEL=chixoy_dpr clock_breakdown``
@@ -220,7 +228,7 @@ reports it (late arrivals).
 Item                                                   Run t25
 =====================================================  ====================
 ``clk`` port to the end of the west channel            58.2 ps
-End of the channel to each partition clock pin         180.1 to 180.9 ps
+End of the channel to each partition clock pin         180.1 to 180.8 ps
 Partition's own insertion delay, flat                  207.6 to 223.6 ps,
                                                        mean 214.6 ps
 Top registers, ``core_clk``                            444.0 to 486.0 ps
