@@ -28,3 +28,6 @@ t20 to t22,t19 + placement regions for the pin stations (scratch folders; not ke
 t23,t19 + hold buffers given back in the ECO (scratch folder; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t23 views,chixoy_dpr,views (GDS merged),3.7,0.0,10.4,46 edges over adjusted capacity; all with free tracks,0,10251.5,77989,374 hold buffers given back; sign-off setup -8.1 ps at phv2_data[229] (65 endpoints): the flow's own reading put that path above the margin
 t24,t23 + port budgets aimed 12 ps tighter in the ECO (scratch folder; scripts committed as 4b4846e),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t24 views,chixoy_dpr,views (GDS merged),3.7,0.0,10.4,46 edges over adjusted capacity; all with free tracks,0,10233.9,77688,854 hold buffers given back and 470 put in again; sign-off setup +7.0 ps and hold +10.4 ps (--only parasitics and slack)
 t25,4b4846e (sign-off sources e3b4bf3),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 views,chixoy_dpr,views (GDS merged),3.7,0.0,10.4,46 edges over adjusted capacity; all with free tracks,0,10233.9,77688,same netlist and layout as t24; whole sign-off PASS (29 passed): setup +7.0 ps and hold +10.4 ps; IR VDD 1.90% and VSS 1.98%; clock slew 57.4 ps; flat timing passes with per-bank read slack 347.0 to 405.5 ps at SS
+c01,00d4ffb + clock channel repeaters BUFx24 (scratch folder from a copy of the commit; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_c01 route,chixoy_dpr,route,-42.7,-6648.0,3.8,11 edges over adjusted capacity; all with free tracks,0,10297.7,78541,root drive: clk port to trunk entry 70.7 ps against 58.2 in t25; partition pins 249.2 ps; top registers 452.9 to 492.5 ps; boundary derate 56.0 ps; flat setup at route -44.9 ps (clock_trunk_trials.rst)
+c02,00d4ffb + boundary stations on their partition's half branch found through buffers only (scratch folder from a copy of the commit; placement of t25; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_c02 route,chixoy_dpr,route,-0.0,0.0,3.2,116 edges over adjusted capacity; all with free tracks,0,11209.3,90464,two gates and 81 registers a partition moved; handshake registers behind logic stayed on the root; boundary derate 54.2 ps; top skew 69.9 ps; flat setup at route -3.2 ps
+c03,67ac155 (scratch folder from a copy of the commit; placement of t25),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_c03 views,chixoy_dpr,views (GDS merged),13.1,0.0,0.6,24 edges over adjusted capacity; all with free tracks,0,11139.4,87890,stations found by fan-in and fan-out (two gates and 86 registers a partition); route stage -2.1 ps; boundary unshared path 485.7 ps and derate 39.1 ps against 767.6 and 56.8 in t25; flat setup +15.6 ps and hold +2.5 ps at FF; top skew 59.4 ps; 10276 more hold buffers; sign-off --only parasitics slack clocks passes with setup +22.2 ps and hold +9.1 ps; power and IR not run

@@ -56,7 +56,7 @@ every run with its commit and command.
 
 ## Open items
 
-- Top clock tree: skew 42.0 ps, insertion 486.0 ps and boundary skew up to 39.9 ps at SS against the plan's 30, 470 and 15 ps. The boundary paths share only the trunk's entry and pay 55 to 57 ps of derate (`make LEVEL=chixoy_dpr clock_breakdown`).
+- Top clock tree: skew 42.0 ps, insertion 486.0 ps and boundary skew up to 39.9 ps at SS against the plan's 30, 470 and 15 ps. The boundary paths share only the trunk's entry and pay 55 to 57 ps of derate (`make LEVEL=chixoy_dpr clock_breakdown`). Since commit 67ac155 the clock script hangs the stations that exchange data with a partition from that partition's half branch. Trial c03 built that way cut the boundary derate to 39.1 ps and raised the flat setup margin to +15.6 ps, but added 10,276 hold buffers and 59.4 ps of top skew (`runs/chixoy_dpr/clock_trunk_trials.rst`). Sign-off has not run on such a layout, so the hand-off stays on t25.
 - Partition budgets: the partition closed against 30% of the period at its ports; the budgets derived from the top's routes (`constraints/dpr_pipe.budget.tcl`) ask 443 ps outside on the PHV inputs, which the partition alone misses by 53 ps (trial p07). Flat timing of both levels, which covers these paths, closes.
 - The top's static drop on VSS, 1.98% at u_pipe2 against 2.0%, has little margin.
 - The route stage of the top misses setup by 14.6 ps in the flow's own timing; the ECO stage closes it, and CI, which stops at routing, reads the miss against its pending row.
