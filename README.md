@@ -16,8 +16,8 @@ SIGNOFF PASS on layout p06 with the bench of commit 2ab40dd (twelve runs), and
 the subsystem `chixoy_dpr` gives SIGNOFF PASS on layout t25 (scripts of commit
 4b4846e, sources of commit e3b4bf3; `runs/chixoy_dpr/t25_whole_signoff.rst`).
 Flat timing of both levels closes in all four placements. The project's own
-checks at the top fail only on clock skew and insertion delay against the
-plan's limits. Each miss stands in `signoff/pending` with its figure, and the
+checks at the top fail only on the plan's clock tree limits (skew, insertion
+delay and boundary skew). Each miss stands in `signoff/pending` with its figure, and the
 list below says what else is open. The requirements' rate for alternating
 16-node tenants cannot be met by four single-port graph memories and is
 recorded at 250 PHVs per 1,000 cycles. The RTL is frozen at commit f23312e;
