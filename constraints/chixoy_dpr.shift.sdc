@@ -7,22 +7,26 @@
 # Clock
 # ----------------------------------------------------------------------------
 
-# The tester drives the shift clock on both clock ports, so the core and AXI
-# trees form one clock in this mode.
-create_clock -name scan_clk -period 10000 [get_ports {clk axi_clk}]
-
-# The two clock pins are driven over separate routes, so their rising edges
-# may differ by up to the integration limit of 20 ps, either way
-# (integration notes, section 2), in this mode as in the functional one. A
-# source latency of -20 ps early and +20 ps late at axi_clk times every
-# transfer between the two trees with that skew in both directions; within
-# one tree the tool's reconvergence pessimism removal takes it out again.
-set pin_skew 20
-set_clock_latency -source -early [expr {-$pin_skew}] [get_ports axi_clk]
-set_clock_latency -source -late  $pin_skew           [get_ports axi_clk]
+# The tester drives the shift clock on both clock ports. The clock at
+# axi_clk is defined as a copy of the one at clk, so that the two trees form
+# one domain and the transfers between them can carry the pin skew.
+create_clock -name scan_clk -period 10000 [get_ports clk]
+create_generated_clock -name scan_axi_clk -source [get_ports clk] -master_clock scan_clk \
+    -divide_by 1 [get_ports axi_clk]
 
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
+
+# The two clock pins are driven over separate routes, so their rising edges
+# may differ by up to the integration limit of 20 ps, either way
+# (integration notes, section 2), in this mode as in the functional one.
+# Transfers between the two trees carry it in both directions on top of the
+# uncertainty above.
+set pin_skew 20
+foreach {launch capture} {scan_clk scan_axi_clk scan_axi_clk scan_clk} {
+    set_clock_uncertainty -from $launch -to $capture -setup [expr {21 + $pin_skew}]
+    set_clock_uncertainty -from $launch -to $capture -hold  [expr {8 + $pin_skew}]
+}
 
 # Clock-pin slew: the sign-off's limit at the typical corner, held here at
 # every corner, since the tree is built to meet it at the slow one.

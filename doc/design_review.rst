@@ -380,13 +380,13 @@ hand-off. The scratch runs are rows of ``runs/runs.csv``.
    * - RV-4
      - In shift mode one clock stands on both pins, so no check timed the
        20 ps ``clk``-to-``axi_clk`` pin skew.
-     - The shift constraints give ``axi_clk`` a source latency of -20 ps
-       early and +20 ps late, so every transfer between the two trees is
-       timed with the skew in both directions at every corner; the manual
-       figure is gone from the documents.
-     - On the layout of t25 the worst shift hold slack into the AXI tree
-       fell from 14.5 to 7.0 ps at FF with the latency; the release build's
-       sign-off times it.
+     - The shift constraints define ``scan_clk`` at ``clk`` and its copy
+       ``scan_axi_clk`` at ``axi_clk``, and add the skew to the uncertainty
+       between them in both directions, as the functional constraints do;
+       the manual figure is gone from the documents. A first form, a source
+       latency of -20 and +20 ps on the ``axi_clk`` port, failed sign-off's
+       ``sdc`` check (a source latency belongs on a clock) in CI of 377a2f3.
+     - Sign-off of the release build times it at every corner.
    * - RV-5
      - The top synthesizes to 37,338 cells and places 77,688; the flow adds
        about 40,000 cells.

@@ -110,10 +110,10 @@ uncertainty between ``core_clk`` and ``axi_clk`` in both directions.
 
 In shift mode the tester drives the scan clock on both ``clk`` and
 ``axi_clk``, and the same limit holds between the two pins. The shift
-constraints define one clock, ``scan_clk``, on both pins and give ``axi_clk``
-a source latency of -20 ps early and +20 ps late, so that sign-off times every
-transfer between the two trees with the skew in both directions, at every
-corner.
+constraints define ``scan_clk`` at ``clk`` and its copy ``scan_axi_clk`` at
+``axi_clk``, and add the skew to the setup and hold uncertainty between them
+in both directions, so that sign-off times every transfer between the two
+trees with it, at every corner.
 
 3. Resets
 =========

@@ -20,6 +20,14 @@ sdc  = ["constraints/chixoy_dpr.func.sdc"]
 name = "shift"
 sdc  = ["constraints/chixoy_dpr.shift.sdc"]
 
+# In shift mode the clock at axi_clk is a copy of scan_clk, so that the
+# transfers between the two trees carry the 20 ps pin skew.
+[[timing.clock]]
+name           = "scan_axi_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.021]
+
 [[macro]]
 name  = "dpr_pipe"
 lef   = "build/dpr_pipe/views/dpr_pipe.lef"

@@ -2,8 +2,14 @@
 # eco.tcl   Changes to the routed pipe partition
 # ============================================================================
 
+# Every switching port gets its buffer back (release build of 377a2f3: the
+# repairs had taken the one of bo_valid, and sign-off's electrical check
+# failed). The repairs below remove no buffer.
+source $flow_root/flow/lib/port_buffers.tcl
+eco_port_buffers BUFx4_ASAP7_75t_R {clk}
+
 # Setup and hold on the extracted wires of the routed partition
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold  -hold_margin  $hold_margin
 
 # The last setup pass aims every port group at its budget
