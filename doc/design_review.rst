@@ -350,7 +350,10 @@ hand-off. The scratch runs are rows of ``runs/runs.csv``.
      - Scratch p12: partition sign-off slack passes (36 of 36). Scratch
        t27 on p12: ``budget_check`` passes in both modes; flat timing
        passes in all four placements (setup +7.84 ps, hold +18.76 ps at SS,
-       func). The whole runs are those of the release build.
+       func). Release build r1: partition SIGNOFF PASS against these
+       budgets (setup +2.0 ps at SS), top SIGNOFF PASS, ``budget_check``
+       passes, flat timing passes in all four placements
+       (``runs/release_1.0.rst``).
    * - RV-2
      - Top insertion 486 ps and skew 42.0 ps at SS against the plan's 350
        and 30 ps, a limit not derived for a hierarchy; boundary paths pay
@@ -368,15 +371,15 @@ hand-off. The scratch runs are rows of ``runs/runs.csv``.
        of top skew, with no sign-off run; not kept
        (``runs/chixoy_dpr/clock_trunk_trials.rst``). Open: t27 has 31.7 ps
        of skew, 485.9 ps of insertion and up to 40.6 ps of boundary skew;
-       the partition pins at 239.7 ps meet their limit.
+       the partition pins at 239.7 ps meet their limit. r1: skew 33.8 ps,
+       insertion 499.1 ps, boundary skew up to 57.8 ps; pins 242.7 ps.
    * - RV-3
      - CI read the route stage's setup miss (-14.6 ps) against a pending
        row, while the ECO stage closed it.
      - CI judges the flow's last stage, the routed database after its ECO
        (``make flow-ci``), and the pending row is gone.
      - t27: ECO stage setup +19.7 ps, hold +10.2 ps; p12: +6.9 and +10.8
-       ps. CI in a fresh clone of the release commit, as recorded in the
-       release record.
+       ps. CI of 2a23582 in a fresh clone: 10 passed, 0 failed.
    * - RV-4
      - In shift mode one clock stands on both pins, so no check timed the
        20 ps ``clk``-to-``axi_clk`` pin skew.
@@ -386,7 +389,8 @@ hand-off. The scratch runs are rows of ``runs/runs.csv``.
        the manual figure is gone from the documents. A first form, a source
        latency of -20 and +20 ps on the ``axi_clk`` port, failed sign-off's
        ``sdc`` check (a source latency belongs on a clock) in CI of 377a2f3.
-     - Sign-off of the release build times it at every corner.
+     - Sign-off of r1 times it at every corner: the top's ``sdc``,
+       ``clocks`` and ``slack`` checks pass in ``shift``.
    * - RV-5
      - The top synthesizes to 37,338 cells and places 77,688; the flow adds
        about 40,000 cells.

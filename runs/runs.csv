@@ -36,3 +36,6 @@ p10,p08 + ECO aiming the ports 12 ps tighter (scratch folder; not kept),make LEV
 p12,p10 + hold buffers given back on short paths and reset budget 170 ps (scripts committed as 377a2f3 with looser scan budgets),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p12 views,dpr_pipe,views,6.9,0.0,10.8,not read,0,10556.9,68142,sign-off slack passes (36 of 36; --only parasitics and slack); insertion 206.4 ps
 t26,top on p08 + ECO aiming partition input pins (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 views,chixoy_dpr,eco,-52.9,-170.5,6.4,not read,0,10496.6,81889,route stage +8.3 ps; the aims stayed in the ECO's report; budgets: cfg_response 428.7 ps over 415 and rst_n 162.3 over 120
 t27,top on p12 + ECO aiming every partition pin (scripts committed as 377a2f3 with the scan outputs cut in func),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 views,chixoy_dpr,views (GDS merged),19.7,0.0,10.2,not read,0,10442.4,78973,route stage -0.8 ps; budget_check passes both modes; flat setup +7.84 and hold +18.76 ps (func SS); per-bank read slack 344.2 ps; clock skew 31.7 ps and insertion 485.9 ps at SS
+p13,2a23582 (scratch folder),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p13 views,dpr_pipe,views,6.5,0.0,11.3,not read,0,10675.3,68348,port buffers put back in the ECO (bo_valid; scan_en; scan_in[0] and [1]); its first repair keeps buffers
+r0,377a2f3 (fresh clone; stopped),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r1,both,partition sign-off (not finished),-,-,-,-,-,-,-,partition sign-off: electrical failed (bo_valid without a port buffer); slack; IR; LVS; bench; coverage and the rest passed up to routing; stopped for 2a23582. CI of 377a2f3: the top's early sign-off failed sdc (source latency on the axi_clk port) and the CI check read the shift latency into func timing
+r1,2a23582 (fresh clone; release 1.0),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r1,both,sign-off and checks,6.1,0.0,9.2,not read,0,10530.7,81545,partition SIGNOFF PASS (28; setup +2.0 ps SS) and top SIGNOFF PASS (29; setup +6.1 ps SS and hold +9.2 ps FF); IR top VDD 1.90% and VSS 1.88%; partition clock slew 60.6 ps at SS on one pin (fails); top clock tree over the plan's limits per level; flat timing passes; read slack 353.9 to 407.6 ps (runs/release_1.0.rst)
