@@ -43,8 +43,8 @@ build-chixoy_dpr      439       pass
 run-dpr_pipe          2191      SIGNOFF PASS, 28 passed
 run-chixoy_dpr        5264      SIGNOFF PASS, 29 passed
 checks-dpr_pipe       139       FAIL: clock_slew at SS, one pin at 60.6 ps
-checks-chixoy_dpr     see 4     FAIL: clock_tree (plan's limits per level)
-handoff               see 5
+checks-chixoy_dpr     1620      FAIL: clock_tree (plan's limits per level)
+handoff               134       FAIL: read-back check refused the run
 ====================  ========  ==========================================
 
 2. Sign-off of the partition
@@ -192,9 +192,16 @@ bo_valid 246.6 of 329, burst data 337.2 of 409, cfg_req_valid 263.3 of 281,
 cfg request 366.0 of 387, cfg response 399.4 of 415, reset 161.9 of 170; in
 shift, scan_in 5357.4 and scan_out 5192.8 of 6000.
 
-At the time of this record the top's scan flush, four-state reset,
-floorplan targets and the hand-off step of r1 were still running; their
-verdicts are not recorded here.
+r1's own part checks-chixoy_dpr gave the same verdicts and, in addition,
+passes of scan flush, four-state reset, floorplan targets and budget_check;
+only clock_tree failed.
+
+The hand-off step of r1 failed: the read-back check of the hand-off SDC
+refuses a session whose environment holds any sign-off variable, and make
+passed ``SIGNOFF_CORES`` from the command line into it. The sessions that
+had run before (the partition's SS and TT) passed. So r1 has no hand-off
+manifest; the views themselves were built. Commit after 4552e0f unsets every
+SIGNOFF_* variable for that session; the hand-off step was not run again.
 
 5. CI
 =====

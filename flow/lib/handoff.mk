@@ -62,7 +62,7 @@ $(HANDOFF_SDC_RUNS):
 	$(call check_run,$@.committed,$(HANDOFF_SDC_ENV) HANDOFF_SIDE=committed \
 	    $(HANDOFF_TIMER) $(CHECKS)/handoff_sdc.tcl)
 	$(call check_run,$@,$(HANDOFF_SDC_ENV) HANDOFF_SIDE=handoff HANDOFF_SDC=$(HANDOFF_SDC_FILE) \
-	    env -u SIGNOFF_MODE -u SIGNOFF_CORNER -u SIGNOFF_ROLE $(HANDOFF_TIMER) $(CHECKS)/handoff_sdc.tcl)
+	    env $(foreach name,SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE $(filter SIGNOFF_%,$(.VARIABLES)),-u $(name)) $(HANDOFF_TIMER) $(CHECKS)/handoff_sdc.tcl)
 
 # Sessions of a level run side by side, three at a time, each on four threads.
 HANDOFF_JOBS ?= 3

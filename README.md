@@ -63,7 +63,7 @@ record gives the sign-off reports as printed.
 - The top's static drop, VDD 1.90% against its 2.0% share, has little margin.
 - Two mutants of the top survive that no test at the ports can reach (`runs/mutants.rst`).
 - `signoff run --release`: not run on either level in this release (each is another whole run, 37 and 88 minutes on r1); `runs/signoff.csv` holds the r1 figures that it compares against.
-- `make signoff` on r1 fails on the partition clock-tree slew and the top clock tree above; its last parts (the top's scan flush, four-state reset and floorplan targets, and the hand-off) had not ended when this README was written, so their verdicts and the hand-off manifest are not stated here.
+- `make signoff` on r1 ends with 4 passed and 3 failed: the partition clock-tree slew and the top clock tree above, and the hand-off step, whose read-back check refused its session because make passed `SIGNOFF_CORES` into it. The fix (every SIGNOFF_* variable unset for that session) is committed but not yet run, so release 1.0 has no hand-off manifest from r1; its views were built.
 
 ## Using the repository
 
