@@ -91,6 +91,16 @@ foreach name [list $core_entry_net $axi_entry_net] {
     [$block findNet $name] setSigType CLOCK
 }
 
+# The core clock's last channel repeater drives about 120 um to the spine
+# centre, where the root and the partition branch buffer (both BUFx24) load
+# it. In run t28, with no partition delay buffer in between, the two roots'
+# inputs read 63.3 ps at SS against the 60 ps limit (r1, with a BUFx4 there,
+# 57.5 ps). A repeater halfway along that wire holds the slew whatever the
+# balancing below puts at the centre; both sides share it.
+set channel_end [[[[$block findNet $core_entry_net] getFirstOutput] getInst] getLocation]
+set core_entry_net [clock_buffer $core_entry_net $clock_partition_buffer clock_core_entry_repeater \
+    [list [expr {([flow_dbu_to_um [lindex $channel_end 0]] + $spine_axis) / 2}] $centreline]]
+
 # ----------------------------------------------------------------------------
 # Core root and partition branches
 # ----------------------------------------------------------------------------

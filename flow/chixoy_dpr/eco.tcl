@@ -91,6 +91,12 @@ puts "eco: $aimed_pins partition pins aimed at their budgets"
 # hold slack to spare, mends hold again and makes a last setup pass.
 source $flow_root/flow/lib/give_back.tcl
 eco_give_back_hold $eco_setup_margin $eco_hold_give_back $hold_margin
+
+# The last setup pass sizes and swaps thousands of cells, and can leave a
+# hold path short: run t28 ended at -1.8 ps of hold at FF on phv0_data[166]
+# to u_phv0_pin.skid_data[220] after it. Hold is mended once more, with the
+# partition pins still aimed, so that the repair keeps their setup.
+repair_timing -hold -hold_margin $hold_margin
 foreach {pin way delay} $aims {
     unset_path_exceptions $way [get_pins $pin]
 }

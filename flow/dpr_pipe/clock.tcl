@@ -20,13 +20,22 @@ clock_tree_synthesis \
 
 # The tree puts its root at the middle of the sinks, 75 um from the clock
 # pin. The spine's station buffer that drives the pin can't carry that wire
-# within the slew limit, so the root goes beside the pin and drives it.
+# within the slew limit, so the root goes toward the pin. Right beside it
+# (release build r1), the root's net to the four second-level buffers
+# reached 60.6 ps at SS on the farthest; 20 um in from the pin, the
+# placement estimate at SS gives 33 ps at the root's input and 49 ps at the
+# second level, against 20 and 69 ps beside the pin, for 1.2 ps more
+# insertion (runs/dpr_pipe/p14_clock_root.rst).
+set root_offset [flow_um 20.0]
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
 set pin_box [$clock_port getBBox]
+set core_box [$block getCoreArea]
 foreach iterm [[$clock_port getNet] getITerms] {
     set root [$iterm getInst]
-    $root setLocation [expr {[$pin_box xMin] - [flow_um 3.0]}] [$pin_box yMin]
+    set x [$pin_box xMin]
+    set step [expr {$x > ([$core_box xMin] + [$core_box xMax]) / 2 ? -1 : 1}]
+    $root setLocation [expr {$x + $step * $root_offset}] [$pin_box yMin]
     $root setPlacementStatus PLACED
 }
 
