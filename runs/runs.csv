@@ -39,3 +39,6 @@ t27,top on p12 + ECO aiming every partition pin (scripts committed as 377a2f3 wi
 p13,2a23582 (scratch folder),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p13 views,dpr_pipe,views,6.5,0.0,11.3,not read,0,10675.3,68348,port buffers put back in the ECO (bo_valid; scan_en; scan_in[0] and [1]); its first repair keeps buffers
 r0,377a2f3 (fresh clone; stopped),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r1,both,partition sign-off (not finished),-,-,-,-,-,-,-,partition sign-off: electrical failed (bo_valid without a port buffer); slack; IR; LVS; bench; coverage and the rest passed up to routing; stopped for 2a23582. CI of 377a2f3: the top's early sign-off failed sdc (source latency on the axi_clk port) and the CI check read the shift latency into func timing
 r1,2a23582 (fresh clone; release 1.0),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r1,both,sign-off and checks,6.1,0.0,9.2,not read,0,10530.7,81545,partition SIGNOFF PASS (28; setup +2.0 ps SS) and top SIGNOFF PASS (29; setup +6.1 ps SS and hold +9.2 ps FF); IR top VDD 1.90% and VSS 1.88%; partition clock slew 60.6 ps at SS on one pin (fails); top clock tree over the plan's limits per level; flat timing passes; read slack 353.9 to 407.6 ps (runs/release_1.0.rst)
+p14,100bd64 (scratch copy of r1's partition build),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p14 views,dpr_pipe,views,4.9,0.0,12.4,not read,0,10622.9,68838,clock root 20 um in from the pin: clock-tree slew at SS 60.6 -> 50.6 ps; insertion max 230.9 ps; sign-off timing (--only) setup +1.2 ps SS and hold +12.3 ps FF (runs/dpr_pipe/p14_clock_root.rst)
+t28,4c8e1b7 + p14's clock script (scratch),make LEVEL=chixoy_dpr THREADS=4 views,chixoy_dpr,views,18.3,0.0,-1.8,not read,0,10294.0,78211,top on p14: no partition delay buffer (gap 1.4 ps); roots' input slew 63.3 ps at SS (fails); flow hold -1.8 ps at FF after the last setup pass on phv0_data[166]; flat setup +14.4 ps SS and hold +0.8 ps FF; read slack 352.4 ps
+t29,100bd64 (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t29 views,chixoy_dpr,views,17.1,0.0,8.0,not read,0,10150.7,76808,entry repeater on the core clock and a last hold repair: clock slew 54.4 ps at SS; skew 35.2 ps and insertion 481.1 ps at SS

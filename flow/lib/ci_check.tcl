@@ -38,6 +38,12 @@ proc ci_read_constraints {file} {
     }
 }
 
+# The wires are extracted before the constraints are read: the port budgets
+# count from the register nearest the mean clock arrival, chosen when the
+# constraints are read, and without wires that was a register 6.4 ps later
+# than the routed mean (CI of 100bd64: -1.5 ps at phv_hv[10], where the
+# flow's report read +4.9 ps and sign-off +1.2 ps on the same layout).
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 set ::clock_tree_built 1
 ci_read_constraints $main_sdc
 set_propagated_clock [all_clocks]
@@ -151,7 +157,6 @@ if {[file exists $flow_root/signoff/pending]} {
     close $source
 }
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ci: setup slack %.1f ps, hold slack %.1f ps" $setup $hold]
