@@ -87,6 +87,28 @@ run_check handoff_sdc {
             fail "no constrained path in mode $mode at $corner"
         }
     }
+    # The exact comparison is on paths that neither start at an input nor end
+    # at an output, since port delays count from a reference register that
+    # the two files pick apart (see below): in release build r2 the
+    # partition's worst setup path was a port path and moved by 0.54 ps.
+    set internal {}
+    foreach side_name {max min} {
+        set worst "none"
+        set paths [find_timing_paths -path_delay $side_name -group_path_count 20000 \
+                       -endpoint_path_count 1 -sort_by_slack]
+        foreach path $paths {
+            if {[get_property [get_property $path startpoint] is_port] ||
+                [get_property [get_property $path endpoint] is_port]} {
+                continue
+            }
+            set worst [format %.3f [sta::time_sta_ui [$path slack]]]
+            break
+        }
+        if {$worst eq "none" && [llength $paths] >= 20000} {
+            fail "no path without a port among the worst 20000 ($side_name) in mode $mode at $corner"
+        }
+        lappend internal $worst
+    }
     # Port paths as well, since their delays count from a register's clock
     # arrival that the hand-off file names outright
     set ports {}
@@ -102,7 +124,7 @@ run_check handoff_sdc {
             lappend ports [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
         }
     }
-    set line [format "setup %.3f hold %.3f ports %s" $setup $hold $ports]
+    set line [format "setup %s hold %s ports %s" {*}$internal $ports]
     figure ${side}_setup_ps_${mode}_$corner [format %.3f $setup]
     figure ${side}_hold_ps_${mode}_$corner  [format %.3f $hold]
 
@@ -110,8 +132,8 @@ run_check handoff_sdc {
     # corner a session, the committed constraints count port delays from the
     # register nearest the mean clock arrival at that corner; the hand-off file
     # names the register nearest it at all three corners, whose arrival may
-    # lie a few picoseconds away. The worst slacks must agree to the last
-    # digit or so, port paths within their own tolerance.
+    # lie a few picoseconds away. The worst slacks of the other paths must
+    # agree to the last digit or so, port paths within their own tolerance.
     if {$side eq "committed"} {
         set channel [open $result w]
         puts $channel $line
@@ -136,7 +158,7 @@ run_check handoff_sdc {
             }
             if {$committed eq "none" || $handoff eq "none"} {
                 if {$committed ne $handoff} {
-                    fail "port paths differ in mode $mode at $corner: committed $expected, hand-off $line"
+                    fail "paths differ in mode $mode at $corner: committed $expected, hand-off $line"
                 }
                 continue
             }
