@@ -96,6 +96,85 @@ foreach command $commands {
 }
 
 # ----------------------------------------------------------------------------
+# Reference registers that every reader clocks
+# ----------------------------------------------------------------------------
+
+# OpenSTA passes no rising edge through a clock gate whose enable or test
+# enable is held at 1, so a reference register behind such a gate has no
+# clock there and every port delay counted from it is lost. In release build
+# r2 the top's shift file named u_phv2_inner.skid_data[513], behind its
+# station's clock gate with SE held at 1 by test_mode, and the read-back
+# check found no output path. Such a reference is replaced by the register,
+# not behind a held gate, nearest the mean arrival at every corner, as
+# sign-off's at_mean_arrival ranks them.
+set block [ord::get_db_block]
+set held_nets [dict create]
+proc sdc_held_behind {net} {
+    global held_nets
+    if {$net eq "NULL"} { return 0 }
+    set name [$net getName]
+    if {[dict exists $held_nets $name]} { return [dict get $held_nets $name] }
+    dict set held_nets $name 0
+    set held 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set next "NULL"
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal]} continue
+            set pin_name [[$input getMTerm] getName]
+            if {[string match ICG* [[$inst getMaster] getName]] && $pin_name in {ENA SE}} {
+                if {[sta::pin_sim_logic_value [sta::find_pin [$inst getName]/$pin_name]] eq "1"} { set held 1 }
+            }
+            if {$pin_name in {A CLK}} { set next [$input getNet] }
+        }
+        if {!$held} { set held [sdc_held_behind $next] }
+    }
+    dict set held_nets $name $held
+    return $held
+}
+proc sdc_pin_held {full_name} {
+    set split [string last / $full_name]
+    set inst [[ord::get_db_block] findInst [string range $full_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { return 0 }
+    sdc_held_behind [[$inst findITerm [string range $full_name [expr {$split + 1}] end]] getNet]
+}
+
+set replaced {}
+foreach pin $reference_pins {
+    if {![sdc_pin_held $pin]} continue
+    set clock ""
+    foreach command $written {
+        if {[string first "\{$pin\}" $command] >= 0 &&
+            [regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $command -> clock]} break
+    }
+    if {$clock eq ""} {
+        error "stage_sdc: no clock found for reference pin $pin"
+    }
+    set off {}
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set mean [::clock_arrival::mean $pins]
+        dict for {sink time} $pins { dict lappend off [get_full_name $sink] [expr {abs($time - $mean)}] }
+    }
+    set ranked {}
+    dict for {sink gaps} $off {
+        if {[sdc_pin_held $sink]} continue
+        lappend ranked [list [tcl::mathfunc::max {*}$gaps] $sink]
+    }
+    if {![llength $ranked]} {
+        error "stage_sdc: every register of $clock stands behind a clock gate held open"
+    }
+    set new_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    lappend replaced $pin $new_pin
+    set written [lmap command $written { string map [list "\{$pin\}" "\{$new_pin\}"] $command }]
+    set exceptions [lmap command $exceptions { string map [list "\{$pin\}" "\{$new_pin\}"] $command }]
+    puts "stage_sdc: reference $pin stands behind a held clock gate; $new_pin in its place"
+}
+set reference_pins [lmap pin $reference_pins {
+    expr {[dict exists $replaced $pin] ? [dict get $replaced $pin] : $pin}
+}]
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 
@@ -112,6 +191,11 @@ puts $out "# clock arrival at these registers, the nearest to the mean arrival a
 puts $out "# TT and FF together:"
 foreach pin $reference_pins {
     puts $out "#   $pin"
+}
+foreach {pin new_pin} $replaced {
+    puts $out "# $pin, sign-off's choice, stands behind a clock gate held open in"
+    puts $out "# this mode, through which OpenSTA passes no rising edge; $new_pin,"
+    puts $out "# not behind one, counts in its place."
 }
 puts $out ""
 puts $out "set_units -time ps -capacitance fF"
