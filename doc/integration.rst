@@ -63,20 +63,25 @@ together. The file therefore applies to the level's final netlist with its
 SPEF, and the partition's file to the partition read as a netlist, not to its
 timing model. Sign-off picks that register at each corner apart, so slack on
 port paths differs between the two readings by the gap between the two
-registers' arrival.
+registers' arrival. OpenSTA passes no rising edge through a clock gate whose
+enable or test enable is held at 1, so a register behind such a gate cannot
+serve as reference: where the mode holds the gate open (the stations' gates
+in shift mode at the top), the file names the nearest register to the mean
+that is not behind one, and its header says which it replaced.
 
 ``make handoff`` checks each file before it collects it. For each level,
 corner and mode, one fresh OpenSTA session reads the final netlist, the SPEF
 and the committed constraints as sign-off does, and a second one reads the
 hand-off file alone, with no ``SIGNOFF_*`` variable and no command other than
-plain SDC (``checks/handoff_sdc.tcl``). The worst setup and hold slacks must
-agree within 0.01 ps, and the worst slack of paths from inputs and to outputs
-within 10 ps. The cases in ``tests/cases/checks`` show the check failing on a
-changed budget and on a file that still sources the sign-off installation. On the layouts of
-runs p06 and t25 the worst setup and hold slacks agreed within 0.001 ps at
-every corner and mode. Port-path slack moved by up to 0.22 ps in the
-partition and up to 6.3 ps at the top (shift mode, SS), so the committed
-constraints remain the reference for port timing at each corner.
+plain SDC (``checks/handoff_sdc.tcl``). On paths that neither start at an
+input nor end at an output, the worst setup and hold slacks must agree within
+0.01 ps; the worst slack of paths from inputs and to outputs within 10 ps. The
+cases in ``tests/cases/checks`` show the check failing on a changed budget and
+on a file that still sources the sign-off installation. On release build r2
+the paths without a port agreed to 0.000 ps at every corner and mode, and
+port paths within 0.64 ps in the partition and 7.5 ps at the top (shift
+mode, SS, where the reference was replaced), so the committed constraints
+remain the reference for port timing at each corner.
 
 1.2 Estimates
 -------------

@@ -166,8 +166,12 @@ layout {placements} times.
 
 Each SDC was written from its level's final database and read back alone in
 OpenSTA (``handoff_sdc`` under ``build/checks``). At SS, TT and FF in both
-modes it gave the same worst setup and hold slack as the committed
-constraints read as sign-off reads them.
+modes it gave the same worst setup and hold slack, within 0.01 ps, on paths
+that neither start at an input nor end at an output as the committed
+constraints read as sign-off reads them, and the worst slack of paths from
+inputs and to outputs within 10 ps: the port delays count from one named
+register in the file and from the register nearest the mean arrival of each
+corner in sign-off (``doc/integration.rst``, section 1.1).
 
 The following table lists the files, with their size in bytes.
 
