@@ -350,8 +350,8 @@ hand-off. The scratch runs are rows of ``runs/runs.csv``.
      - Scratch p12: partition sign-off slack passes (36 of 36). Scratch
        t27 on p12: ``budget_check`` passes in both modes; flat timing
        passes in all four placements (setup +7.84 ps, hold +18.76 ps at SS,
-       func). Release build r1: partition SIGNOFF PASS against these
-       budgets (setup +2.0 ps at SS), top SIGNOFF PASS, ``budget_check``
+       func). Release build r2: partition SIGNOFF PASS against these
+       budgets (setup +1.2 ps at SS), top SIGNOFF PASS, ``budget_check``
        passes, flat timing passes in all four placements
        (``runs/release_1.0.rst``).
    * - RV-2
@@ -373,13 +373,20 @@ hand-off. The scratch runs are rows of ``runs/runs.csv``.
        of skew, 485.9 ps of insertion and up to 40.6 ps of boundary skew;
        the partition pins at 239.7 ps meet their limit. r1: skew 33.8 ps,
        insertion 499.1 ps, boundary skew up to 57.8 ps; pins 242.7 ps.
+       Release build r2 (an entry repeater on the core clock for its
+       slew): skew 35.2 ps, insertion 481.1 ps, boundary skew 20.4 to
+       43.6 ps; pins 223.2 ps.
    * - RV-3
      - CI read the route stage's setup miss (-14.6 ps) against a pending
        row, while the ECO stage closed it.
      - CI judges the flow's last stage, the routed database after its ECO
        (``make flow-ci``), and the pending row is gone.
      - t27: ECO stage setup +19.7 ps, hold +10.2 ps; p12: +6.9 and +10.8
-       ps. CI of 2a23582 in a fresh clone: 10 passed, 0 failed.
+       ps. CI of 2a23582 in a fresh clone: 10 passed, 0 failed. CI of
+       100bd64 failed the partition's landing check at -1.5 ps, since the
+       check read the constraints before the wires and so counted the port
+       budgets from a later register; with the wires first (c7db53f) it
+       reads the flow's +4.9 ps, and CI of c7db53f passed 10 of 10.
    * - RV-4
      - In shift mode one clock stands on both pins, so no check timed the
        20 ps ``clk``-to-``axi_clk`` pin skew.
@@ -389,7 +396,7 @@ hand-off. The scratch runs are rows of ``runs/runs.csv``.
        the manual figure is gone from the documents. A first form, a source
        latency of -20 and +20 ps on the ``axi_clk`` port, failed sign-off's
        ``sdc`` check (a source latency belongs on a clock) in CI of 377a2f3.
-     - Sign-off of r1 times it at every corner: the top's ``sdc``,
+     - Sign-off of r1 and r2 times it at every corner: the top's ``sdc``,
        ``clocks`` and ``slack`` checks pass in ``shift``.
    * - RV-5
      - The top synthesizes to 37,338 cells and places 77,688; the flow adds
@@ -417,11 +424,16 @@ hand-off. The scratch runs are rows of ``runs/runs.csv``.
      - ``make views`` writes a self-contained SDC per mode from the final
        database, with the port delays as numbers; ``make handoff`` reads
        each back alone and compares its worst slack with the committed
-       constraints at every corner.
-     - Integration notes, section 1; release record.
+       constraints at every corner: paths without a port to 0.01 ps, port
+       paths to 10 ps. A reference register behind a clock gate held open
+       in the mode is replaced, since OpenSTA gives it no rising edge.
+     - Release build r2 at 549ad5b: the read-back passes at every level,
+       corner and mode (port paths within 7.47 ps). Integration notes,
+       section 1; release record, section 5.
    * - RV-8
      - The views came from scratch folders and mixed commits.
      - ``make signoff`` from a fresh clone builds both levels and ends with
        ``make handoff``, whose manifest names the commit and checks that
        the top was built on the partition views handed over.
-     - Release record in ``runs/``.
+     - r2: every view from one fresh build; manifest
+       ``runs/handoff_r2_manifest.rst`` (commit 549ad5b, run r2).

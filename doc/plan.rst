@@ -461,40 +461,43 @@ of the cells of each level.
 
 The size follows from the lane count, which stays at 32, and from the
 spine's stations. The design is built at that size and is neither padded
-nor cut. The placed subsystem holds 351,844 cells and 84 memories, against
-the requirements' figure of about 315,000. Each partition places 68,539
-cells (run p06), against the estimate of 70,000. The top places 77,688
-cells (run t25), against the estimate of 33,000, because the layout flow
-adds 40,350 cells to the 37,338 that synthesis gives.
+nor cut. The placed subsystem holds 352,160 cells and 84 memories in
+release build r2 (4 x 68,838 + 76,808), against the requirements' figure of
+about 315,000. Each partition places 68,838 cells, against the estimate of
+70,000. The top places 76,808 cells, against the estimate of 33,000, because
+the layout flow adds 39,481 cells to the 37,327 that synthesis gives.
 
 The top's cells are listed by function in the following table, from
-``make cell_mix`` on the databases of run t25.
+``make cell_mix`` (synthesis and final stages) on the databases of run t29,
+whose final DEF release build r2 reproduces byte for byte, with run t25
+beside it.
 
-==================================================  ===========  =============
-Function                                            Synthesis    Placed (t25)
-==================================================  ===========  =============
-PHV station registers, pin and inner                9,096        9,096
-Burst station registers, pin and inner              4,304        4,304
-Credit and configuration stations, bridge, AXI      547          547
+==================================================  ===========  =============  =============
+Function                                            Synthesis    Placed (t25)   Placed (r2)
+                                                    (r2)
+==================================================  ===========  =============  =============
+PHV station registers, pin and inner                9,096        9,096          9,096
+Burst station registers, pin and inner              4,304        4,304          4,304
+Credit and configuration stations, bridge, AXI      547          547            547
 slave, reset synchronizers and tree
-Clock gates and scan lockup latches                 16           64
-Logic (half of it inverters at flop pins)           23,375       23,474
-Port buffers and west channel repeaters             0            2,911
-Clock tree and clock delay buffers                  0            637
-Design repair buffers (slew, load, length)          0            12,653
-Setup repair buffers                                0            7,787
-Hold buffers                                        0            16,215
-Total                                               37,338       77,688
-==================================================  ===========  =============
+Clock gates and scan lockup latches                 16           64             64
+Logic (half of it inverters at flop pins)           23,364       23,474         23,410
+Port buffers and west channel repeaters             0            2,911          3,271
+Clock tree and clock delay buffers                  0            637            666
+Design repair buffers (slew, load, length)          0            12,653         12,884
+Setup repair buffers                                0            7,787          8,271
+Hold buffers                                        0            16,215         14,295
+Total                                               37,327       77,688         76,808
+==================================================  ===========  =============  =============
 
 The registers are the PHV and burst stations of section 3, two on each
 link of each pipe. The logic is mostly the pin stations' load multiplexers
 and the inverters that restore each register's polarity, since the scan
-flop has a QN output only. The repair buffers make up 36,655 cells of the
-placed top. Run record ``runs/chixoy_dpr/t25_cell_mix.rst`` traces them.
+flop has a QN output only. The repair buffers make up 35,450 cells of the
+placed top in r2 (36,655 in t25). Run record ``runs/chixoy_dpr/t25_cell_mix.rst`` traces them.
 Most hold buffers of t25 carry more delay than the final clock arrivals
 need, because they were inserted on placement and global-route estimates.
 A trial that takes out those with spare slack at both corners removed 9,420
 of them, and about 12,000 design repair buffers answer a crosstalk rule of
 the router's repair that no limit asks for. Both are estimates until a run
-with the changed flow confirms them, so the placed size stands at 77,688.
+with the changed flow confirms them, so the placed size stands as measured.

@@ -3,85 +3,92 @@
 .. ============================================================================
 
 =============================================
-Release 1.0: build r1 of commit 2a23582
+Release 1.0: build r2, commit 549ad5b
 =============================================
 
 1. Build
 ========
 
-Release 1.0 is commit 2a23582. Run r1 is one build of it in a fresh clone,
-by ``make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r1``, which builds both levels to GDS and views, runs ``signoff
-run`` whole on each level (with ``--record``), runs each level's own checks
-and ends with ``make handoff``. The commits after 2a23582 change documents,
-``runs/`` and the recorded sign-off figures only; no input of any stage.
+Release 1.0 is commit 549ad5b. Run r2 is one build in a fresh clone of
+commit 100bd64 with an empty ``build/``, by ``make signoff THREADS=4
+SIGNOFF_CORES=4 HANDOFF_RUN=r2``, which builds both levels to GDS and views,
+runs ``signoff run`` whole on each level (with ``--record``), runs each
+level's own checks and ends with ``make handoff``. Started 2026-12-24 20:26
+UTC.
 
-A first build of commit 377a2f3 (run r0) was stopped during the partition's
-sign-off, which failed its electrical check on ``bo_valid``: a repair had
-taken the port's buffer. CI of the same commit failed the top's early
-sign-off (a source latency on the ``axi_clk`` port, which sign-off's ``sdc``
-check takes only on a clock) and its own check, which read the shift mode's
-latency into the functional timing. Commits f360ab1 and 2a23582 fix the
-three. r1 ran in r0's clone, brought to 2a23582 by ``git pull``, so its
-``build/`` was not empty: the stage runner kept the partition's stages from
-synthesis to routing, whose inputs' content is the same at both commits, and
-reran the partition from its ECO and the whole top (its constraints had
-changed). A second fresh clone of 2a23582 with an empty ``build/`` then ran
-``make LEVEL=dpr_pipe THREADS=4 views`` and ``make LEVEL=chixoy_dpr
-THREADS=4 views`` (no sign-off): both levels' final netlists and DEFs, the
-partition's Liberty at SS and its LEF came out byte for byte equal to r1's,
-and both GDS files hold the same geometry (KLayout's layout compare; the
-files differ only in their dates). So r1's layout is the one that an empty
-``build/`` gives.
+The three commits from 100bd64 to 549ad5b change no input of a layout stage:
+``flow/lib/ci_check.tcl`` (CI's landing check), ``checks/handoff_sdc.tcl``
+(the hand-off read-back check), ``flow/lib/stage_sdc.tcl`` (the hand-off SDC
+writer), ``flow/lib/handoff.py`` (the manifest's text), documents, run rows
+and records. A clone of 549ad5b on r2's ``build/`` ran ``make views`` for
+both levels: every stage from synthesis to the views reported its inputs
+unchanged, and only the two hand-off SDC stages of each level ran again
+(their script and the commit in their header changed). ``make handoff
+HANDOFF_RUN=r2`` then passed there; its manifest, which names commit
+549ad5b, run r2 and the sha256 of every view, is copied as
+``runs/handoff_r2_manifest.rst``.
 
-The parts of r1 took the following times (``build/signoff_parts/results``).
+The final DEFs of both levels of r2 equal those of the scratch runs p14 and
+t29 byte for byte (``runs/dpr_pipe/p14_clock_root.rst``,
+``runs/chixoy_dpr/t28_t29_clock_entry.rst``).
+
+Release candidate 2a23582 (tag ``v1.0-rc1``, build r1) was not released:
+``make signoff`` failed there on the partition's clock-tree slew (60.6 ps at
+SS), on the top's clock tree against the plan and on the hand-off step. Its
+record is in the history of this file. The tag ``v1.0`` names 549ad5b.
+
+The parts of r2 took the following times (``build/signoff_parts/results``).
 
 ====================  ========  ==========================================
 Part                  Time, s   Verdict
 ====================  ========  ==========================================
-build-dpr_pipe        146       pass (stages from the ECO on; see above)
-build-chixoy_dpr      439       pass
-run-dpr_pipe          2191      SIGNOFF PASS, 28 passed
-run-chixoy_dpr        5264      SIGNOFF PASS, 29 passed
-checks-dpr_pipe       139       FAIL: clock_slew at SS, one pin at 60.6 ps
-checks-chixoy_dpr     1620      FAIL: clock_tree (plan's limits per level)
-handoff               134       FAIL: read-back check refused the run
+build-dpr_pipe        281       pass
+build-chixoy_dpr      392       pass
+run-dpr_pipe          2442      SIGNOFF PASS, 28 passed
+run-chixoy_dpr        5206      SIGNOFF PASS, 29 passed
+checks-dpr_pipe       145       pass
+checks-chixoy_dpr     1654      FAIL: clock_tree (plan's limits per level)
+handoff               204       FAIL at 100bd64: read-back check (below);
+                                passes at 549ad5b on the same build
 ====================  ========  ==========================================
+
+``make signoff`` on r2 ended with 5 passed and 2 failed.
 
 2. Sign-off of the partition
 ============================
 
-``signoff run signoff/dpr_pipe.toml -j 4 --record`` on r1, as printed::
+``signoff run signoff/dpr_pipe.toml -j 4 --record`` on r2, as printed::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 1 s
-    PASS  size         2 of 2 items passed, 34 s
-    PASS  structure    7 of 7 items passed, 35 s
-    PASS  equiv        6 of 6 items passed, 110 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 28 s
+    PASS  lvs          7 of 7 items passed, 243 s
+    PASS  equiv        6 of 6 items passed, 366 s
+    PASS  crossings    2 of 2 items passed, 663 s
     N/A   antenna      the kit has no antenna rules
-    PASS  crossings    2 of 2 items passed, 309 s
-    PASS  lvs          7 of 7 items passed, 470 s
-    PASS  placement    4 of 4 items passed, 572 s
-    PASS  grid         7 of 7 items passed, 594 s
-    PASS  rtl          7 of 7 items passed, 918 s
-    PASS  bench        15 of 15 items passed, 1035 s
-    PASS  macros       11 of 11 items passed, 1154 s
-    PASS  power        3 of 3 items passed, 1321 s
-    PASS  parasitics   3 of 3 items passed, 1450 s
-    PASS  electrical   13 of 13 items passed, 1452 s
-    PASS  slack        36 of 36 items passed, 1455 s
-    PASS  corners      11 of 11 items passed, 1455 s
-    PASS  coverage     3 of 3 items passed, 1499 s
-    PASS  ir           2 of 2 items passed, 1522 s
-    PASS  routing      6 of 6 items passed, 1675 s
-    PASS  exceptions   3 of 3 items passed, 2008 s
-    PASS  constrained  19 of 19 items passed, 2009 s
-    PASS  clocks       10 of 10 items passed, 2009 s
-    PASS  sdc          20 of 20 items passed, 2011 s
-    PASS  gatesim      24 of 24 items passed, 2046 s
-    PASS  drc          3 of 3 items passed, 2100 s
-    PASS  mutants      2 of 2 items passed, 2174 s
+    PASS  placement    4 of 4 items passed, 919 s
+    PASS  power        3 of 3 items passed, 1199 s
+    PASS  rtl          7 of 7 items passed, 1243 s
+    PASS  grid         7 of 7 items passed, 1304 s
+    PASS  bench        15 of 15 items passed, 1498 s
+    PASS  parasitics   3 of 3 items passed, 1558 s
+    PASS  electrical   13 of 13 items passed, 1558 s
+    PASS  slack        36 of 36 items passed, 1561 s
+    PASS  corners      11 of 11 items passed, 1561 s
+    PASS  coverage     3 of 3 items passed, 1562 s
+    PASS  ir           2 of 2 items passed, 1601 s
+    PASS  macros       11 of 11 items passed, 1639 s
+    PASS  routing      6 of 6 items passed, 1808 s
+    PASS  gatesim      24 of 24 items passed, 2262 s
+    PASS  exceptions   3 of 3 items passed, 2321 s
+    PASS  constrained  19 of 19 items passed, 2322 s
+    PASS  clocks       10 of 10 items passed, 2322 s
+    PASS  sdc          20 of 20 items passed, 2323 s
+    PASS  drc          3 of 3 items passed, 2374 s
+    PASS  mutants      2 of 2 items passed, 2437 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -90,56 +97,58 @@ handoff               134       FAIL: read-back check refused the run
 
 Worst slack by mode and corner (report.json), in ps::
 
-    setup/func/SS         2.0 ps  phv_tag[3] to u_datapath.u_phv_input.in_tag[3]$_DFF_P_/D
-    hold/func/SS         29.3 ps  u_datapath.u_row_read.row[794]$_DFF_P_/QN to u_datapath.u_row_read.row[905]$_DFF_P_/SI
-    setup/func/TT        65.0 ps  phv_tag[3] to u_datapath.u_phv_input.in_tag[3]$_DFF_P_/D
-    hold/func/TT         18.5 ps  u_datapath.u_row_read.row[745]$_DFF_P_/QN to u_datapath.u_row_read.row[744]$_DFF_P_/SI
-    setup/func/FF        99.9 ps  phv_tag[3] to u_datapath.u_phv_input.in_tag[3]$_DFF_P_/D
-    hold/func/FF         12.5 ps  u_datapath.u_row_read.row[985]$_DFF_P_/QN to u_walker.u_config.tenant_write_index[2]$_DFF_
-    setup/shift/SS     3672.4 ps  scan_in[1] to u_walker.u_walk.stage_length[3][22]$_DFF_P_/SI
-    hold/shift/SS        29.3 ps  u_datapath.u_row_read.row[794]$_DFF_P_/QN to u_datapath.u_row_read.row[905]$_DFF_P_/SI
-    setup/shift/TT     3764.5 ps  scan_in[1] to u_walker.u_walk.stage_length[3][22]$_DFF_P_/SI
-    hold/shift/TT        18.5 ps  u_datapath.u_row_read.row[745]$_DFF_P_/QN to u_datapath.u_row_read.row[744]$_DFF_P_/SI
-    setup/shift/FF     3816.9 ps  scan_in[1] to u_walker.u_walk.stage_length[3][22]$_DFF_P_/SI
-    hold/shift/FF        12.5 ps  u_datapath.u_row_read.row[985]$_DFF_P_/QN to u_walker.u_config.tenant_write_index[2]$_DFF_
+    setup/func/SS         1.2 ps  phv_hv[10] to u_datapath.u_phv_input.in_hv[10]$_DFF_P_/D
+    hold/func/SS         30.4 ps  u_datapath.u_row_read.row[982]$_DFF_P_/QN to u_datapath.u_row_read.row[995]$_DFF_P_/SI
+    setup/func/TT        63.3 ps  rst_n to phv_ready
+    hold/func/TT         18.2 ps  u_datapath.u_row_read.row[782]$_DFF_P_/QN to u_datapath.u_row_read.row[790]$_DFF_P_/SI
+    setup/func/FF        73.2 ps  rst_n to phv_ready
+    hold/func/FF         12.3 ps  u_datapath.u_row_read.row[782]$_DFF_P_/QN to u_datapath.u_row_read.row[790]$_DFF_P_/SI
+    setup/shift/SS     3623.4 ps  u_walker.u_walk.stage_length[4][28]$_DFF_P_/QN to scan_out[0]
+    hold/shift/SS        30.4 ps  as func
+    setup/shift/TT     3730.4 ps  u_walker.u_walk.stage_length[4][28]$_DFF_P_/QN to scan_out[0]
+    hold/shift/TT        18.2 ps  as func
+    setup/shift/FF     3792.4 ps  u_walker.u_walk.stage_length[4][28]$_DFF_P_/QN to scan_out[0]
+    hold/shift/FF        12.3 ps  as func
 
 Static drop from the partition's pins: VDD 0.60%, VSS 0.52% (limit 1.0%).
+Mutants: 30 of 30, and 20 of 20 in control logic. Die 133.1 x 198.7 um,
+26,441 um2 (goal 26,500).
 
 3. Sign-off of the top
 ======================
 
-``signoff run signoff/chixoy_dpr.toml -j 4 --record`` on r1, as printed::
+``signoff run signoff/chixoy_dpr.toml -j 4 --record`` on r2, as printed::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 40 s
-    PASS  placement    4 of 4 items passed, 48 s
-    PASS  structure    7 of 7 items passed, 49 s
-    PASS  design       14 of 14 items passed, 75 s
-    PASS  crossings    3 of 3 items passed, 127 s
-    PASS  grid         7 of 7 items passed, 207 s
-    PASS  equiv        6 of 6 items passed, 296 s
-    PASS  rtl          6 of 6 items passed, 461 s
-    PASS  parasitics   3 of 3 items passed, 701 s
-    PASS  electrical   13 of 13 items passed, 702 s
-    PASS  slack        36 of 36 items passed, 704 s
-    PASS  corners      11 of 11 items passed, 704 s
-    PASS  lvs          7 of 7 items passed, 722 s
-    PASS  macros       7 of 7 items passed, 773 s
-    PASS  coverage     3 of 3 items passed, 863 s
-    PASS  power        4 of 4 items passed, 1022 s
-    PASS  bench        15 of 15 items passed, 1235 s
-    PASS  exceptions   3 of 3 items passed, 2420 s
-    PASS  clocks       16 of 16 items passed, 2420 s
-    PASS  constrained  19 of 19 items passed, 2422 s
-    PASS  sdc          21 of 21 items passed, 2432 s
-    PASS  routing      6 of 6 items passed, 2450 s
-    PASS  gatesim      22 of 22 items passed, 2737 s
-    PASS  ir           2 of 2 items passed, 3961 s
-    PASS  mutants      2 of 2 items passed, 4219 s
-    PASS  drc          3 of 3 items passed, 5259 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  placement    4 of 4 items passed, 54 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  crossings    3 of 3 items passed, 223 s
+    PASS  equiv        6 of 6 items passed, 294 s
+    PASS  grid         7 of 7 items passed, 685 s
+    PASS  lvs          7 of 7 items passed, 725 s
+    PASS  power        4 of 4 items passed, 827 s
+    PASS  macros       7 of 7 items passed, 840 s
+    PASS  rtl          6 of 6 items passed, 841 s
+    PASS  parasitics   3 of 3 items passed, 867 s
+    PASS  electrical   13 of 13 items passed, 868 s
+    PASS  slack        36 of 36 items passed, 870 s
+    PASS  corners      11 of 11 items passed, 870 s
+    PASS  coverage     3 of 3 items passed, 1359 s
+    PASS  bench        15 of 15 items passed, 1488 s
+    PASS  routing      6 of 6 items passed, 2115 s
+    PASS  gatesim      22 of 22 items passed, 2377 s
+    PASS  exceptions   3 of 3 items passed, 2406 s
+    PASS  clocks       16 of 16 items passed, 2406 s
+    PASS  constrained  19 of 19 items passed, 2408 s
+    PASS  sdc          21 of 21 items passed, 2419 s
+    PASS  ir           2 of 2 items passed, 3501 s
+    PASS  mutants      2 of 2 items passed, 3876 s
+    PASS  drc          3 of 3 items passed, 5201 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -148,71 +157,183 @@ Static drop from the partition's pins: VDD 0.60%, VSS 0.52% (limit 1.0%).
 
 Worst slack by mode and corner (report.json), in ps::
 
-    setup/func/SS         6.1 ps  u_reset_tree.partition_q[3]$_DFF_P_/QN to u_pipe3/rst_n
-    hold/func/SS         25.9 ps  u_reset_tree.south_q[1]$_DFF_P_/QN to u_bo1_inner.valid_q$_DFF_P_/SI
-    setup/func/TT       107.2 ps  phv3_valid to u_phv3_pin.skid_data[561]$_DFFE_PP_/D
-    hold/func/TT         17.3 ps  u_reset_tree.south_q[1]$_DFF_P_/QN to u_bo1_inner.valid_q$_DFF_P_/SI
-    setup/func/FF       158.1 ps  phv3_valid to u_phv3_pin.skid_data[561]$_DFFE_PP_/D
-    hold/func/FF          9.2 ps  u_phv1_pin.skid_data[276]$_DFFE_PP_/QN to u_phv1_pin.main_data[306]$_DFFE_PP_/SI
-    setup/shift/SS      479.8 ps  rst_n to u_core_reset_sync.first_stage$_DFF_P_/D
-    hold/shift/SS        25.9 ps  u_reset_tree.south_q[1]$_DFF_P_/QN to u_bo1_inner.valid_q$_DFF_P_/SI
-    setup/shift/TT      549.0 ps  rst_n to u_core_reset_sync.first_stage$_DFF_P_/D
-    hold/shift/TT        17.3 ps  u_reset_tree.south_q[1]$_DFF_P_/QN to u_bo1_inner.valid_q$_DFF_P_/SI
-    setup/shift/FF      585.0 ps  rst_n to u_core_reset_sync.first_stage$_DFF_P_/D
-    hold/shift/FF         9.2 ps  u_phv1_pin.skid_data[276]$_DFFE_PP_/QN to u_phv1_pin.main_data[306]$_DFFE_PP_/SI
+    setup/func/SS        20.7 ps  phv0_valid to u_phv0_pin.main_data[302]$_DFFE_PP_/D
+    hold/func/SS         13.8 ps  phv2_tag[4] to u_phv2_pin.skid_data[4]$_DFFE_PP_/D
+    setup/func/TT       117.6 ps  phv1_valid to u_phv1_pin.skid_data[318]$_DFFE_PP_/D
+    hold/func/TT         11.5 ps  phv2_tag[4] to u_phv2_pin.skid_data[4]$_DFFE_PP_/D
+    setup/func/FF       164.2 ps  phv3_valid to u_phv3_pin.skid_data[455]$_DFFE_PP_/D
+    hold/func/FF          5.5 ps  phv1_data[99] to u_phv1_pin.main_data[153]$_DFFE_PP_/D
+    setup/shift/SS      521.4 ps  rst_n to u_core_reset_sync.first_stage$_DFF_P_/D
+    hold/shift/SS        13.8 ps  as func
+    setup/shift/TT      574.7 ps  rst_n to u_core_reset_sync.first_stage$_DFF_P_/D
+    hold/shift/TT        11.5 ps  as func
+    setup/shift/FF      603.9 ps  rst_n to u_core_reset_sync.first_stage$_DFF_P_/D
+    hold/shift/FF         5.5 ps  as func
 
-Static drop from the bumps: VDD 1.90% at u_pipe3, VSS 1.88% at u_pipe2 (limit
-2.0%). Mutants: 28 of 30 caught and 20 of 20 in control logic; the two
-survivors are those of ``runs/mutants.rst``. The partition run caught 30 of 30
-and 20 of 20.
+Static drop from the bumps: VDD 1.90% at u_pipe3, VSS 1.88% at u_pipe2
+(limit 2.0%). Mutants: 28 of 30 caught and 20 of 20 in control logic; the
+two survivors are those of ``runs/mutants.rst``. Die 371.5 x 408.2 um,
+151,669 um2 (goal 152,000).
 
 4. Own checks
 =============
 
-``make -k checks`` of the partition on r1 (part checks-dpr_pipe): every
-check passes but ``clock_slew`` at SS, where one pin of the tree,
-``clkbuf_2_2_0_clk/A``, reads 60.6 ps in both modes against the constraints'
-60 ps (TT 55.5 ps, FF 53.6 ps). Its clock tree: 227.0 ps and 18.0 ps of skew
-at SS, within the plan's 240 and 30 ps. SLVT share 7.1%. Scan: four chains of
-3,212 to 3,213 flops.
+``make -k checks`` of the partition on r2 (part checks-dpr_pipe) passes
+every check: utilization 55.8% at the start and 62.7% final, SLVT share
+6.48%, clock tree 230.9 ps and 16.4 ps of skew at SS (plan: 240 and 30 ps),
+clock-tree slew 50.6 / 43.0 / 41.8 ps at SS / TT / FF in both modes (limit
+60 ps), scan flush of four chains of 3,212 to 3,213 flops, floorplan
+targets.
 
-The top's checks were read from the second, empty-build clone, whose layout
-equals r1's (section 1), by ``make LEVEL=chixoy_dpr -k checks``: utilization,
-outline (371.5 x 408.2 um), channels (10.8 um, repeaters only, keep-out
-clear), SLVT share (14.5%), clock-tree slew (57.5 ps at SS) and flat timing
-pass; ``clock_tree`` fails on the plan's limits per level (skew 33.8 ps,
-insertion 499.1 ps, boundary skew 20.9 to 57.8 ps; the partition pins at
-242.7 ps pass). Flat timing, func: setup +6.10 ps and hold +26.06 ps at SS,
-hold +9.73 ps at FF; per-bank read slack 353.9 ps (sideband bank) to
-407.6 ps at SS, equal in all four placements, and at least 375.2 ps at FF.
-``make LEVEL=chixoy_dpr budget_check`` on r1 passes in both modes; the most
-that the top takes, by group, against its budget in ps: PHV control 308.2 of
-332, PHV data 468.8 of 487, phv_ready 371.7 of 395, bo_credit 269.2 of 383,
-bo_valid 246.6 of 329, burst data 337.2 of 409, cfg_req_valid 263.3 of 281,
-cfg request 366.0 of 387, cfg response 399.4 of 415, reset 161.9 of 170; in
-shift, scan_in 5357.4 and scan_out 5192.8 of 6000.
+``make -k checks`` of the top on r2 (part checks-chixoy_dpr) passes every
+check but ``clock_tree``:
 
-r1's own part checks-chixoy_dpr gave the same verdicts and, in addition,
-passes of scan flush, four-state reset, floorplan targets and budget_check;
-only clock_tree failed.
+- Outline 371.5 x 408.2 um (aspect 1.10); channels 10.8 um at most,
+  repeaters only, keep-out clear; SLVT share 14.50%.
+- Clock-tree slew 54.4 / 42.4 / 40.0 ps at SS / TT / FF in both modes.
+- ``clock_tree`` fails on the plan's limits per level: core_clk at SS has
+  35.2 ps of skew, 481.1 ps of insertion to the top's registers and 20.4 to
+  43.6 ps of boundary skew (limits 30, 470 and 15 ps); the partition pins at
+  223.2 ps meet 250 ps; axi_clk 456.3 ps and 2.3 ps of skew.
+- Flat timing of both levels in all four placements: func setup +14.38 ps
+  and hold +14.25 ps at SS, setup +163.54 ps and hold +10.81 ps at FF; shift
+  setup +521.03 ps at SS. Read slack per bank at SS 352.4 ps (bank 0) to
+  407.2 ps, and at FF 372.7 to 424.1 ps, equal in all four placements.
+- Scan flush of 16 chains of 4,083 to 4,085 flops (65,349 chained), four-
+  state reset, floorplan targets.
+- Partition port budgets (``budget_check``), the most that the top takes by
+  group against its budget in ps: PHV control 309.5 of 332, PHV data 464.5
+  of 487, phv_ready 383.1 of 395, bo_credit 316.4 of 383, bo_valid 237.6 of
+  329, burst data 339.0 of 409, cfg_req_valid 257.8 of 281, cfg request
+  354.9 of 387, cfg response 391.2 of 415, reset 157.7 of 170; in shift,
+  scan_in 5376.9 and scan_out 5228.4 of 6000.
 
-The hand-off step of r1 failed: the read-back check of the hand-off SDC
-refuses a session whose environment holds any sign-off variable, and make
-passed ``SIGNOFF_CORES`` from the command line into it. The sessions that
-had run before (the partition's SS and TT) passed. So r1 has no hand-off
-manifest; the views themselves were built. Commit after 4552e0f unsets every
-SIGNOFF_* variable for that session; the hand-off step was not run again.
+The top's placed cells by function (``make cell_mix`` on t29's databases,
+equal to r2's): station and AXI registers 13,947, clock gates and lockup
+latches 64, logic 23,410, port buffers and channel repeaters 3,271, clock
+tree and delay buffers 666, design repair buffers 12,884, setup repair
+buffers 8,271, hold buffers 14,295; 76,808 in all, from 37,327 after
+synthesis.
 
-5. CI
+5. Hand-off
+===========
+
+At 100bd64 the hand-off step of r2 failed its read-back check in two ways:
+
+- The partition's worst setup path at SS is a port path, whose delay counts
+  from a register that the hand-off file names and sign-off picks per
+  corner; the exact comparison (0.01 ps) took it and failed at 0.54 ps.
+  The check now compares exactly only paths without a port, and port paths
+  within 10 ps (commit 8852790).
+- The top's shift file counted every port delay from a register behind its
+  station's clock gate, whose test enable shift mode holds at 1; OpenSTA
+  passes no rising edge through such a gate, so the file lost every output
+  path and every hold path from an input. The writer now replaces such a
+  reference with the nearest register to the mean that is not behind a held
+  gate, and says so in the file (commit 94ea301).
+
+At 549ad5b on r2's build, ``make handoff HANDOFF_RUN=r2`` passes: 18 files,
+paths without a port equal to 0.000 ps at every level, corner and mode, and
+port paths within 1.19 ps (top func), 0.64 ps (partition) and 7.47 ps (top
+shift, SS).
+
+6. Release runs
+===============
+
+``signoff run signoff/dpr_pipe.toml -j 4 --release`` on r2 (2,260 s), as
+printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 35 s
+    PASS  lvs          7 of 7 items passed, 243 s
+    PASS  equiv        6 of 6 items passed, 399 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    2 of 2 items passed, 887 s
+    PASS  placement    4 of 4 items passed, 1055 s
+    PASS  grid         7 of 7 items passed, 1142 s
+    PASS  rtl          7 of 7 items passed, 1266 s
+    PASS  bench        15 of 15 items passed, 1327 s
+    PASS  parasitics   3 of 3 items passed, 1353 s
+    PASS  electrical   13 of 13 items passed, 1353 s
+    PASS  slack        36 of 36 items passed, 1355 s
+    PASS  corners      11 of 11 items passed, 1355 s
+    PASS  power        3 of 3 items passed, 1530 s
+    PASS  coverage     3 of 3 items passed, 1542 s
+    PASS  macros       11 of 11 items passed, 1542 s
+    PASS  routing      6 of 6 items passed, 1611 s
+    PASS  ir           2 of 2 items passed, 1765 s
+    PASS  exceptions   3 of 3 items passed, 2043 s
+    PASS  constrained  19 of 19 items passed, 2043 s
+    PASS  clocks       10 of 10 items passed, 2043 s
+    PASS  sdc          20 of 20 items passed, 2045 s
+    PASS  gatesim      24 of 24 items passed, 2077 s
+    PASS  drc          3 of 3 items passed, 2224 s
+    PASS  mutants      2 of 2 items passed, 2255 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dpr_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/chixoy_dpr.toml -j 4 --release`` on r2 (5,135 s), as
+printed::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  design       14 of 14 items passed, 78 s
+    PASS  crossings    3 of 3 items passed, 91 s
+    PASS  equiv        6 of 6 items passed, 390 s
+    PASS  grid         7 of 7 items passed, 426 s
+    PASS  macros       7 of 7 items passed, 567 s
+    PASS  rtl          6 of 6 items passed, 608 s
+    PASS  parasitics   3 of 3 items passed, 683 s
+    PASS  electrical   13 of 13 items passed, 684 s
+    PASS  power        4 of 4 items passed, 686 s
+    PASS  slack        36 of 36 items passed, 686 s
+    PASS  corners      11 of 11 items passed, 687 s
+    PASS  lvs          7 of 7 items passed, 696 s
+    PASS  bench        15 of 15 items passed, 921 s
+    PASS  coverage     3 of 3 items passed, 944 s
+    PASS  routing      6 of 6 items passed, 2220 s
+    PASS  gatesim      22 of 22 items passed, 2310 s
+    PASS  exceptions   3 of 3 items passed, 2610 s
+    PASS  clocks       16 of 16 items passed, 2610 s
+    PASS  constrained  19 of 19 items passed, 2611 s
+    PASS  sdc          21 of 21 items passed, 2621 s
+    PASS  ir           2 of 2 items passed, 3109 s
+    PASS  mutants      2 of 2 items passed, 3945 s
+    PASS  drc          3 of 3 items passed, 5130 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS chixoy_dpr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs read the figures that r2 recorded in ``runs/signoff.csv``
+(checked in ``record``), with r2's ``signoff/pending``, which holds only the
+project's own row ``chixoy_dpr_clock_tree``.
+
+7. CI
 =====
 
-``.ci/run`` in a fresh clone of 2a23582 with an empty HOME: 10 passed, 0
-failed, in 1,731 s.
+``.ci/run`` in a fresh clone of 549ad5b with an empty HOME: 10 passed, 0
+failed, in 1,775 s. CI of 100bd64 had failed ``flow-dpr_pipe`` (its landing
+check read -1.5 ps of setup, see ``doc/design_review.rst``, RV-3); CI of
+c7db53f passed 10 of 10 in 1,644 s.
 
-6. Not run
+8. Not run
 ==========
 
-``signoff run --release`` was not run on either level: each is another whole
-run (37 and 88 minutes on r1), and they did not fit before this record. The
-figures that a release run compares against are r1's, recorded in
-``runs/signoff.csv``.
+- ``make cell_mix`` was not run in r2's build; it ran on t29's databases,
+  whose final DEF r2 reproduces (plan, section 10).
+- The hand-off of r2 was not repeated by ``make signoff`` at 549ad5b; it ran
+  as ``make handoff`` on the same build (section 1).

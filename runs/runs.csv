@@ -43,3 +43,4 @@ p14,100bd64 (scratch copy of r1's partition build),make LEVEL=dpr_pipe THREADS=4
 t28,4c8e1b7 + p14's clock script (scratch),make LEVEL=chixoy_dpr THREADS=4 views,chixoy_dpr,views,18.3,0.0,-1.8,not read,0,10294.0,78211,top on p14: no partition delay buffer (gap 1.4 ps); roots' input slew 63.3 ps at SS (fails); flow hold -1.8 ps at FF after the last setup pass on phv0_data[166]; flat setup +14.4 ps SS and hold +0.8 ps FF; read slack 352.4 ps
 t29,100bd64 (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t29 views,chixoy_dpr,views,17.1,0.0,8.0,not read,0,10150.7,76808,entry repeater on the core clock and a last hold repair: clock slew 54.4 ps at SS; skew 35.2 ps and insertion 481.1 ps at SS
 p15,c7db53f + input port buffers moved to their pins after placement (scratch worktree; not kept),make LEVEL=dpr_pipe THREADS=4 views,dpr_pipe,views,5.1,0.0,9.6,not read,0,10600.8,68862,613 input buffers at their pins: the worst path moves from phv_hv[10] (buffer 97 um from its pin) to phv_data[505] whose path carries three hold buffers (110 ps at SS) between pin and register; flow setup +5.1 ps against p14 +4.9; why hold repair padded that path was not read
+r2,100bd64 (fresh clone; release 1.0 is 549ad5b with the same stage inputs),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r2,both,sign-off and checks,20.7,0.0,5.5,not read,0,10150.7,76808,partition SIGNOFF PASS (28; setup +1.2 ps SS) and top SIGNOFF PASS (29; setup +20.7 ps SS and hold +5.5 ps FF); --release PASS on both levels (29 and 30 with record); clock slew 50.6 / 54.4 ps at SS; top clock tree over the plan limits per level; flat timing passes; read slack 352.4 to 407.2 ps; hand-off at 549ad5b on this build passes (runs/release_1.0.rst)

@@ -43,27 +43,27 @@ BUILD_DIR=build/chixoy_dpr_t29 views`` at commit 100bd64 (stages from the
 tree on), then ``make -k LEVEL=chixoy_dpr LEVEL_DIR=build/chixoy_dpr_t29
 checks``.
 
-==========================================  ==========  ==========  ==========
-Figure                                      r1          t28         t29
-==========================================  ==========  ==========  ==========
-Clock-tree slew at SS / TT / FF, ps         57.5 / - /  63.3 /      54.4 /
-                                            -           58.8 /      42.4 /
-                                                        57.7        40.0
-core_clk skew at SS, ps                     33.8        40.1        35.2
-Insertion to the top's registers, SS, ps    499.1       478.0       481.1
-Insertion to the partition pins, SS, ps     242.7       214.6       223.2
-Boundary skew at SS, ps                     20.9-57.8   21.3-42.5   20.4-43.6
-Flow ECO setup / hold, ps                   +6.2 / +9.7 +18.3 /     +17.1 /
-                                                        -1.8        +8.0
-Flat setup at SS (func), ps                 +6.10       +14.38      +14.38
-Flat hold at FF (func), ps                  +9.73       +0.83       +10.81
-Read slack per bank at SS, ps               353.9-407.6 352.4-407.2 352.4-407.2
-Top cells                                   81,545      78,211      76,808
-==========================================  ==========  ==========  ==========
+==========================================  ============  ============  ============
+Figure                                      r1            t28           t29
+==========================================  ============  ============  ============
+Clock-tree slew at SS, ps                   57.5          63.3          54.4
+Clock-tree slew at TT / FF, ps              not read      58.8 / 57.7   42.4 / 40.0
+core_clk skew at SS, ps                     33.8          40.1          35.2
+Insertion to the top's registers, SS, ps    499.1         478.0         481.1
+Insertion to the partition pins, SS, ps     242.7         214.6         223.2
+Boundary skew at SS, ps                     20.9-57.8     21.3-42.5     20.4-43.6
+Flow ECO setup / hold, ps                   +6.2 / +9.7   +18.3 / -1.8  +17.1 / +8.0
+Flat setup at SS (func), ps                 +6.10         +14.38        +14.38
+Flat hold at FF (func), ps                  +9.73         +0.83         +10.81
+Read slack per bank at SS, ps               353.9-407.6   352.4-407.2   352.4-407.2
+Top cells                                   81,545        78,211        76,808
+==========================================  ============  ============  ============
 
 All other checks of the top pass on t29 (utilization, outline, channels,
 SLVT share 14.50%, clock slew at every corner and mode, flat timing in both
 modes and all four placements, scan flush, four-state reset, floorplan
-targets, partition port budgets). The clock tree stays over the plan's
+targets; the partition port budgets were read on t28's layout, and pass on
+r2's, which is t29's). The clock tree stays over the plan's
 limits per level (``signoff/pending``). The release build r2 of commit
-100bd64 rebuilds these layouts from an empty folder.
+100bd64 rebuilt these layouts from an empty folder: its final DEFs of both
+levels equal p14's and t29's byte for byte.

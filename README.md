@@ -11,16 +11,21 @@ AXI4-Lite slave for graph writes, readback and tenant enables.
 
 <img src="runs/pictures/chixoy_dpr.png" width="300" alt="Routed layout of chixoy_dpr">
 
-**Status.** Release 1.0 is commit 2a23582, built once as run r1 by `make
-signoff` in a fresh clone (`runs/release_1.0.rst`). Both levels give SIGNOFF
-PASS on that build, the partition against the port budgets that the top
-takes (`constraints/dpr_pipe.budget.tcl`, plan section 5.4), and flat timing
-of both levels closes in all four placements. The project's own checks of the
-top fail only on the plan's clock-tree limits per level, which stand in
+**Status.** Release 1.0 is commit 549ad5b (tag `v1.0`), built as run r2 by
+`make signoff` in a fresh clone with an empty `build/` (`runs/release_1.0.rst`).
+r2 was started at commit 100bd64; the commits up to 549ad5b change only the
+CI and hand-off checks, the hand-off SDC writer and documents, and a clone of
+549ad5b on r2's build finds every layout stage unchanged. Both levels give
+SIGNOFF PASS on r2, the partition against the port budgets that the top
+takes (`constraints/dpr_pipe.budget.tcl`, plan section 5.4), and
+`signoff run --release` passes on both levels. Flat timing of both levels
+closes in all four placements, and the hand-off views and manifest come from
+r2 (`runs/handoff_r2_manifest.rst`); CI of 549ad5b passed 10 of 10. The project's own checks fail only on
+the plan's clock-tree limits per level at the top, which stand in
 `signoff/pending` with their figures; the list below says what else is open.
 The requirements' rate for alternating 16-node tenants cannot be met by four
 single-port graph memories and is recorded at 250 PHVs per 1,000 cycles. The
-RTL is frozen at commit f23312e. Every figure below comes from run r1 unless
+RTL is frozen at commit f23312e. Every figure below comes from run r2 unless
 its row names another run.
 
 ## Targets and results
@@ -30,40 +35,39 @@ record gives the sign-off reports as printed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | partition PASS (28 passed); top PASS (29 passed) | r1 |
-| Core clock, setup, SS / TT / FF | 709 ps, slack >= 0 | partition +2.0 / +65.0 / +99.9 ps; top +6.1 / +107.2 / +158.1 ps | r1 |
-| Hold, SS / TT / FF | slack >= 0 | partition +29.3 / +18.5 / +12.5 ps; top +25.9 / +17.3 / +9.2 ps | r1 |
-| Partition port budgets | derived from the top, by group and placement | 14 groups; the top takes at most 308.2 of 332 ps (PHV control), 468.8 of 487 (PHV data), 161.9 of 170 (reset); `make budget_check` passes in both modes | r1 |
-| Flat timing, both levels, four placements | slack >= 0 | setup +6.10 ps and hold +26.06 ps (func, SS); hold +9.73 ps (func, FF); shift met | `make flat_timing`, r1 |
-| Read slack per bank, flat | >= 0 | 353.9 ps (sideband bank) to 407.6 ps at SS, equal in all four placements; at least 375.2 ps at FF | `make flat_timing`, r1 |
-| AXI4-Lite clock | 705 MHz, derived from clk | generated clock at the `axi_clk` port, 20 ps of pin skew between the domains in both modes | r1 |
-| Scan shift | 100 MHz | met in sign-off at every corner | r1 |
-| Port budgets N / S / W | 320 / 250 / 700 ps | as specified (sign-off's sdc check passes) | r1 |
-| Outline and die area | near square, 0.9 to 1.1; at most 152,000 um2 (partition 26,500) | 371.5 x 408.2 um, 1.10; 151,669 um2; partition 26,441 um2 | r1 |
-| Channels | at most 12 um, plain | 10.8 um, repeaters only | `make channels`, r1 |
-| Monitor keep-out | 20 x 20 um, 12 um east of the axis | clear of cells and M1-M7 wires | `make channels`, r1 |
-| Partition start utilization | 56% | 55.8% | r1 |
-| Routing layers | partition M1-M6, top M1-M7 | as specified | r1 |
-| Static IR drop per rail | 1.0% partition + 2.0% top | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 1.88% | r1 |
-| SLVT share | at most 28% per level | top 14.5%; partition 7.1% | `make slvt_share`, r1 |
-| Clock tree at SS, per level (plan 4.1) | skew 30 ps at each level; partition 240 ps; top 250 ps to the partition pins, 470 ps to its registers, boundary skew 15 ps | partition 227.0 ps, skew 18.0 ps (passes); top skew 33.8 ps, partition pins 242.7 ps, registers 499.1 ps, boundary skew 20.9 to 57.8 ps (fails) | `make clock_tree`, r1 |
-| Clock-tree slew, every corner and mode | 60 ps | top 57.5 ps at SS; partition 60.6 ps at SS on one pin (fails), 55.5 ps at TT | `make clock_slew`, r1 |
-| Rate, rate workload | 500 PHVs per 1,000 cycles | partition 500.3; top 500 | r1 benches |
-| Rate, alternating 16-node tenants | 500 (conflict with requirement 2) | 250, not met | r1 partition bench |
-| Read latency, issue to staging | 6 cycles, equal for every bank | 6, spread 0 | r1 partition bench |
-| Size | about 315,000 cells and 84 SRAMs placed | 354,937 cells (4 x 68,348 + 81,545), 84 SRAMs | r1 |
-| Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 28 / 20 | r1 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (28 passed; `--release` PASS, 29 with record); top PASS (29 passed); `--release` PASS (30 with record) | r2 |
+| Core clock, setup, SS / TT / FF | 709 ps, slack >= 0 | partition +1.2 / +63.3 / +73.2 ps; top +20.7 / +117.6 / +164.2 ps | r2 |
+| Hold, SS / TT / FF | slack >= 0 | partition +30.4 / +18.2 / +12.3 ps; top +13.8 / +11.5 / +5.5 ps | r2 |
+| Partition port budgets | derived from the top, by group and placement | 14 groups; the top takes at most 309.5 of 332 ps (PHV control), 464.5 of 487 (PHV data), 157.7 of 170 (reset); `make budget_check` passes in both modes | r2 |
+| Flat timing, both levels, four placements | slack >= 0 | setup +14.38 ps and hold +14.25 ps (func, SS); hold +10.81 ps (func, FF); shift met | `make flat_timing`, r2 |
+| Read slack per bank, flat | >= 0 | 352.4 ps (bank 0) to 407.2 ps at SS, equal in all four placements; at least 372.7 ps at FF | `make flat_timing`, r2 |
+| AXI4-Lite clock | 705 MHz, derived from clk | generated clock at the `axi_clk` port, 20 ps of pin skew between the domains in both modes | r2 |
+| Scan shift | 100 MHz | met in sign-off at every corner | r2 |
+| Port budgets N / S / W | 320 / 250 / 700 ps | as specified (sign-off's sdc check passes) | r2 |
+| Outline and die area | near square, 0.9 to 1.1; at most 152,000 um2 (partition 26,500) | 371.5 x 408.2 um, 1.10; 151,669 um2; partition 26,441 um2 | r2 |
+| Channels | at most 12 um, plain | 10.8 um, repeaters only | `make channels`, r2 |
+| Monitor keep-out | 20 x 20 um, 12 um east of the axis | clear of cells and M1-M7 wires | `make channels`, r2 |
+| Partition start utilization | 56% | 55.8% | r2 |
+| Routing layers | partition M1-M6, top M1-M7 | as specified | r2 |
+| Static IR drop per rail | 1.0% partition + 2.0% top | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 1.88% | r2 |
+| SLVT share | at most 28% per level | top 14.5%; partition 6.5% | `make slvt_share`, r2 |
+| Clock tree at SS, per level (plan 4.1) | skew 30 ps at each level; partition 240 ps; top 250 ps to the partition pins, 470 ps to its registers, boundary skew 15 ps | partition 230.9 ps, skew 16.4 ps (passes); top skew 35.2 ps, partition pins 223.2 ps, registers 481.1 ps, boundary skew 20.4 to 43.6 ps (fails) | `make clock_tree`, r2 |
+| Clock-tree slew, every corner and mode | 60 ps | partition 50.6 ps, top 54.4 ps at SS | `make clock_slew`, r2 |
+| Rate, rate workload | 500 PHVs per 1,000 cycles | partition 500.3; top 500 | r2 benches |
+| Rate, alternating 16-node tenants | 500 (conflict with requirement 2) | 250, not met | r2 partition bench |
+| Read latency, issue to staging | 6 cycles, equal for every bank | 6, spread 0 | r2 partition bench |
+| Size | about 315,000 cells and 84 SRAMs placed | 352,160 cells (4 x 68,838 + 76,808), 84 SRAMs | r2 |
+| Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 28 / 20 | r2 |
 
 ## Open items
 
-- Top clock tree: skew 33.8 ps, insertion 499.1 ps and boundary skew 20.9 to 57.8 ps at SS against the plan's limits per level (`signoff/pending`). Three attempts on the trunk missed (`runs/chixoy_dpr/clock_trunk_trials.rst`): boundary stations on their partition's branch (trial c03) cut the boundary derate from 56.8 to 39.1 ps but added 10,276 hold buffers and 59.3 ps of skew, with no sign-off run, so the release keeps t25's clock script.
-- Size of the top: the flow adds about 40,000 cells to the 37,338 of synthesis. Most of its 16,000 hold buffers are padding from hold repair on estimated wires (a trial on t25 removed 9,420 of them), and about 12,000 repair buffers answer a crosstalk rule of the router's repair (`runs/chixoy_dpr/t25_cell_mix.rst`). Neither is changed in the flow yet.
-- Partition clock-tree slew: one pin of the partition's tree at 60.6 ps at SS against the constraints' 60 ps (`make clock_slew`, `signoff/pending`), so `make signoff` fails on the partition's own checks; the tree is built to 40 ps and the wire into that buffer adds the rest. A partition run with a tighter tree target has not been made.
-- Partition setup margin: +2.0 ps at SS on a PHV input, closed against a budget of 487 ps; the top's ECO aims each partition pin 12 ps inside its budget.
+- Top clock tree: skew 35.2 ps, insertion 481.1 ps and boundary skew 20.4 to 43.6 ps at SS against the plan's limits per level (`signoff/pending`), so `make signoff` fails on the top's own checks. Three attempts on the trunk missed (`runs/chixoy_dpr/clock_trunk_trials.rst`).
+- Partition setup margin: +1.2 ps at SS on the input `phv_hv[10]`, closed against the PHV data budget of 487 ps. Its port buffer stands 97 um from the pin next to the register; a trial with every input buffer at its pin (p15, not kept) moved the worst path to one with 110 ps of hold buffers and gained 0.2 ps in the flow, so the margin rests on the budget split between the levels.
+- Size of the top: the flow adds about 39,500 cells to the 37,327 of synthesis. Most hold buffers are padding from hold repair on estimated wires (a trial on t25 removed 9,420 of them), and about 12,000 repair buffers answer a crosstalk rule of the router's repair (`runs/chixoy_dpr/t25_cell_mix.rst`). Neither is changed in the flow yet.
+- Top hold at FF: +5.5 ps on an input port path in sign-off (`phv1_data[99]`).
 - The top's static drop, VDD 1.90% against its 2.0% share, has little margin.
 - Two mutants of the top survive that no test at the ports can reach (`runs/mutants.rst`).
-- `signoff run --release`: not run on either level in this release (each is another whole run, 37 and 88 minutes on r1); `runs/signoff.csv` holds the r1 figures that it compares against.
-- `make signoff` on r1 ends with 4 passed and 3 failed: the partition clock-tree slew and the top clock tree above, and the hand-off step, whose read-back check refused its session because make passed `SIGNOFF_CORES` into it. The fix (every SIGNOFF_* variable unset for that session) is committed but not yet run, so release 1.0 has no hand-off manifest from r1; its views were built.
+- `make signoff` on r2 ends with 5 passed and 2 failed: the top clock tree above, and the hand-off step at 100bd64, which passes at 549ad5b on the same build (release record, section 5).
 
 ## Using the repository
 
