@@ -8,6 +8,9 @@ NICE        ?= nice -n 10
 SYNTH_RUN    = $(NICE) gatesyn $(FLOW_ROOT)/tools/synth.tcl
 PNR_RUN      = $(NICE) laypnr -threads $(THREADS) -no_splash -exit
 
+# Settings and repairs of the router's own, sourced by every layout stage
+export LAYOUT_HOOKS := $(FLOW_ROOT)/tools/layout_hooks.tcl
+
 # The layout tool draws no pictures, and OpenROAD can't read its database:
 # pictures come from OpenROAD on the stage's DEF.
 PICTURE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit

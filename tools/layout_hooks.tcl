@@ -1,0 +1,28 @@
+# ============================================================================
+# layout_hooks.tcl   Router settings and repairs of laypnr's own
+# ============================================================================
+
+# The router's own repairs, which OpenROAD's commands do not name. Every
+# layout stage sources this file through LAYOUT_HOOKS (tools.mk).
+
+# ----------------------------------------------------------------------------
+# Repair rules
+# ----------------------------------------------------------------------------
+
+# Without this, repair_design buffers nets into and over hardened blocks,
+# and cuts long nets, against a slew that switching neighbours could add
+# (RSZ-9972, RSZ-0037, RSZ-9976). No limit of the specification, the
+# constraints or the libraries asks for it, and sign-off times no
+# crosstalk: on the top of release 1.0 it took 13,221 buffers at the route
+# stage for one slew violation (runs/chixoy_dpr/t30_t33_recovery.rst).
+proc flow_tool_settings {} {
+    set_signoff_parts -noise_cures 0
+}
+
+# Hold repair to a margin, with no padding of the ends that meet it
+# (RSZ-9495 pads ends that meet hold narrowly, whatever the margin). The
+# repair also slows cells that setup paths share, and it leaves them the
+# setup margin.
+proc flow_repair_hold {margin {setup_margin 0}} {
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -hold_missed_only
+}
