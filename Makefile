@@ -54,7 +54,8 @@ define stage
 	fi
 endef
 
-COMMON     := $(LIB)/platform.tcl $(LIB)/util.tcl $(SETUP)/setup.tcl $(CONSTRAINTS) tools/tools.mk
+COMMON     := $(LIB)/platform.tcl $(LIB)/util.tcl $(SETUP)/setup.tcl $(CONSTRAINTS) tools/tools.mk \
+              tools/layout_hooks.tcl
 
 # The level's floorplan scripts: all but those of the clock tree and the ECO
 LEVEL_FLOORPLAN := $(filter-out $(SETUP)/clock.tcl $(SETUP)/eco.tcl,$(wildcard $(SETUP)/*.tcl))
@@ -76,7 +77,7 @@ place: floorplan
 
 cts: place
 	$(call stage,cts,$(BUILD_DIR)/place.odb $(LIB)/stage_cts.tcl $(SETUP)/clock.tcl \
-	    $(COMMON),$(PNR_RUN) $(LIB)/stage_cts.tcl)
+	    $(LIB)/scan.tcl $(COMMON),$(PNR_RUN) $(LIB)/stage_cts.tcl)
 
 route: cts
 	$(call stage,route,$(BUILD_DIR)/cts.odb $(LIB)/stage_route.tcl \

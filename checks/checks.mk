@@ -32,6 +32,7 @@ PARTITION_VIEWS = $(PARTITION_DIR)/views
 PARTITIONS      = u_pipe0 u_pipe1 u_pipe2 u_pipe3
 PARTITION_SPEF  = $(PARTITION_DIR)/final/$(PARTITION)_{CORNER}.spef
 FLAT_NETLISTS   = $(PARTITION_DIR)/final/$(PARTITION).v $(FINAL_NETLIST)
+PARTITION_DEF   = $(PARTITION_DIR)/final/$(PARTITION).def
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -73,6 +74,11 @@ CLOCK_BOUNDARY_SKEW_MAX_PS = $(or $(CLOCK_BOUNDARY_SKEW_MAX_PS_$(LEVEL)),none)
 CLOCK_BLOCK_CELL           = $(or $(CLOCK_BLOCK_CELL_$(LEVEL)),none)
 CLOCK_BLOCK_LATENCY        = $(or $(CLOCK_BLOCK_LATENCY_$(LEVEL)),none)
 
+# Placed cells of release 1.1: the top's own, and the subsystem with its
+# four partitions
+CELL_MAX_TOP   = 58000
+CELL_MAX_TOTAL = 335000
+
 SCAN_CHAINS_dpr_pipe   = 4
 SCAN_CHAINS_chixoy_dpr = 16
 SCAN_BALANCE_PCT       = 10
@@ -87,7 +93,8 @@ FLAT_BANKS_PER_PARTITION = 17
 ifeq ($(LEVEL),chixoy_dpr)
 LEVEL_LEF       = $(PARTITION_VIEWS)/$(PARTITION).lef
 LEVEL_LIBS      = $(PARTITION)=$(PARTITION_VIEWS)/$(PARTITION)_SS.lib,$(PARTITION_VIEWS)/$(PARTITION)_TT.lib,$(PARTITION_VIEWS)/$(PARTITION)_FF.lib
-LEVEL_CHECKS    = utilization outline channels slvt_share clock_tree clock_slew flat_timing scan_flush reset_x floorplan_targets budget_check
+LEVEL_CHECKS    = utilization outline channels slvt_share clock_tree clock_slew flat_timing scan_flush reset_x floorplan_targets budget_check \
+                  cell_count
 SCAN_NETLISTS   = $(PARTITION_DIR)/final/$(PARTITION).v $(FINAL_NETLIST)
 SCAN_AXI_CLOCK  = 1
 else
@@ -160,6 +167,11 @@ channels:
 	$(call check_run,channels,$(CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHANNEL_MAX_UM=$(CHANNEL_MAX_UM) \
 	    KEEPOUT_OFFSET_UM=$(KEEPOUT_OFFSET_UM) KEEPOUT_SIZE_UM=$(KEEPOUT_SIZE_UM) \
 	    CHECK_PARTITIONS="$(PARTITIONS)" $(LAYOUT_TOOL) $(CHECKS)/channels.tcl)
+
+cell_count:
+	$(call check_run,cell_count,CHECK_DEF=$(FINAL_DEF) CHECK_PARTITION_DEF=$(PARTITION_DEF) \
+	    CHECK_PARTITION_COPIES=$(words $(PARTITIONS)) CELL_MAX_TOP=$(CELL_MAX_TOP) CELL_MAX_TOTAL=$(CELL_MAX_TOTAL) \
+	    $(TCLSH) $(CHECKS)/cell_count.tcl)
 
 slvt_share:
 	$(call check_run,slvt_share,CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(FINAL_DEF) SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
@@ -260,6 +272,8 @@ check_cases:
 	$(call expect_fail,keepout_wire,channels LEVEL=chixoy_dpr FINAL_DEF=$(CURDIR)/$(CASES)/channels_keepout_wire.def \
 	    LEVEL_LEF=$(CURDIR)/$(CASES)/channels_partition.lef,: wire of a_patch on M2 in the monitor keep-out$$)
 	$(call expect_fail,slvt_share,slvt_share LEVEL=dpr_pipe FINAL_DEF=$(CURDIR)/$(CASES)/slvt_over.def,SLVT cells)
+	$(call expect_fail,cell_count,cell_count LEVEL=chixoy_dpr FINAL_DEF=$(CURDIR)/$(CASES)/slvt_over.def \
+	    PARTITION_DEF=$(CURDIR)/$(CASES)/slvt_over.def CELL_MAX_TOP=3,places 4 cells)
 	$(call expect_fail,floorplan_targets,floorplan_targets LEVEL=dpr_pipe \
 	    PLACED_DEF=$(CURDIR)/$(CASES)/floorplan_targets_unturned.def,not a facing mirrored pair)
 	$(call expect_fail,clock_tree,clock_tree.SS.func LEVEL=clock_case FINAL_NETLIST=$(CURDIR)/$(CASES)/clock_case.v \

@@ -85,42 +85,68 @@ set_load 4 [all_outputs]
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set axi_outside  [at_mean_arrival axi_clk]
+
+# With one corner loaded, as sign-off times, a budget counts from the
+# register nearest that corner's mean clock arrival (at_mean_arrival). Where
+# the layout tools load the slow and the fast corner together, that helper
+# takes one register for both, which read hold at FF 3.7 ps better than
+# sign-off at the top's inputs (run t33): there setup counts from the slow
+# corner's register and hold from the fast corner's.
+proc corner_mean_arrival {clock corner} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        return [at_mean_arrival $clock]
+    }
+    set sinks [::clock_arrival::sinks $clock]
+    if {[dict size $sinks] < 2 || ![dict exists $sinks $corner]} {
+        return [at_mean_arrival $clock]
+    }
+    set pins [dict get $sinks $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked {}
+    dict for {pin time} $pins {
+        lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+    }
+    list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+set core_late  [corner_mean_arrival core_clk slow]
+set core_early [corner_mean_arrival core_clk fast]
+set axi_late   [corner_mean_arrival axi_clk slow]
+set axi_early  [corner_mean_arrival axi_clk fast]
 
 # North edge: PHV links
 set north_inputs  [get_ports -filter "direction == input"  phv*]
 set north_outputs [get_ports -filter "direction == output" phv*]
-set_input_delay  {*}$core_outside -max 320 $north_inputs
-set_input_delay  {*}$core_outside -min 0   $north_inputs
-set_output_delay {*}$core_outside -max 320 $north_outputs
-set_output_delay {*}$core_outside -min 0   $north_outputs
+set_input_delay  {*}$core_late  -max 320 $north_inputs
+set_input_delay  {*}$core_early -min 0   $north_inputs
+set_output_delay {*}$core_late  -max 320 $north_outputs
+set_output_delay {*}$core_early -min 0   $north_outputs
 
 # South edge: burst links and credits
 set south_inputs  [get_ports -filter "direction == input"  bo*]
 set south_outputs [get_ports -filter "direction == output" bo*]
-set_input_delay  {*}$core_outside -max 250 $south_inputs
-set_input_delay  {*}$core_outside -min 0   $south_inputs
-set_output_delay {*}$core_outside -max 250 $south_outputs
-set_output_delay {*}$core_outside -min 0   $south_outputs
+set_input_delay  {*}$core_late  -max 250 $south_inputs
+set_input_delay  {*}$core_early -min 0   $south_inputs
+set_output_delay {*}$core_late  -max 250 $south_outputs
+set_output_delay {*}$core_early -min 0   $south_outputs
 
 # West edge: AXI4-Lite slave
 set axi_inputs  [get_ports -filter "direction == input"  s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay  {*}$axi_outside -max 700 $axi_inputs
-set_input_delay  {*}$axi_outside -min 0   $axi_inputs
-set_output_delay {*}$axi_outside -max 700 $axi_outputs
-set_output_delay {*}$axi_outside -min 0   $axi_outputs
+set_input_delay  {*}$axi_late  -max 700 $axi_inputs
+set_input_delay  {*}$axi_early -min 0   $axi_inputs
+set_output_delay {*}$axi_late  -max 700 $axi_outputs
+set_output_delay {*}$axi_early -min 0   $axi_outputs
 
 # West edge: scan and test controls. They are static in this mode, and the
 # specification gives them no budget here. A budget of 100 ps keeps their
 # paths timed, so that the flow's shift paths get hold repair and scan_en a
 # buffer tree; the shift constraints hold the scan ports to 700 ps.
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay  {*}$core_outside -max 100 $scan_inputs
-set_input_delay  {*}$core_outside -min 0   $scan_inputs
-set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_late  -max 100 $scan_inputs
+set_input_delay  {*}$core_early -min 0   $scan_inputs
+set_output_delay {*}$core_late  -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_early -min 0   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

@@ -61,15 +61,40 @@ set_load 4 [all_outputs]
 # dpr_pipe.budget.tcl (plan, section 5.4).
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] dpr_pipe.budget.tcl]
-set outside [at_mean_arrival core_clk]
+
+# With one corner loaded, as sign-off times, a budget counts from the
+# register nearest that corner's mean clock arrival (at_mean_arrival). Where
+# the layout tools load the slow and the fast corner together, that helper
+# takes one register for both, which read hold at FF 3.7 ps better than
+# sign-off at the top's inputs (run t33): there setup counts from the slow
+# corner's register and hold from the fast corner's.
+proc corner_mean_arrival {clock corner} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        return [at_mean_arrival $clock]
+    }
+    set sinks [::clock_arrival::sinks $clock]
+    if {[dict size $sinks] < 2 || ![dict exists $sinks $corner]} {
+        return [at_mean_arrival $clock]
+    }
+    set pins [dict get $sinks $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked {}
+    dict for {pin time} $pins {
+        lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+    }
+    list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+set late  [corner_mean_arrival core_clk slow]
+set early [corner_mean_arrival core_clk fast]
 
 foreach {group direction patterns} $budget_groups {
     set ports [get_ports $patterns]
     if {$direction eq "input"} {
-        set_input_delay  {*}$outside -max $budget(func,$group) $ports
-        set_input_delay  {*}$outside -min 0 $ports
+        set_input_delay  {*}$late  -max $budget(func,$group) $ports
+        set_input_delay  {*}$early -min 0 $ports
     } else {
-        set_output_delay {*}$outside -max $budget(func,$group) $ports
-        set_output_delay {*}$outside -min 0 $ports
+        set_output_delay {*}$late  -max $budget(func,$group) $ports
+        set_output_delay {*}$early -min 0 $ports
     }
 }

@@ -116,3 +116,12 @@ reason = "the slave ignores address bits 1:0 and the protection type (interface 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) where a scan chain passes between the spine's and a partition's clock trees, or between the core and AXI trees"
+
+# Release 1.1: below the cell area and power of release 1.0 (run r2)
+[[goal]]
+figure = "cell_area_um2"
+max = 10150.6
+
+[[goal]]
+figure = "power_mw"
+max = 961.7

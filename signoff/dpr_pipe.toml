@@ -186,3 +186,12 @@ reason = "scan flops and chains are stitched after the floorplan"
 what   = "unread_input"
 names  = ["cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]", "test_mode"]
 reason = "node writes ignore write-data bits 31:27 (interface specification, section 3.7); the partition has no clock gate for test_mode to hold open"
+
+# Release 1.1: below the cell area and power of release 1.0 (run r2)
+[[goal]]
+figure = "cell_area_um2"
+max = 10622.8
+
+[[goal]]
+figure = "power_mw"
+max = 232.2

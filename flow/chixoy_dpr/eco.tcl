@@ -18,21 +18,32 @@ eco_port_buffers BUFx4_ASAP7_75t_R {clk axi_clk}
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# A session with both corners reads the divided AXI clock about 3 ps
+# earlier at FF than sign-off does with one corner loaded (run t39: hold
+# +6.7 ps here and +3.7 ps in sign-off on u_axi_slave.rdata_q[18]). The
+# hold repairs of this stage take those 3 ps on the crossings, on top of
+# the constraints' 8 ps and 20 ps of pin skew, until the constraints are
+# read again at the end.
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+    set_clock_uncertainty -from $launch -to $capture -hold [expr {8 + 20 + 3}]
+}
+
 # Setup and hold on the extracted wires of the routed top. The clock roots
 # and partition branches are held by dont_touch, so only data paths change.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold  -hold_margin  $hold_margin
+flow_repair_hold $hold_margin $eco_setup_margin
 
 # ----------------------------------------------------------------------------
 # Last repair, aimed at sign-off's reading of the port paths
 # ----------------------------------------------------------------------------
 
-# This session picks one reference register of the port budgets for both
-# corners, and sign-off one for each; sign-off read the north inputs up to
-# 10 ps later than this session did (run t17: +3.8 ps here, -6.0 ps in
-# sign-off at phv3_data[8]). The north and south budgets are aimed tighter
-# by the port margin until the constraints are read again below.
-set outside [at_mean_arrival core_clk]
+# The port budgets count from the slow corner's register nearest the mean
+# clock arrival, as sign-off's do at SS. When one register served both
+# corners, sign-off read the north inputs up to 10 ps later than this
+# session (run t17). The north and south budgets are still aimed tighter by
+# the port margin, for the routing that follows, until the constraints are
+# read again below.
+set outside [corner_mean_arrival core_clk slow]
 foreach {ports port_budget} {phv* 320 bo* 250} {
     set aimed [expr {$port_budget + $eco_port_margin}]
     set_input_delay  {*}$outside -max $aimed [get_ports -filter "direction == input"  $ports]
@@ -96,7 +107,7 @@ eco_give_back_hold $eco_setup_margin $eco_hold_give_back $hold_margin
 # hold path short: run t28 ended at -1.8 ps of hold at FF on phv0_data[166]
 # to u_phv0_pin.skid_data[220] after it. Hold is mended once more, with the
 # partition pins still aimed, so that the repair keeps their setup.
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold $hold_margin $eco_setup_margin
 foreach {pin way delay} $aims {
     unset_path_exceptions $way [get_pins $pin]
 }

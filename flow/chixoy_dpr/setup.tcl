@@ -130,13 +130,28 @@ set clock_layers      {M4 M7}
 set route_adjustment  0.25
 set place_density     0.55
 
-# Repair margins are in the SDC's unit, ps. Hold repair pads the ends that
-# meet hold narrowly on its own (RSZ-9495). The ECO's last setup pass aims
-# past zero by the setup margin and tightens the north and south port
-# budgets by the port margin, and it gives back a hold buffer only where
-# the hold slack through it at FF is above the last figure.
-set hold_margin        0.0
-set setup_margin       0.0
+# The timing-driven placement keeps none of its repairs. The spine's paths
+# are port-to-station and station-to-station hops, which the placement
+# buffered against ideal clocks; the repairs after the tree buffer what the
+# tree leaves short (run t38: 2,340 fewer setup buffers than t34).
+set place_keep_resize  0
+
+# Repair margins are in the SDC's unit, ps. Hold is repaired first on the
+# global routes and then on extracted wires, with no padding. The spread of
+# the global-route estimate over extraction at FF is 3.7 ps for nine ends
+# in ten under 30 ps on the routed top of release 1.0 (make hold_spread),
+# so both repairs aim at the same margin and the ECO mends what extraction
+# leaves under it. The margin is the 5 ps of hold that release 1.1 aims
+# at, and 1 ps that sign-off read worse than this flow at FF on the layouts
+# of runs t34 to t42. Setup repair after the tree aims 10 ps past zero,
+# since sign-off read the spine's long port nets up to 8 ps slower (runs
+# t34 and t38). The ECO's last setup pass aims past zero by its own setup
+# margin and tightens the north and south port budgets by the port margin,
+# and it gives back a hold buffer only where the hold slack through it at
+# FF is above the last figure (runs/chixoy_dpr/t30_t33_recovery.rst).
+set hold_margin        6.0
+set hold_route_margin  6.0
+set setup_margin       10.0
 set eco_setup_margin   12.0
 set eco_port_margin    12.0
 set eco_hold_give_back 30.0

@@ -10,7 +10,7 @@ eco_port_buffers BUFx4_ASAP7_75t_R {clk}
 
 # Setup and hold on the extracted wires of the routed partition
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold  -hold_margin  $hold_margin
+flow_repair_hold $hold_margin $eco_setup_margin
 
 # The last setup pass aims every port group at its budget
 # (constraints/dpr_pipe.budget.tcl) less the port margin. Hold buffers on
@@ -19,7 +19,7 @@ repair_timing -hold  -hold_margin  $hold_margin
 # register). The constraints as written are read again for the stages that
 # follow.
 source $flow_root/constraints/dpr_pipe.budget.tcl
-set outside [at_mean_arrival core_clk]
+set outside [corner_mean_arrival core_clk slow]
 foreach {group direction patterns} $budget_groups {
     set aimed [expr {$budget(func,$group) + $eco_port_margin}]
     if {$direction eq "input"} {
@@ -29,5 +29,5 @@ foreach {group direction patterns} $budget_groups {
     }
 }
 source $flow_root/flow/lib/give_back.tcl
-eco_give_back_hold $setup_margin $eco_hold_give_back $hold_margin
+eco_give_back_hold $eco_setup_margin $eco_hold_give_back $hold_margin
 flow_read_constraints

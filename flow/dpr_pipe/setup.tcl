@@ -43,16 +43,31 @@ set scan_strip_um     12.0
 # ----------------------------------------------------------------------------
 
 set place_density     0.70
+
+# The timing-driven placement keeps the buffers and sizes of its repairs:
+# without them the partition ended 7.5 ps short of setup (run p17b).
+set place_keep_resize 1.0
 set route_adjustment  0.25
 
 # Times in ps
 set clock_buffers     {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer  M5
+# Hold is repaired on the global routes and then on extracted wires, with
+# no padding. The margin is kept for the top, where flat timing read hold
+# inside the partition 4 to 6 ps worse than alone. On the global routes
+# hold aims 1.1 ps further, the spread of that estimate over extraction at
+# FF that covers nine in ten of the ends under 30 ps (make hold_spread on
+# release 1.0, runs/dpr_pipe/p16_p20_recovery.rst).
 set hold_margin       10
+set hold_route_margin 11.1
 set setup_margin      0
 # The ECO's last setup pass aims the port budgets this much tighter, since
 # sign-off reads the registers' mean clock arrival by corner and read the
 # PHV inputs 8 ps later than the flow did (run p08).
 set eco_port_margin   12
+# Hold repair in the ECO slows cells that setup paths share, and the ECO's
+# routing then moves their wires: on run p16 that took an inner path from
+# +28.3 to -1.5 ps. Hold repair and the last setup pass keep this much.
+set eco_setup_margin  10
 set eco_hold_give_back 30

@@ -7,7 +7,7 @@
 MIX_STAGES  ?= synth place cts route eco final
 HOLD_STAGE  ?= final
 
-.PHONY: cell_mix hold_paths hold_trial
+.PHONY: cell_mix hold_paths hold_trial hold_spread
 
 cell_mix:
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
@@ -39,3 +39,14 @@ hold_trial:
 	HOLD_STAGE=$(HOLD_STAGE) $(PNR_RUN) $(LIB)/hold_trial.tcl > $(BUILD_DIR)/logs/hold_trial_$(HOLD_STAGE).log 2>&1 || \
 	    { tail -20 $(BUILD_DIR)/logs/hold_trial_$(HOLD_STAGE).log; exit 1; }
 	@grep "^hold_trial:" $(BUILD_DIR)/logs/hold_trial_$(HOLD_STAGE).log
+
+# Hold slack of a routed stage on the placement and global-route estimates
+# against extraction, one session a corner
+hold_spread:
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@for corner in fast slow; do \
+	    HOLD_STAGE=$(HOLD_STAGE) HOLD_CORNER=$$corner $(PNR_RUN) $(LIB)/hold_spread.tcl \
+	        > $(BUILD_DIR)/logs/hold_spread_$(HOLD_STAGE)_$$corner.log 2>&1 || \
+	        { tail -20 $(BUILD_DIR)/logs/hold_spread_$(HOLD_STAGE)_$$corner.log; echo "hold_spread: $$corner failed"; exit 1; }; \
+	    grep "^hold_spread:" $(BUILD_DIR)/logs/hold_spread_$(HOLD_STAGE)_$$corner.log; \
+	done

@@ -25,17 +25,38 @@ set block [ord::get_db_block]
 # Classes and rules
 # ----------------------------------------------------------------------------
 
-# Classes in report order: key, counted as a cell, label
-set classes {
-    flop_phv_pin        1 "PHV station registers at the pins (u_phvN_pin)"
-    flop_phv_inner      1 "PHV station registers, inner (u_phvN_inner)"
-    flop_burst_pin      1 "Burst station registers at the pins (u_boN_pin)"
-    flop_burst_inner    1 "Burst station registers, inner (u_boN_inner)"
-    flop_credit         1 "Credit station registers (u_creditN_*)"
-    flop_cfg_station    1 "Configuration station registers (u_cfgN)"
-    flop_cfg_bridge     1 "Configuration bridge registers (u_cfg_bridge)"
-    flop_axi            1 "AXI4-Lite slave registers (u_axi_slave)"
-    flop_reset          1 "Reset synchronizers and tree"
+# Classes in report order: key, counted as a cell, label. The register
+# classes follow the level's units.
+set register_classes [dict create \
+    chixoy_dpr {
+        flop_phv_pin        1 "PHV station registers at the pins (u_phvN_pin)"
+        flop_phv_inner      1 "PHV station registers, inner (u_phvN_inner)"
+        flop_burst_pin      1 "Burst station registers at the pins (u_boN_pin)"
+        flop_burst_inner    1 "Burst station registers, inner (u_boN_inner)"
+        flop_credit         1 "Credit station registers (u_creditN_*)"
+        flop_cfg_station    1 "Configuration station registers (u_cfgN)"
+        flop_cfg_bridge     1 "Configuration bridge registers (u_cfg_bridge)"
+        flop_axi            1 "AXI4-Lite slave registers (u_axi_slave)"
+        flop_reset          1 "Reset synchronizers and tree"
+    } \
+    dpr_pipe {
+        flop_phv_input      1 "PHV input registers (u_phv_input)"
+        flop_row_read       1 "Row read registers (u_row_read)"
+        flop_crossbar       1 "Crossbar lane registers (u_crossbar)"
+        flop_align          1 "Alignment registers (u_align)"
+        flop_staging        1 "Staging registers (u_staging)"
+        flop_burst_out      1 "Burst output registers (u_burst_out)"
+        flop_beat_control   1 "Beat control registers (u_beat_control)"
+        flop_beat_plan      1 "Beat plan registers (u_beat_plan)"
+        flop_stream_plan    1 "Stream plan registers (u_stream_plan)"
+        flop_walk           1 "Walk registers (u_walk)"
+        flop_fetch          1 "Graph fetch registers (u_fetch)"
+        flop_config         1 "Configuration registers (u_config)"
+        flop_walker_other   1 "Bank and credit registers (u_bank, u_credit)"
+        flop_memory_wrapper 1 "Memory wrapper registers (u_ram, u_graph)"
+        flop_reset          1 "Reset synchronizer"
+    }]
+set classes [concat [dict get $register_classes $level] {
     flop_other          1 "Other flops"
     lockup_latch        1 "Scan lockup latches"
     clock_gate          1 "Clock gates"
@@ -51,10 +72,10 @@ set classes {
     clock_tree          1 "Clock tree buffers"
     clock_delay         1 "Clock delay buffers"
     unclassified        1 "Unclassified"
-    partition           0 "Partitions (hardened blocks)"
+    partition           0 "Partitions and memories (hardened blocks)"
     tap                 0 "Tap and end cells"
     fill                0 "Fill and decap cells"
-}
+}]
 
 # The first rule whose name and master patterns both match decides the
 # class. The names are those that each flow step gives the cells it adds.
@@ -75,17 +96,39 @@ set rules [list \
     [list lockup_latch     {^scan_lockup_}                      {^DLL}] \
     [list clock_gate       {}                                   {^ICG}] \
     [list tie              {}                                   {^TIE}] \
-    [list flop_phv_pin     {^u_phv\d_pin\.}                     $flop] \
-    [list flop_phv_inner   {^u_phv\d_inner\.}                   $flop] \
-    [list flop_burst_pin   {^u_bo\d_pin\.}                      $flop] \
-    [list flop_burst_inner {^u_bo\d_inner\.}                    $flop] \
-    [list flop_credit      {^u_credit\d_(pin|inner)\.}          $flop] \
-    [list flop_cfg_station {^u_cfg\d\.}                         $flop] \
-    [list flop_cfg_bridge  {^u_cfg_bridge\.}                    $flop] \
-    [list flop_axi         {^u_axi_slave\.}                     $flop] \
-    [list flop_reset       {^u_(core_reset_sync|axi_reset_sync|reset_tree)\.} $flop] \
+    {*}[dict get {
+        chixoy_dpr {
+            {flop_phv_pin     {^u_phv\d_pin\.}                     FLOP}
+            {flop_phv_inner   {^u_phv\d_inner\.}                   FLOP}
+            {flop_burst_pin   {^u_bo\d_pin\.}                      FLOP}
+            {flop_burst_inner {^u_bo\d_inner\.}                    FLOP}
+            {flop_credit      {^u_credit\d_(pin|inner)\.}          FLOP}
+            {flop_cfg_station {^u_cfg\d\.}                         FLOP}
+            {flop_cfg_bridge  {^u_cfg_bridge\.}                    FLOP}
+            {flop_axi         {^u_axi_slave\.}                     FLOP}
+            {flop_reset       {^u_(core_reset_sync|axi_reset_sync|reset_tree)\.} FLOP}
+        }
+        dpr_pipe {
+            {flop_phv_input      {^u_datapath\.u_phv_input\.}      FLOP}
+            {flop_row_read       {^u_datapath\.u_row_read\.}       FLOP}
+            {flop_crossbar       {^u_datapath\.u_crossbar\.}       FLOP}
+            {flop_align          {^u_datapath\.u_align\.}          FLOP}
+            {flop_staging        {^u_datapath\.u_staging\.}        FLOP}
+            {flop_burst_out      {^u_datapath\.u_burst_out\.}      FLOP}
+            {flop_beat_control   {^u_datapath\.u_beat_control\.}   FLOP}
+            {flop_beat_plan      {^u_walker\.u_beat_plan\.}        FLOP}
+            {flop_stream_plan    {^u_walker\.u_stream_plan\.}      FLOP}
+            {flop_walk           {^u_walker\.u_walk\.}             FLOP}
+            {flop_fetch          {^u_walker\.u_fetch\.}            FLOP}
+            {flop_config         {^u_walker\.u_config\.}           FLOP}
+            {flop_walker_other   {^u_walker\.u_(bank|credit)\.}    FLOP}
+            {flop_memory_wrapper {^u_(ram|graph)\.}                 FLOP}
+            {flop_reset          {reset_sync\.}                    FLOP}
+        }
+    } $level] \
     [list flop_other       {}                                   $flop] \
     [list logic            {^_\d+_$}                            {}]]
+set rules [lmap rule $rules {lmap field $rule {expr {$field eq "FLOP" ? $flop : $field}}}]
 
 # An inverter of the synthesized logic that a flop's QN drives or that
 # drives a flop's D restores the register's polarity, since the scan flop

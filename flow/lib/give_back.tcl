@@ -39,7 +39,7 @@ proc eco_give_back_hold {setup_margin give_back_limit hold_margin} {
     puts "eco: [llength $late_ends] paths under the setup margin, [llength $given_back] hold buffers given back"
     if {[llength $given_back]} {
         remove_buffers {*}[get_cells $given_back]
-        repair_timing -hold -hold_margin $hold_margin
+        flow_repair_hold $hold_margin $setup_margin
     }
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }

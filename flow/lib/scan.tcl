@@ -159,3 +159,169 @@ proc scan_lockup_latch {input_net clock_net chain index} {
     [$latch findITerm Q]   connect $output
     return $output
 }
+
+# Length of the chains' links: from each scan input to the driver of its
+# net, along x and y, in microns
+proc scan_link_length {} {
+    set block [ord::get_db_block]
+    set total 0
+    set links 0
+    foreach inst [$block getInsts] {
+        if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm SI] getNet]
+        if {$net eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] from_x from_y
+            set total [expr {$total + abs($x - $from_x) + abs($y - $from_y)}]
+            incr links
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found from_x from_y
+            if {!$found} continue
+            set total [expr {$total + abs($x - $from_x) + abs($y - $from_y)}]
+            incr links
+        }
+    }
+    puts [format "scan: %d links, %.0f um of chain wire" $links [flow_dbu_to_um $total]]
+    return [flow_dbu_to_um $total]
+}
+
+# ----------------------------------------------------------------------------
+# Order by clock leaf after the tree
+# ----------------------------------------------------------------------------
+
+# A link between flops of two clock leaves shares only part of their clock
+# paths, and the derate on the rest costs hold delay: every hold buffer on
+# the chains of run t31 sat on such a link. Each run of flops that one
+# chain passes from QN to SI is therefore put in order again, the flops of
+# one leaf net together and in their stitched order, the leaves in the
+# order in which the run first reaches them. A link may pass buffers that
+# drive nothing else; those within a run go, and the new links are direct.
+# A run ends where a link passes other loads, or at a lockup latch, a port
+# or a hardened block; its last flop keeps its place.
+proc scan_single_buffer {inst} {
+    set load [scan_buffer_load $inst]
+    if {[lindex $load 0] ne "iterm"} { return "" }
+    return [lindex $load 1]
+}
+
+# The one load of a buffer, as {iterm X} or {bterm X}, or nothing where it
+# drives more
+proc scan_buffer_load {inst} {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} { return "" }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output eq "" || $output eq "NULL"} { return "" }
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set ports [$output getBTerms]
+    if {[llength $loads] == 1 && ![llength $ports]} { return [list iterm [lindex $loads 0]] }
+    if {![llength $loads] && [llength $ports] == 1} { return [list bterm [lindex $ports 0]] }
+    return ""
+}
+
+# The flop that drives a scan input, through buffers that drive nothing
+# else, as {flop buffers}
+proc scan_link_source {iterm} {
+    set buffers {}
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match "SDFH*" [[$inst getMaster] getName]] && [[$driver getMTerm] getName] eq "QN"} {
+            return [list $inst $buffers]
+        }
+        if {[scan_single_buffer $inst] eq ""} { return "" }
+        lappend buffers $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc scan_order_by_leaf {} {
+    set block [ord::get_db_block]
+    set before [scan_link_length]
+
+    set flops {}
+    set next [dict create]
+    set link_buffers [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
+        lappend flops $inst
+        set source [scan_link_source [$inst findITerm SI]]
+        if {$source eq ""} continue
+        lassign $source driver buffers
+        dict set next $driver $inst
+        dict set link_buffers $inst $buffers
+    }
+    set is_next [dict create]
+    dict for {driver inst} $next { dict set is_next $inst 1 }
+
+    set runs 0
+    set moved 0
+    set removed 0
+    foreach head $flops {
+        if {[dict exists $is_next $head]} continue
+        set run [list $head]
+        set inst $head
+        while {[dict exists $next $inst]} {
+            set inst [dict get $next $inst]
+            lappend run $inst
+        }
+        if {[llength $run] < 3} continue
+
+        # Leaves in the order of first reach, flops of a leaf in run order.
+        # The last flop keeps its place and its way to the next element, and
+        # its leaf comes last.
+        set tail [lindex $run end]
+        set tail_leaf [[[$tail findITerm CLK] getNet] getName]
+        set leaves {}
+        set members [dict create]
+        foreach inst [lrange $run 0 end-1] {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {$leaf ni $leaves && $leaf ne $tail_leaf} { lappend leaves $leaf }
+            dict lappend members $leaf $inst
+        }
+        lappend leaves $tail_leaf
+        dict lappend members $tail_leaf $tail
+        set order {}
+        foreach leaf $leaves { lappend order {*}[dict get $members $leaf] }
+        if {$order eq $run} continue
+
+        # The links within the run go, with their buffers
+        set input_net [[$head findITerm SI] getNet]
+        foreach inst $run { [$inst findITerm SI] disconnect }
+        foreach inst [lrange $run 1 end] {
+            foreach buffer [dict get $link_buffers $inst] {
+                set nets {}
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                        lappend nets [$iterm getNet]
+                    }
+                }
+                odb::dbInst_destroy $buffer
+                incr removed
+                foreach net $nets {
+                    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+                }
+            }
+        }
+        set net $input_net
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set net [[$inst findITerm QN] getNet]
+        }
+        incr runs
+        incr moved [llength $run]
+    }
+    set after [scan_link_length]
+    puts [format "scan: %d runs of %d flops ordered by clock leaf, %d link buffers removed; chain wire %.0f to %.0f um" \
+        $runs $moved $removed $before $after]
+}

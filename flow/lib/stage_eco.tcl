@@ -7,7 +7,7 @@ source $::env(FLOW_ROOT)/flow/lib/util.tcl
 flow_open route
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+flow_extract
 flow_report eco_start
 
 # ----------------------------------------------------------------------------
@@ -63,6 +63,6 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+flow_extract
 flow_save eco
 flow_report eco

@@ -29,5 +29,5 @@ write_sdc -no_timestamp $final_dir/$design_name.sdc
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+flow_extract
 flow_report final

@@ -20,7 +20,7 @@ flow_report global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+flow_repair_hold $hold_route_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -49,6 +49,6 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+flow_extract
 flow_save route
 flow_report route

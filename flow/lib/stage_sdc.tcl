@@ -16,8 +16,11 @@ file mkdir $views_dir
 # Final layout, parasitics and the mode's constraints as sign-off reads them
 # ----------------------------------------------------------------------------
 
-# All three corners are loaded, so that each port delay counts from the one
-# register that lies nearest the mean clock arrival at every corner.
+# All three corners are loaded. The functional constraints then count each
+# port's setup budget from the slow corner's register nearest the mean clock
+# arrival and its hold budget from the fast corner's, and the shift
+# constraints both from the one register that lies nearest the mean at
+# every corner.
 flow_read_lefs
 flow_read_libraries {slow typical fast}
 read_db $build_dir/final.odb

@@ -8,6 +8,7 @@ set build_dir  $::env(BUILD_DIR)
 
 source $flow_root/flow/lib/platform.tcl
 source $flow_root/flow/$level/setup.tcl
+source $::env(LAYOUT_HOOKS)
 
 file mkdir $build_dir/reports
 
@@ -52,6 +53,7 @@ proc flow_open {stage {corners {slow fast}}} {
     flow_read_lefs
     flow_read_libraries $corners
     read_db $build_dir/$stage.odb
+    flow_tool_settings
     if {$stage ni {floorplan place}} {
         set ::clock_tree_built 1
     }
@@ -66,6 +68,16 @@ proc flow_read_constraints {} {
     }
     source $rc_script
     set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read. They are read again on
+# each new extraction, so that the reports of a layout agree with each other
+# (on the partition of release 1.0 the final report read setup -1.5 ps
+# against +4.9 ps in the ECO stage on the same layout).
+proc flow_extract {} {
+    extract_parasitics -for_timing -ext_model_file $::rcx_rules
+    flow_read_constraints
 }
 
 # The constraints are read again once the tree is built, so that the port
