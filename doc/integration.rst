@@ -58,8 +58,10 @@ and loads, the case analysis of its mode, the timing exceptions and each port
 delay as a number. Its header names the script, the commit and the mode.
 
 A port delay counts from the propagated clock arrival at one named register
-(``-reference_pin``), the one nearest the mean arrival at SS, TT and FF
-together. The file therefore applies to the level's final netlist with its
+(``-reference_pin``). In the functional file the setup budgets (``-max``)
+count from the register nearest the mean arrival at SS and the hold budgets
+(``-min``) from the one nearest it at FF; in the shift file both count from
+the register nearest the mean at SS, TT and FF together. The file therefore applies to the level's final netlist with its
 SPEF, and the partition's file to the partition read as a netlist, not to its
 timing model. Sign-off picks that register at each corner apart, so slack on
 port paths differs between the two readings by the gap between the two

@@ -32,10 +32,10 @@ The final DEFs of both levels of r2 equal those of the scratch runs p14 and
 t29 byte for byte (``runs/dpr_pipe/p14_clock_root.rst``,
 ``runs/chixoy_dpr/t28_t29_clock_entry.rst``).
 
-Release candidate 2a23582 (tag ``v1.0-rc1``, build r1) was not released:
+Release candidate 2a23582 (build r1) was not released:
 ``make signoff`` failed there on the partition's clock-tree slew (60.6 ps at
 SS), on the top's clock tree against the plan and on the hand-off step. Its
-record is in the history of this file. The tag ``v1.0`` names 549ad5b.
+record is in the history of this file. Releases are named by commit.
 
 The parts of r2 took the following times (``build/signoff_parts/results``).
 

@@ -44,3 +44,20 @@ t28,4c8e1b7 + p14's clock script (scratch),make LEVEL=chixoy_dpr THREADS=4 views
 t29,100bd64 (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t29 views,chixoy_dpr,views,17.1,0.0,8.0,not read,0,10150.7,76808,entry repeater on the core clock and a last hold repair: clock slew 54.4 ps at SS; skew 35.2 ps and insertion 481.1 ps at SS
 p15,c7db53f + input port buffers moved to their pins after placement (scratch worktree; not kept),make LEVEL=dpr_pipe THREADS=4 views,dpr_pipe,views,5.1,0.0,9.6,not read,0,10600.8,68862,613 input buffers at their pins: the worst path moves from phv_hv[10] (buffer 97 um from its pin) to phv_data[505] whose path carries three hold buffers (110 ps at SS) between pin and register; flow setup +5.1 ps against p14 +4.9; why hold repair padded that path was not read
 r2,100bd64 (fresh clone; release 1.0 is 549ad5b with the same stage inputs),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r2,both,sign-off and checks,20.7,0.0,5.5,not read,0,10150.7,76808,partition SIGNOFF PASS (28; setup +1.2 ps SS) and top SIGNOFF PASS (29; setup +20.7 ps SS and hold +5.5 ps FF); --release PASS on both levels (29 and 30 with record); clock slew 50.6 / 54.4 ps at SS; top clock tree over the plan limits per level; flat timing passes; read slack 352.4 to 407.2 ps; hand-off at 549ad5b on this build passes (runs/release_1.0.rst)
+p16,7862c4e + router crosstalk repair off and hold on global routes and extracted wires without padding (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p16 views,dpr_pipe,views,-1.5,-2.3,10.1,104 edges over adjusted capacity; all with free tracks,0,10513.2,67465,ECO hold repair slowed a full adder on u_walker.u_stream_plan.offset_total[9] (+28.3 to -1.5 ps after the ECO's routing) (runs/dpr_pipe/p16_p20_recovery.rst)
+p17,p16 + ECO hold repair and last setup pass keep 10 ps of setup (scratch),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p17 views,dpr_pipe,views,12.8,0.0,10.1,104 edges over adjusted capacity; all with free tracks,0,10512.3,67464,sign-off --only slack: setup +13.4 ps SS and hold +8.1 ps FF
+p17b,p17 + timing-driven placement without its repairs (scratch worktree; not kept),make LEVEL=dpr_pipe THREADS=4 views,dpr_pipe,views,-7.5,-7.5,6.2,252 edges over adjusted capacity; all with free tracks,0,10464.0,67357,107 fewer cells than p17 for 20 ps less setup
+p18,p17 + chains stitched after the timing-driven placement (scratch; stopped),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p18 views,dpr_pipe,place,-,-,-,-,-,-,-,chain wire 49679 um against 35084 um; stopped in the clock tree stage
+p19,p17 + chains ordered by clock leaf after the tree (scratch),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p19 views,dpr_pipe,views,12.7,0.0,10.4,131 edges over adjusted capacity; all with free tracks,0,10555.1,67076,hold buffers on scan inputs 233 -> 52; chain wire 35084 -> 32792 um
+p20,p19 + port budgets counted from each corner's reference register (working tree of the release 1.1 scripts),make LEVEL=dpr_pipe THREADS=4 views,dpr_pipe,views,13.6,0.0,10.1,132 edges over adjusted capacity; all with free tracks,0,10486.6,67163,sign-off --only slack: setup +21.0 ps SS and hold +8.7 ps FF (graph SRAM write data; estimate); make checks passes; hand-off read-back passes
+t30,7862c4e + router crosstalk repair off and hold on global routes and extracted wires without padding; partition of r2 (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t30 views,chixoy_dpr,views,11.1,0.0,4.6,43 edges over adjusted capacity; all with free tracks; no edge short of tracks,0,8762.0,60618,route-stage design repair 13221 -> 50 buffers; hold buffers 14295 -> 8383 (runs/chixoy_dpr/t30_t33_recovery.rst)
+t31,t30 + ECO hold repair keeps the setup margin (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t31 views,chixoy_dpr,views,11.1,0.0,4.6,43 edges over adjusted capacity; all with free tracks,0,8761.9,60618,3924 of 8383 hold buffers on scan links between two clock leaves and none within one
+t32,t31 + chains stitched after the timing-driven placement (scratch; stopped),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t32 views,chixoy_dpr,place,-,-,-,-,-,-,-,chain wire 103977 um against 49479 um; stopped in the clock tree stage
+t33,t31 + chains ordered by clock leaf after the tree (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t33 views,chixoy_dpr,views,13.9,0.0,5.1,37 edges over adjusted capacity; all with free tracks,0,8475.4,56929,sign-off --only slack: setup +10.1 ps SS and hold +1.4 ps FF at PHV inputs (one reference register for both corners); hold buffers on scan links 3924 -> 601
+t34,t33 on p20 + port budgets from each corner's reference register (build/chixoy_dpr),make LEVEL=chixoy_dpr THREADS=4 views,chixoy_dpr,views,-3.9,-3.9,5.2,31 edges over adjusted capacity; all with free tracks,0,8816.6,60131,sign-off --only slack: setup -11.8 ps SS at phv3_data[18] (port buffer put back by the ECO) and hold +4.5 ps FF; 451 port buffers put back by the ECO
+t35,t34 + router option keeping every port buffer (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t35 views,chixoy_dpr,views,17.7,0.0,-2.4,251 edges over adjusted capacity; all with free tracks,0,8973.3,61642,the ECO still put back 480 port buffers
+t36,t34 + timing-driven placement without its repairs on the partition views of p17b copied in through a linked folder (scratch worktree; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 views,chixoy_dpr,eco,1.0,0.0,6.9,208 edges over adjusted capacity; all with free tracks,0,8579.3,57455,setup repair buffers 6698 against 10379 on t34
+t37,t36 on p20 + router option keeping every port buffer (scratch worktree; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 views,chixoy_dpr,eco,13.0,0.0,5.2,208 edges over adjusted capacity; all with free tracks,0,8729.9,59553,one port buffer put back by the ECO
+t38,t34 + timing-driven placement without its repairs (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t38 views,chixoy_dpr,views,8.2,0.0,5.8,81 edges over adjusted capacity; all with free tracks,0,8721.0,59211,sign-off --only slack: setup +0.7 ps SS at phv3_valid and hold +4.5 ps FF (station to station)
+t39,t38 + hold margins 6 ps on global routes and extracted wires (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t39 views,chixoy_dpr,views,10.8,0.0,6.2,14 edges over adjusted capacity; all with free tracks,0,8748.3,59228,sign-off --only slack: setup +0.9 ps SS at phv3_valid and hold +3.7 ps FF at u_axi_slave.rdata_q[18] (AXI clock read 3 ps early with two corners loaded)
+t40,t39 + north and south ports aimed 20 ps tighter in the ECO (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t40 views,chixoy_dpr,views,10.5,0.0,6.1,14 edges over adjusted capacity; all with free tracks,0,8754.8,59186,sign-off --only slack: setup +1.1 ps SS at phv3_valid and hold +3.3 ps FF at phv1_tenant[2]
