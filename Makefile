@@ -80,7 +80,7 @@ cts: place
 	    $(LIB)/scan.tcl $(COMMON),$(PNR_RUN) $(LIB)/stage_cts.tcl)
 
 route: cts
-	$(call stage,route,$(BUILD_DIR)/cts.odb $(LIB)/stage_route.tcl \
+	$(call stage,route,$(BUILD_DIR)/cts.odb $(LIB)/stage_route.tcl $(LIB)/port_buffers.tcl \
 	    $(COMMON),$(PNR_RUN) $(LIB)/stage_route.tcl)
 
 # A level's ECO may aim at the budgets of the blocks it places.

@@ -124,17 +124,22 @@ set scan_exclude     {*reset_sync.first_stage*}
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-# Signals route on M1 to M7; M8 and M9 carry the supply mesh only
+# Signals route on M1 to M7; M8 and M9 carry the supply mesh only. Clock
+# nets route on M5 and above, whose resistance the tree's estimate takes:
+# from M4 up, a level-one net behind a burst station's gate reached 60.5 to
+# 60.7 ps of slew at SS against the 60 ps limit (runs t38 to t44), and from
+# M5 up the worst pin read 59.0 ps (run t46).
 set signal_layers     {M2 M7}
-set clock_layers      {M4 M7}
+set clock_layers      {M5 M7}
 set route_adjustment  0.25
 set place_density     0.55
 
-# The timing-driven placement keeps none of its repairs. The spine's paths
-# are port-to-station and station-to-station hops, which the placement
-# buffered against ideal clocks; the repairs after the tree buffer what the
-# tree leaves short (run t38: 2,340 fewer setup buffers than t34).
-set place_keep_resize  0
+# The timing-driven placement keeps its repairs, and the port buffers that
+# the repairs take out go back ahead of routing. Without the placement's
+# repairs the top had 1,002 cells fewer but 4.3 ps less setup in sign-off
+# (runs t41 and t44).
+set place_keep_resize  1.0
+set route_port_buffer  {BUFx4_ASAP7_75t_R {clk axi_clk}}
 
 # Repair margins are in the SDC's unit, ps. Hold is repaired first on the
 # global routes and then on extracted wires, with no padding. The spread of
@@ -142,15 +147,16 @@ set place_keep_resize  0
 # in ten under 30 ps on the routed top of release 1.0 (make hold_spread),
 # so both repairs aim at the same margin and the ECO mends what extraction
 # leaves under it. The margin is the 5 ps of hold that release 1.1 aims
-# at, and 1 ps that sign-off read worse than this flow at FF on the layouts
-# of runs t34 to t42. Setup repair after the tree aims 10 ps past zero,
-# since sign-off read the spine's long port nets up to 8 ps slower (runs
-# t34 and t38). The ECO's last setup pass aims past zero by its own setup
-# margin and tightens the north and south port budgets by the port margin,
-# and it gives back a hold buffer only where the hold slack through it at
-# FF is above the last figure (runs/chixoy_dpr/t30_t33_recovery.rst).
-set hold_margin        6.0
-set hold_route_margin  6.0
+# at, and 2.5 ps that sign-off read worse than this flow at FF on the PHV
+# inputs (run t46: +6.1 ps here, +3.8 ps in sign-off). Setup repair after
+# the tree aims 10 ps past zero, since sign-off read the spine's long port
+# nets up to 8 ps slower (runs t34 and t38). The ECO's last setup pass aims
+# past zero by its own setup margin and tightens the north and south port
+# budgets by the port margin, and it gives back a hold buffer only where
+# the hold slack through it at FF is above the last figure
+# (runs/chixoy_dpr/t30_t33_recovery.rst).
+set hold_margin        7.5
+set hold_route_margin  7.5
 set setup_margin       10.0
 set eco_setup_margin   12.0
 set eco_port_margin    12.0

@@ -20,6 +20,17 @@ flow_report global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# A level that names a port buffer gets back, ahead of routing, the port
+# buffers that the repairs took out, and the repair times them. Put back in
+# the ECO instead, 451 of them at the top came after the last repair on
+# global routes, and the ECO's routing left phv3_data[18] 11.8 ps short in
+# sign-off (run t34).
+if {[info exists route_port_buffer]} {
+    source $flow_root/flow/lib/port_buffers.tcl
+    eco_port_buffers {*}$route_port_buffer
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+}
 flow_repair_hold $hold_route_margin
 detailed_placement
 global_route -end_incremental
