@@ -33,7 +33,8 @@ SOURCE_COMMIT = $(BUILD_DIR)/source_commit
 handoff-sdc:
 	@test -f $(BUILD_DIR)/final.stamp || \
 	    { echo "handoff-sdc: the final stage of $(LEVEL) is not complete"; exit 1; }
-	@commit=$$(git -C $(FLOW_ROOT) describe --always --dirty); \
+	@commit=$$(git -C $(FLOW_ROOT) describe --always); \
+	git -C $(FLOW_ROOT) status --porcelain --untracked-files=no | grep -qv ' runs/signoff.csv$$' && commit=$$commit-dirty; \
 	[ "$$commit" = "$$(cat $(SOURCE_COMMIT) 2>/dev/null)" ] || echo "$$commit" > $(SOURCE_COMMIT)
 	$(call stage,sdc_func,$(BUILD_DIR)/final.odb $(LIB)/stage_sdc.tcl $(SOURCE_COMMIT) $(COMMON), \
 	    SDC_MODE=func SDC_COMMIT=$$(cat $(SOURCE_COMMIT)) $(PNR_RUN) $(LIB)/stage_sdc.tcl)

@@ -54,8 +54,15 @@ def views_of(level):
 # Views present and no older than their final database
 # ----------------------------------------------------------------------------
 
-commit = subprocess.run(["git", "-C", root, "describe", "--always", "--dirty"],
+# The checkout counts as changed where a tracked file differs, but for the
+# sign-off record that make signoff writes before the hand-off (build r4
+# failed here on runs/signoff.csv alone).
+commit = subprocess.run(["git", "-C", root, "describe", "--always"],
                         capture_output=True, text=True, check=True).stdout.strip()
+changed = subprocess.run(["git", "-C", root, "status", "--porcelain", "--untracked-files=no"],
+                         capture_output=True, text=True, check=True).stdout.splitlines()
+if [line for line in changed if line[3:] != "runs/signoff.csv"]:
+    commit += "-dirty"
 
 databases = {}
 for level in (PARTITION, TOP):
