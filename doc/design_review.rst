@@ -437,3 +437,67 @@ hand-off. The scratch runs are rows of ``runs/runs.csv``.
        the top was built on the partition views handed over.
      - r2: every view from one fresh build; manifest
        ``runs/handoff_r2_manifest.rst`` (commit 549ad5b, run r2).
+
+6. Release 1.0 review
+=====================
+
+Release 1.0 (commit 549ad5b, build r2) was read against what its
+integration would still refuse. Each finding, its answer and the run or
+test that shows it are listed below. The candidate of release 1.1 is build
+r4 of commit b5f9878 (``runs/release_1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - ID
+     - Finding
+     - Answer
+     - Run and result
+   * - RV-9
+     - The README and the release record name tags ``v1.0`` and
+       ``v1.0-rc1``, which the repository does not hold.
+     - Releases are named by commit: release 1.0 is commit 549ad5b, its
+       candidate was 2a23582, and the candidate of release 1.1 is b5f9878 (build r4).
+     - README and ``runs/release_1.0.rst`` name commits only.
+   * - RV-10
+     - The README's status did not say at once that ``make signoff`` fails
+       on the top's own clock-tree checks.
+     - The README's first status lines name the checks that fail and say
+       that the top's clock tree is open against the plan's limits per
+       level.
+     - README, status; ``signoff/pending`` keeps the row with r4's figures.
+   * - RV-11
+     - Release 1.0 was built at 100bd64 and its hand-off made again at
+       549ad5b on the same build.
+     - Release 1.1 is one ``make signoff`` of the release commit itself, in
+       a fresh clone with an empty ``build/``.
+     - Build r4 of b5f9878 in a fresh clone (``runs/release_1.1.rst``); its
+       layouts equal those of scratch runs p20 and t49 byte for byte.
+   * - RV-12
+     - ``runs/runs.csv`` gave no global-route overflow from p08 on, though
+       the route logs state it; the top's global route left 5 gcell edges
+       with more wires than free tracks to detailed routing.
+     - Every run of release 1.1 has the route log's count of edges over the
+       adjusted capacity after the route stage's repairs (GRT-9010) and of
+       edges with more wires than tracks (GRT-9014). With the router's
+       crosstalk repair off, the top's global route ends with no edge
+       short of tracks.
+     - Runs p16 to p20 and t30 to t49 and builds r3 and r4 in
+       ``runs/runs.csv``; of these only t42 left an edge with more wires
+       than tracks (one), and r4 left none.
+   * - RV-13
+     - The flow's final report disagreed with the ECO stage and sign-off on
+       the same layout (partition: -1.5, +4.9 and +1.2 ps), since it read
+       the constraints before the wires.
+     - Every extraction in the flow is followed by a fresh reading of the
+       constraints (``flow_extract``), so the ECO's and the final report
+       are equal. The functional constraints count setup from the slow
+       corner's reference register and hold from the fast corner's, as
+       sign-off does one corner at a time. The gaps that remain are listed
+       in the run records.
+     - p20 (the partition of r4): final report +13.6 ps, ECO +13.6 ps,
+       sign-off +21.0 ps (``runs/dpr_pipe/p16_p20_recovery.rst``). Top
+       runs t34 to t49: hold at FF read 1 to 3 ps worse in sign-off than in
+       the flow, and port setup paths up to 8 ps worse
+       (``runs/chixoy_dpr/t30_t33_recovery.rst``); these gaps stay open.

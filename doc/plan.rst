@@ -461,43 +461,43 @@ of the cells of each level.
 
 The size follows from the lane count, which stays at 32, and from the
 spine's stations. The design is built at that size and is neither padded
-nor cut. The placed subsystem holds 352,160 cells and 84 memories in
+nor cut. The placed subsystem holds 327,848 cells and 84 memories in build
+r4 (4 x 67,163 + 59,196), the candidate of release 1.1, and held 352,160 in
 release build r2 (4 x 68,838 + 76,808), against the requirements' figure of
-about 315,000. Each partition places 68,838 cells, against the estimate of
-70,000. The top places 76,808 cells, against the estimate of 33,000, because
-the layout flow adds 39,481 cells to the 37,327 that synthesis gives.
+about 315,000. Each partition places 67,163 cells, against the estimate of
+70,000. The top places 59,196 cells, against the estimate of 33,000, because
+the layout flow adds 21,851 cells to the 37,345 that synthesis gives.
 
 The top's cells are listed by function in the following table, from
 ``make cell_mix`` (synthesis and final stages) on the databases of run t29,
-whose final DEF release build r2 reproduces byte for byte, with run t25
-beside it.
+whose final DEF release build r2 reproduces byte for byte, and of run t49,
+whose final DEF build r4 reproduces.
 
 ==================================================  ===========  =============  =============
-Function                                            Synthesis    Placed (t25)   Placed (r2)
-                                                    (r2)
+Function                                            Synthesis    Placed (r2)    Placed (r4)
+                                                    (r4)
 ==================================================  ===========  =============  =============
 PHV station registers, pin and inner                9,096        9,096          9,096
 Burst station registers, pin and inner              4,304        4,304          4,304
 Credit and configuration stations, bridge, AXI      547          547            547
 slave, reset synchronizers and tree
 Clock gates and scan lockup latches                 16           64             64
-Logic (half of it inverters at flop pins)           23,364       23,474         23,410
-Port buffers and west channel repeaters             0            2,911          3,271
-Clock tree and clock delay buffers                  0            637            666
-Design repair buffers (slew, load, length)          0            12,653         12,884
-Setup repair buffers                                0            7,787          8,271
-Hold buffers                                        0            16,215         14,295
-Total                                               37,327       77,688         76,808
+Logic (half of it inverters at flop pins)           23,382       23,410         23,278
+Port buffers and west channel repeaters             0            3,271          4,376
+Clock tree and clock delay buffers                  0            666            696
+Design repair buffers (slew, load, length)          0            12,884         229
+Setup repair buffers                                0            8,271          11,444
+Hold buffers                                        0            14,295         5,162
+Total                                               37,345       76,808         59,196
 ==================================================  ===========  =============  =============
 
 The registers are the PHV and burst stations of section 3, two on each
 link of each pipe. The logic is mostly the pin stations' load multiplexers
 and the inverters that restore each register's polarity, since the scan
-flop has a QN output only. The repair buffers make up 35,450 cells of the
-placed top in r2 (36,655 in t25). Run record ``runs/chixoy_dpr/t25_cell_mix.rst`` traces them.
-Most hold buffers of t25 carry more delay than the final clock arrivals
-need, because they were inserted on placement and global-route estimates.
-A trial that takes out those with spare slack at both corners removed 9,420
-of them, and about 12,000 design repair buffers answer a crosstalk rule of
-the router's repair that no limit asks for. Both are estimates until a run
-with the changed flow confirms them, so the placed size stands as measured.
+flop has a QN output only. In r2 the repair buffers made up 35,450 cells
+of the placed top: most design repair buffers answered the router's
+crosstalk cure, which no limit asks for, and most hold buffers were put in
+on placement estimates or as padding (``runs/r2_cell_mix.rst``). In r4 that
+cure is off, hold is repaired on global routes and extracted wires only,
+and the chains follow the clock leaves, which leaves 16,835 repair buffers
+(``runs/chixoy_dpr/t30_t33_recovery.rst``).

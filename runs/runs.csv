@@ -61,3 +61,12 @@ t37,t36 on p20 + router option keeping every port buffer (scratch worktree; not 
 t38,t34 + timing-driven placement without its repairs (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t38 views,chixoy_dpr,views,8.2,0.0,5.8,81 edges over adjusted capacity; all with free tracks,0,8721.0,59211,sign-off --only slack: setup +0.7 ps SS at phv3_valid and hold +4.5 ps FF (station to station)
 t39,t38 + hold margins 6 ps on global routes and extracted wires (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t39 views,chixoy_dpr,views,10.8,0.0,6.2,14 edges over adjusted capacity; all with free tracks,0,8748.3,59228,sign-off --only slack: setup +0.9 ps SS at phv3_valid and hold +3.7 ps FF at u_axi_slave.rdata_q[18] (AXI clock read 3 ps early with two corners loaded)
 t40,t39 + north and south ports aimed 20 ps tighter in the ECO (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t40 views,chixoy_dpr,views,10.5,0.0,6.1,14 edges over adjusted capacity; all with free tracks,0,8754.8,59186,sign-off --only slack: setup +1.1 ps SS at phv3_valid and hold +3.3 ps FF at phv1_tenant[2]
+t41,t39 + setup repair after the tree aiming 10 ps past zero and 3 ps more hold uncertainty on the AXI crossings in the ECO (scratch; the candidate of build r3),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t41 views,chixoy_dpr,views,8.6,0.0,6.2,30 edges over adjusted capacity; all with free tracks,0,8848.4,60171,sign-off --only slack: setup +3.2 ps SS and hold +4.5 ps FF; make checks: clock slew 60.7 ps at SS on clkbuf_leaf_10__16245_/A over the 60 ps limit; hand-off read-back passes
+t42,t41 + hold margins 8 ps (scratch worktree; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 views,chixoy_dpr,views,7.3,0.0,8.3,one edge with more wires than free tracks,0,8785.0,59778,sign-off --only slack: setup +1.0 ps SS and hold +4.6 ps FF at phv0_data[71]
+r3,fedfb86 (fresh clone; stopped),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r3,both,partition sign-off,-,-,-,-,-,-,-,partition SIGNOFF PASS (28; goals 6 of 6; setup +21.0 ps SS; hold +8.7 ps FF; power 231.88 mW); stopped before the top's sign-off for the clock slew of t41 (same layouts as p20 and t41 byte for byte)
+t43,t41 + top tree built to a 50 ps slew (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t43 views,chixoy_dpr,views,-18.0,-3432.4,4.7,27 edges over adjusted capacity; all with free tracks,0,8687.0,58236,clock slew 58.7 ps at SS; insertion 524.6 ps and boundary skew 64.5 ps
+t44,t41 + timing-driven placement keeps its repairs and port buffers put back ahead of routing (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t44 views,chixoy_dpr,views,9.8,0.0,6.2,33 edges over adjusted capacity; all with free tracks,0,8887.7,61173,sign-off --only slack: setup +7.5 ps SS and hold +4.2 ps FF; clock slew 60.5 ps at SS
+t45,t41 + non-default rules on every level of the top tree (scratch worktree; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 views,chixoy_dpr,views,8.6,0.0,6.2,30 edges over adjusted capacity; all with free tracks,0,8848.4,60171,same figures as t41: the option changed nothing
+t46,t44 + clock nets on M5 to M7 (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t46 views,chixoy_dpr,views,14.6,0.0,6.1,48 edges over adjusted capacity; all with free tracks,0,8665.8,58521,sign-off --only slack: setup +17.1 ps SS and hold +3.8 ps FF at phv0_hv[27]; clock slew 59.0 ps at SS
+t47,t44 + top tree skew bounded at 30 ps (scratch worktree; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 views,chixoy_dpr,views,16.6,0.0,5.3,not read (folder reused by t48),0,8774.0,60011,clock slew 53.4 ps; insertion 536.5 ps and 279.3 ps at the partition pins; t48 (t46 with the same bound) gave the DEF of t46 byte for byte
+t49,t46 + hold margins 7.5 ps (scratch; the layout of build r4),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t49 views,chixoy_dpr,views,26.7,0.0,3.8,42 edges over adjusted capacity; all with free tracks,0,8774.5,59196,sign-off --only slack: setup +18.7 ps SS and hold +3.2 ps FF at phv1_data[31]; clock slew 59.0 ps at SS; flat hold +3.88 ps at FF; SLVT 19.6%

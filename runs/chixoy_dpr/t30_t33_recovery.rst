@@ -1,9 +1,9 @@
 .. ============================================================================
-.. t30_t33_recovery.rst   Top runs t30 to t40: repair, hold, chains
+.. t30_t33_recovery.rst   Top runs t30 to t49: repair, hold, chains
 .. ============================================================================
 
 ==================================================
-Runs t30 to t40: area recovery at the top
+Runs t30 to t49: area recovery at the top
 ==================================================
 
 1. Runs
@@ -91,26 +91,57 @@ against sign-off's +4.5 ps, on a path between stations. The input paths
 took about 2,500 more hold buffers than on t33 to meet their hold at FF
 from the fast corner's register.
 
-6. Placement
-============
+6. Placement and port buffers
+=============================
 
-From t38 on, the top's timing-driven placement keeps none of its repairs
-(``place_keep_resize``), which had put in 7,716 setup buffers against ideal
-clocks in r2; the partition keeps them (run p17b). Run t36 tried that on
-the partition views of p17b, copied in by mistake through a linked folder,
-and t38 repeated it on those of p20. Run t35 tried the router's option to
-keep every port buffer (``set_opt_config -keep_port_buffers 1``) against the
-ECO's putting back 451 of them on t34; the ECO still put back 480, and the
-run ended with hold at -2.4 ps and 61,642 cells, so the option was dropped.
+Run t35 tried the router's option to keep every port buffer
+(``set_opt_config -keep_port_buffers 1``) against the ECO's putting back 451
+of them on t34; the ECO still put back 480, and the run ended with hold at
+-2.4 ps and 61,642 cells, so the option was dropped. Runs t36 to t41 placed
+without the timing-driven placement's repairs (t36 on the partition views
+of p17b, copied in by mistake through a linked folder). From t44 on the
+placement keeps its repairs, and the port buffers that the repairs take out
+go back in the route stage, ahead of the last repair on global routes, so
+that the ECO finds them in place (``route_port_buffer``). On t44 that gave
+sign-off setup +7.5 ps against +3.2 ps on t41, for 1,002 more cells.
 
-7. Results
+7. Clock-tree slew
+==================
+
+``make checks`` on t41 failed the clock-tree slew limit of the constraints
+(60 ps at every corner)::
+
+    over: clkbuf_leaf_10__16245_/A 60.7 ps over 60
+    over: clkbuf_leaf_6__16245_/A 60.5 ps over 60
+
+Both pins are leaf buffers on one level-one net behind the clock gate of the
+burst station ``u_bo0_inner``, driven by a BUFx24 across the station's
+registers. The net routed on M4, which the tree's estimate (M5) does not
+cover. Building the tree to a 50 ps slew (t43) met the limit at 58.7 ps but
+lost 18 ps of setup, non-default rules on every level (t45) changed
+nothing, and bounding the skew at 30 ps (t47) met it at 53.4 ps with 23 ps
+more insertion to the partition pins. From t46 on the top's clock nets
+route on M5 to M7; the worst pin read 59.0 ps at SS, and setup in sign-off
++17.1 ps.
+
+8. Hold margin
+==============
+
+With the margins at 5, 6 and 7.5 ps (t38, t46, t49) sign-off read the top's
+worst hold at FF at +4.5, +3.8 and +3.2 ps, always on a PHV input path to a
+pin station. The flow's last hold repair meets the margin, and the ECO's
+routing and the new choice of the fast corner's reference register after it
+leave a few inputs 3 to 4 ps under it (t49: +3.8 ps at ``phv1_data[31]`` in
+the flow's final report). A further margin does not reach these paths.
+
+9. Results
 ==========
-
 The following table gives the final figures of each run. Flow figures are
 the final report's, which equals the ECO's on the same layout from t30 on.
 Global route gives the gcell edges over the adjusted capacity after the
 route stage's repairs (GRT-9010), all with free tracks; r2 also left 5
-edges with more wires than free tracks (GRT-9014), and no later run did.
+edges with more wires than free tracks (GRT-9014, "25 + 5"), and of the
+later runs only t42 left one ("1 short").
 
 =====  ======  ========  =========  ========  =============  ======
 Run    Cells   Area um2  Setup SS   Hold FF   Sign-off       Global
@@ -125,9 +156,31 @@ t35    61,642  8,973.3   +17.7      -2.4      not run        251
 t36    57,455  8,579.3   +1.0       +6.9      not run        208
 t37    59,553  8,729.9   +13.0      +5.2      not run        208
 t38    59,211  8,721.0   +8.2       +5.8      +0.7 / +4.5    81
-t39    59,228  8,748.3   +10.8      +6.2      see below      see below
+t39    59,228  8,748.3   +10.8      +6.2      +0.9 / +3.7    14
+t40    59,186  8,754.8   +10.5      +6.1      +1.1 / +3.3    14
+t41    60,171  8,848.4   +8.6       +6.2      +3.2 / +4.5    30
+t42    59,778  8,785.0   +7.3       +8.3      +1.0 / +4.6    1 short
+t43    58,236  8,687.0   -18.0      +4.7      not run        27
+t44    61,173  8,887.7   +9.8       +6.2      +7.5 / +4.2    33
+t46    58,521  8,665.8   +14.6      +6.1      +17.1 / +3.8   48
+t47    60,011  8,774.0   +16.6      +5.3      not run        not read
+t49    59,196  8,774.5   +26.7      +3.8      +18.7 / +3.2   42
 =====  ======  ========  =========  ========  =============  ======
 
-Sign-off read the top's port setup paths about 8 ps worse than the flow on
+Sign-off read the top's port setup paths up to 8 ps worse than the flow on
 t34 and t38 (``phv3_data[18]`` and ``phv3_valid`` to the PHV pin stations),
-and hold at FF about 1 ps worse.
+a gap in the wire delay of their long nets, and hold at FF 1 to 3 ps worse.
+On t39 the worst hold in sign-off was on ``u_axi_slave.rdata_q[18]``, whose
+AXI clock a session with both corners loaded read 3 ps early; from t41 on
+the ECO's hold repairs add those 3 ps to the AXI crossings. Run t49 is the
+top of build r4.
+
+Build r4 took the layout of t49 through the whole sign-off, which failed at
+the top on the static drop (VSS 2.64% at a row of port buffers of
+``phv3_data`` in the top row near x = 183 um, 383 of them over 14 mV) and
+on the power goal (963.75 mW), while every timing, electrical, routing and
+deck check passed (``runs/release_1.1.rst``). From t44 on the route stage
+puts the port buffers that the repairs took out back beside their pins, and
+on the north edge they stand side by side in the top row. In r4 the route
+stage put back 574 of them; in release 1.0 the ECO put back 2, since the
+repairs of release 1.0 had left the others where the placement put them.

@@ -11,63 +11,77 @@ AXI4-Lite slave for graph writes, readback and tenant enables.
 
 <img src="runs/pictures/chixoy_dpr.png" width="300" alt="Routed layout of chixoy_dpr">
 
-**Status.** Release 1.0 is commit 549ad5b (tag `v1.0`), built as run r2 by
-`make signoff` in a fresh clone with an empty `build/` (`runs/release_1.0.rst`).
-r2 was started at commit 100bd64; the commits up to 549ad5b change only the
-CI and hand-off checks, the hand-off SDC writer and documents, and a clone of
-549ad5b on r2's build finds every layout stage unchanged. Both levels give
-SIGNOFF PASS on r2, the partition against the port budgets that the top
-takes (`constraints/dpr_pipe.budget.tcl`, plan section 5.4), and
-`signoff run --release` passes on both levels. Flat timing of both levels
-closes in all four placements, and the hand-off views and manifest come from
-r2 (`runs/handoff_r2_manifest.rst`); CI of 549ad5b passed 10 of 10. The project's own checks fail only on
-the plan's clock-tree limits per level at the top, which stand in
-`signoff/pending` with their figures; the list below says what else is open.
-The requirements' rate for alternating 16-node tenants cannot be met by four
-single-port graph memories and is recorded at 250 PHVs per 1,000 cycles. The
-RTL is frozen at commit f23312e. Every figure below comes from run r2 unless
-its row names another run.
+**Status.** `make signoff` of commit b5f9878 (build r4, the candidate of
+release 1.1) fails at the top: sign-off gives SIGNOFF FAIL on the static
+drop (VSS 2.64% at a north-edge port buffer, against the top's 2.0% share)
+and on release 1.1's power goal (963.75 mW against 961.7 mW), and the
+top's own checks fail on the clock tree against the plan's limits per level
+and on the placed cells against release 1.1's 58,000. The top's clock tree
+is open. The partition gives SIGNOFF PASS and passes its own checks. Each of
+these stands in `signoff/pending` with its figure. Release 1.0 is commit
+549ad5b (build r2, `runs/release_1.0.rst`) and stays the release; release
+1.1 is not made yet, and the targets that r4 misses are marked below.
+Releases are named by commit. The RTL is frozen at commit f23312e. The
+requirements' rate for alternating 16-node tenants cannot be met by four
+single-port graph memories and is recorded at 250 PHVs per 1,000 cycles.
+Each figure below names its build: r2 at 549ad5b, r4 at b5f9878
+(`runs/release_1.1.rst`).
 
 ## Targets and results
 
 `runs/runs.csv` lists every run with its commit and command; the release
-record gives the sign-off reports as printed.
+records give the sign-off reports as printed.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (r2) | Candidate 1.1 (r4) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | partition PASS (28 passed; `--release` PASS, 29 with record); top PASS (29 passed); `--release` PASS (30 with record) | r2 |
-| Core clock, setup, SS / TT / FF | 709 ps, slack >= 0 | partition +1.2 / +63.3 / +73.2 ps; top +20.7 / +117.6 / +164.2 ps | r2 |
-| Hold, SS / TT / FF | slack >= 0 | partition +30.4 / +18.2 / +12.3 ps; top +13.8 / +11.5 / +5.5 ps | r2 |
-| Partition port budgets | derived from the top, by group and placement | 14 groups; the top takes at most 309.5 of 332 ps (PHV control), 464.5 of 487 (PHV data), 157.7 of 170 (reset); `make budget_check` passes in both modes | r2 |
-| Flat timing, both levels, four placements | slack >= 0 | setup +14.38 ps and hold +14.25 ps (func, SS); hold +10.81 ps (func, FF); shift met | `make flat_timing`, r2 |
-| Read slack per bank, flat | >= 0 | 352.4 ps (bank 0) to 407.2 ps at SS, equal in all four placements; at least 372.7 ps at FF | `make flat_timing`, r2 |
-| AXI4-Lite clock | 705 MHz, derived from clk | generated clock at the `axi_clk` port, 20 ps of pin skew between the domains in both modes | r2 |
-| Scan shift | 100 MHz | met in sign-off at every corner | r2 |
-| Port budgets N / S / W | 320 / 250 / 700 ps | as specified (sign-off's sdc check passes) | r2 |
-| Outline and die area | near square, 0.9 to 1.1; at most 152,000 um2 (partition 26,500) | 371.5 x 408.2 um, 1.10; 151,669 um2; partition 26,441 um2 | r2 |
-| Channels | at most 12 um, plain | 10.8 um, repeaters only | `make channels`, r2 |
-| Monitor keep-out | 20 x 20 um, 12 um east of the axis | clear of cells and M1-M7 wires | `make channels`, r2 |
-| Partition start utilization | 56% | 55.8% | r2 |
-| Routing layers | partition M1-M6, top M1-M7 | as specified | r2 |
-| Static IR drop per rail | 1.0% partition + 2.0% top | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 1.88% | r2 |
-| SLVT share | at most 28% per level | top 14.5%; partition 6.5% | `make slvt_share`, r2 |
-| Clock tree at SS, per level (plan 4.1) | skew 30 ps at each level; partition 240 ps; top 250 ps to the partition pins, 470 ps to its registers, boundary skew 15 ps | partition 230.9 ps, skew 16.4 ps (passes); top skew 35.2 ps, partition pins 223.2 ps, registers 481.1 ps, boundary skew 20.4 to 43.6 ps (fails) | `make clock_tree`, r2 |
-| Clock-tree slew, every corner and mode | 60 ps | partition 50.6 ps, top 54.4 ps at SS | `make clock_slew`, r2 |
-| Rate, rate workload | 500 PHVs per 1,000 cycles | partition 500.3; top 500 | r2 benches |
-| Rate, alternating 16-node tenants | 500 (conflict with requirement 2) | 250, not met | r2 partition bench |
-| Read latency, issue to staging | 6 cycles, equal for every bank | 6, spread 0 | r2 partition bench |
-| Size | about 315,000 cells and 84 SRAMs placed | 352,160 cells (4 x 68,838 + 76,808), 84 SRAMs | r2 |
-| Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 28 / 20 | r2 |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (28); top PASS (29); `--release` PASS on both | partition PASS (28); top FAIL on ir and goals (27 passed) |
+| Core clock, setup, SS / TT / FF | 709 ps, slack >= 0 | partition +1.2 / +63.3 / +73.2 ps; top +20.7 / +117.6 / +164.2 ps | partition +21.0 / +65.1 / +75.4 ps; top +18.7 / +108.9 / +153.7 ps |
+| Hold, SS / TT / FF | slack >= 0 | partition +30.4 / +18.2 / +12.3 ps; top +13.8 / +11.5 / +5.5 ps | partition +23.4 / +16.3 / +8.7 ps; top +17.6 / +13.1 / +3.2 ps |
+| Partition port budgets | derived from the top, by group and placement | the top takes at most 309.5 of 332 ps (PHV control), 464.5 of 487 (PHV data), 157.7 of 170 (reset) | 262.2 of 332, 427.5 of 487, 156.5 of 170; every group within its budget in both modes |
+| Flat timing, both levels, four placements | slack >= 0 | setup +14.38 ps and hold +14.25 ps (func, SS); hold +10.81 ps (func, FF) | setup +14.59 ps and hold +16.14 ps (func, SS); hold +3.88 ps (func, FF) |
+| Read slack per bank, flat | >= 0 | 352.4 to 407.2 ps at SS, at least 372.7 ps at FF, equal in all four placements | 354.1 (sideband bank) to 407.0 ps at SS, at least 384.8 ps at FF, equal in all four placements |
+| AXI4-Lite clock | 705 MHz, derived from clk | generated clock at the `axi_clk` port, 20 ps of pin skew between the domains in both modes | as r2 |
+| Scan shift | 100 MHz | met at every corner | met at every corner (partition +3.6 ns, top +562 ps at SS) |
+| Port budgets N / S / W | 320 / 250 / 700 ps | as specified | as specified |
+| Outline and die area | near square, 0.9 to 1.1; at most 152,000 um2 (partition 26,500) | 371.5 x 408.2 um, 1.10; 151,669 um2; partition 26,441 um2 | as r2 |
+| Channels and monitor keep-out | at most 12 um, plain; 20 x 20 um clear | 10.8 um, repeaters only; clear | as r2 (`make channels` passes) |
+| Partition start utilization | 56% | 55.8% | 55.8% |
+| Routing layers | partition M1-M6, top M1-M7 | as specified | as specified; the top's clock nets on M5-M7 |
+| Static IR drop per rail | 1.0% partition + 2.0% top | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 1.88% | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 2.64% (fails) |
+| SLVT share | at most 28% per level | top 14.5%; partition 6.5% | top 19.6%; partition 6.7% |
+| Clock tree at SS, per level (plan 4.1) | skew 30 ps at each level; partition 240 ps; top 250 ps to the partition pins, 470 ps to its registers, boundary skew 15 ps | partition 230.9 ps, skew 16.4 ps; top skew 35.2 ps, pins 223.2 ps, registers 481.1 ps, boundary skew 20.4 to 43.6 ps (fails) | partition 229.4 ps, skew 15.5 ps (passes); top skew 45.9 ps, pins 256.1 ps, registers 517.7 ps, boundary skew 11.6 to 56.8 ps (fails) |
+| Clock-tree slew, every corner and mode | 60 ps | partition 50.6 ps, top 54.4 ps at SS | partition 52.0 ps, top 59.0 ps at SS |
+| Rate, rate workload | 500 PHVs per 1,000 cycles | partition 500.3; top 500 | partition 500.3; top 500 |
+| Read latency, issue to staging | 6 cycles, equal for every bank | 6, spread 0 | 6, spread 0 |
+| Size | about 315,000 cells and 84 SRAMs placed | 352,160 cells (4 x 68,838 + 76,808), 84 SRAMs | 327,848 cells (4 x 67,163 + 59,196), 84 SRAMs |
+| Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 28 / 20 | both levels pass (sign-off's mutants check) |
+
+## Targets of release 1.1
+
+The targets of release 1.1 take back area and power without giving away
+margin. The following table gives them against r2 and r4.
+
+| Item | 1.0 (r2) | Target of 1.1 | Candidate (r4) | Met |
+|---|---|---|---|---|
+| Top cells placed | 76,808 | at most 58,000 | 59,196 | no |
+| Subsystem cells placed | 352,160 | at most 335,000 | 327,848 | yes |
+| `cell_area_um2`, partition / top's own | 10,622.9 / 10,150.7 | below 1.0 | 10,486.6 / 8,774.5 | yes |
+| `power_mw`, partition / top | 232.25 / 961.8 | below 1.0 | 231.88 / 963.75 | partition yes, top no |
+| Setup slack at SS, every level and mode, and flat | partition +1.2 ps | at least +5 ps | partition +21.0, top +18.7, flat +14.59 ps | yes |
+| Hold slack at FF, every level and mode, and flat | top +5.5 ps | at least +5 ps | partition +8.7, top +3.2, flat +3.88 ps | no |
+| SLVT share | top 14.5%, partition 6.5% | no worse than 1.0 | top 19.6%, partition 6.7% | no |
+| IR drop, clock slew, budgets, flat read slack, die area | as above | no worse than 1.0 | as above | no: the top's VSS drop and both levels' clock slew are worse |
 
 ## Open items
 
-- Top clock tree: skew 35.2 ps, insertion 481.1 ps and boundary skew 20.4 to 43.6 ps at SS against the plan's limits per level (`signoff/pending`), so `make signoff` fails on the top's own checks. Three attempts on the trunk missed (`runs/chixoy_dpr/clock_trunk_trials.rst`).
-- Partition setup margin: +1.2 ps at SS on the input `phv_hv[10]`, closed against the PHV data budget of 487 ps. Its port buffer stands 97 um from the pin next to the register; a trial with every input buffer at its pin (p15, not kept) moved the worst path to one with 110 ps of hold buffers and gained 0.2 ps in the flow, so the margin rests on the budget split between the levels.
-- Size of the top: the flow adds about 39,500 cells to the 37,327 of synthesis. Most hold buffers are padding from hold repair on estimated wires (a trial on t25 removed 9,420 of them), and about 12,000 repair buffers answer a crosstalk rule of the router's repair (`runs/chixoy_dpr/t25_cell_mix.rst`). Neither is changed in the flow yet.
-- Top hold at FF: +5.5 ps on an input port path in sign-off (`phv1_data[99]`).
-- The top's static drop, VDD 1.90% against its 2.0% share, has little margin.
+- Top clock tree: skew 45.9 ps, insertion 517.7 ps, 256.1 ps at the partition pins and boundary skew 11.6 to 56.8 ps at SS on r4, against the plan's limits per level (`signoff/pending`), so `make signoff` fails on the top's own checks. The figures are worse than release 1.0's (35.2, 481.1, 223.2 ps): the tree builder of the top times the data paths and spent more skew with the port budgets counted by corner and the partition views of release 1.1 (runs t33 and t34). Three attempts on the trunk in release 1.0 missed (`runs/chixoy_dpr/clock_trunk_trials.rst`).
+- Top cells: 59,196 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow (`runs/chixoy_dpr/t30_t33_recovery.rst`).
+- Top hold at FF: +3.2 ps in sign-off at `phv1_data[31]`, and +3.88 ps in flat timing, against the 5 ps of release 1.1. With hold margins of 5, 6 and 7.5 ps the sign-off figure stayed between 3.2 and 4.5 ps: the worst input paths are set by the register that each reading takes as the reference after the ECO's routing, not by the margin.
+- SLVT share rose to 19.6% at the top and 6.7% in the partition: the SLVT cells stayed about as many (11,583 at the top against 11,137) while 17,600 other cells went. No power recovery was run.
+- The top's VSS drop reads 2.64% on r4, at the port buffer of `phv3_data[187]` in the top row, which the route stage now puts back beside its pin (`signoff/pending`).
+- The top's power is 963.75 mW on r4 against 961.8 mW in release 1.0: its own cells take 36.2 mW, of which 8.0 mW in setup repair buffers and 4.7 mW in port buffers; release 1.0's breakdown was not read (`runs/release_1.1.rst`).
+- The flow reads the top's port paths up to 8 ps better for setup and 1 to 3 ps better for hold at FF than sign-off does.
 - Two mutants of the top survive that no test at the ports can reach (`runs/mutants.rst`).
-- `make signoff` on r2 ends with 5 passed and 2 failed: the top clock tree above, and the hand-off step at 100bd64, which passes at 549ad5b on the same build (release record, section 5).
 
 ## Using the repository
 
@@ -84,7 +98,8 @@ may be a link to a folder elsewhere.
 | `make views LEVEL=chixoy_dpr PARTITION_BUILD=0` | The subsystem from RTL to GDS on the partition's views, with its netlist, SPEF and SDC per mode |
 | `make handoff HANDOFF_RUN=NAME` | Both levels' views, checked and collected in `build/handoff/` with a manifest (`doc/integration.rst`, section 1) |
 | `make signoff` | Every level rebuilt, then `signoff run --record` whole and the project's own checks for each, and `make handoff`; run it in a fresh clone |
-| `make checks LEVEL=...` | The project's own checks of one level: utilization, outline, channels and keep-out, SLVT share, clock skew and insertion delay per level, clock-tree slew at every corner and mode, flat timing with per-bank read slack, scan flush, four-state reset, and at the top the partition port budgets |
+| `make checks LEVEL=...` | The project's own checks of one level: utilization, outline, channels and keep-out, SLVT share, clock skew and insertion delay per level, clock-tree slew at every corner and mode, flat timing with per-bank read slack, scan flush, four-state reset, and at the top the partition port budgets and the placed cells of both levels |
+| `make cell_mix LEVEL=...`, `make hold_spread LEVEL=...` | Cells of each stage by class, and the hold slack of the routed level on each wire estimate against extraction at FF and SS, in `build/LEVEL/reports/` |
 
 A stage reruns when the content of its inputs changes. `signoff/pending` lists
 what is not met yet, with its figure.
