@@ -64,7 +64,7 @@ source [file join [file dirname [info script]] dpr_pipe.budget.tcl]
 
 # With one corner loaded, as sign-off times, a budget counts from the
 # register nearest that corner's mean clock arrival (at_mean_arrival). Where
-# the layout tools load the slow and the fast corner together, that helper
+# the layout tools load the slow and the fast corner together, that procedure
 # takes one register for both, which read hold at FF 3.7 ps better than
 # sign-off at the top's inputs (run t33): there setup counts from the slow
 # corner's register and hold from the fast corner's.
