@@ -108,6 +108,17 @@ eco_give_back_hold $eco_setup_margin $eco_hold_give_back $hold_margin
 # to u_phv0_pin.skid_data[220] after it. Hold is mended once more, with the
 # partition pins still aimed, so that the repair keeps their setup.
 flow_repair_hold $hold_margin $eco_setup_margin
+
+# Power recovery: buffers and inverters of the repairs and the ports step
+# down one drive, and cells move from SLVT to LVT, where the setup slack at
+# the slow corner is at least eco_power_slack; whatever that leaves under
+# eco_power_keep, a smaller drive that slews over eco_power_max_slew, and
+# a change over a slew or capacitance limit, is taken back
+# (flow/lib/recover_power.tcl). Hold is mended once more afterwards.
+source $flow_root/flow/lib/recover_power.tcl
+eco_recover_power $eco_power_slack $eco_power_keep $eco_power_max_slew \
+    {rebuffer port_ input output}
+flow_repair_hold $hold_margin $eco_setup_margin
 foreach {pin way delay} $aims {
     unset_path_exceptions $way [get_pins $pin]
 }

@@ -138,8 +138,13 @@ set place_density     0.55
 # the repairs take out go back ahead of routing. Without the placement's
 # repairs the top had 1,002 cells fewer but 4.3 ps less setup in sign-off
 # (runs t41 and t44).
+# Those port buffers stand 12 um inside the die edge: beside their pins,
+# 574 of them filled the top rows over the north ports, where the ground
+# rail dropped 2.64% at SS against the top's 2.0% share (build r4); 12 um
+# in, the drop on VSS was 1.41% and on VDD 1.52% (run t50), and setup
+# repair left 1.1 mW less in its buffers.
 set place_keep_resize  1.0
-set route_port_buffer  {BUFx4_ASAP7_75t_R {clk axi_clk}}
+set route_port_buffer  {BUFx4_ASAP7_75t_R {clk axi_clk} 12.0}
 
 # Repair margins are in the SDC's unit, ps. Hold is repaired first on the
 # global routes and then on extracted wires, with no padding. The spread of
@@ -161,6 +166,20 @@ set setup_margin       10.0
 set eco_setup_margin   12.0
 set eco_port_margin    12.0
 set eco_hold_give_back 30.0
+# The ECO's power recovery steps cells down where setup slack at SS is at
+# least the first figure, and takes a change back where it leaves a path
+# under the second (flow/lib/recover_power.tcl). The ECO's routing of the
+# changed nets moved a recovered path by 12.4 ps (run t53: +12 ps before
+# routing, -0.4 ps after), so the second figure is the ECO's setup margin
+# and those 12.4 ps, rounded up. A smaller drive is kept only where its
+# output slews at most the third figure at SS: on run t54 two inverters
+# stepped down to INVx1 on 11 to 12.5 fF slewed 123 and 151 ps, and the
+# routing moved their path by 15.5 ps; with 60 ps the recovery kept too
+# few steps to meet release 1.1's power goal, below release 1.0's 961.8 mW
+# (run t55: 961.74 mW; t56 with 100 ps: 961.03 mW).
+set eco_power_slack    60.0
+set eco_power_keep     25.0
+set eco_power_max_slew 100.0
 
 # ----------------------------------------------------------------------------
 # Clock tree

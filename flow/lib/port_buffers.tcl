@@ -6,13 +6,33 @@
 # the ports, so that logic meets the port; sign-off wants a buffer at each
 # port that switches. Every such port gets one back here, next to its pin.
 # Ports in skip (the clocks) and constant or unused ports are left alone.
+# With an inset, each buffer goes that far (um) inside the die from the
+# edge that its pin is on, so that a dense row of port pins does not put a
+# row of buffers on the outermost rails.
 
 proc port_buffer_master {inst} {
     regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
-proc eco_port_buffers {cell skip} {
+# The pin's centre, moved inset um inward from the nearest die edge.
+proc port_buffer_location {die pin_box inset} {
+    set x [flow_dbu_to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [flow_dbu_to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    if {$inset > 0} {
+        set edges [list \
+            [expr {$x - [flow_dbu_to_um [$die xMin]]}] x  1 \
+            [expr {[flow_dbu_to_um [$die xMax]] - $x}] x -1 \
+            [expr {$y - [flow_dbu_to_um [$die yMin]]}] y  1 \
+            [expr {[flow_dbu_to_um [$die yMax]] - $y}] y -1]
+        lassign [lrange [lsort -real -stride 3 -index 0 $edges] 0 2] gap axis sign
+        if {$axis eq "x"} { set x [expr {$x + $sign * $inset}] } else { set y [expr {$y + $sign * $inset}] }
+    }
+    list $x $y
+}
+
+proc eco_port_buffers {cell skip {inset 0}} {
     set block [ord::get_db_block]
+    set die   [$block getDieArea]
     set kept     0
     set inserted 0
     foreach bterm [$block getBTerms] {
@@ -20,8 +40,7 @@ proc eco_port_buffers {cell skip} {
         set net  [$bterm getNet]
         if {$name in $skip || [$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
         set pin_box  [$bterm getBBox]
-        set location [list [flow_dbu_to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
-                           [flow_dbu_to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+        set location [port_buffer_location $die $pin_box $inset]
         set label    port_[string map {[ _ ] _} $name]
 
         if {[$bterm getIoType] eq "OUTPUT"} {
