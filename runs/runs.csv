@@ -76,5 +76,5 @@ t51,t50 + timing-driven placement without its repairs (scratch worktree; not kep
 t52,t50 + setup repair after the tree aimed 5 ps past zero (scratch worktree; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t52 views,chixoy_dpr,views,13.8,0.0,4.6,22 edges over adjusted capacity; all with free tracks,0,8756.9,59295,215 cells and 80.0 um2 more than t50; not signed off
 t53,t50 + ECO power recovery: one drive down and SLVT to LVT from 60 ps of setup slack; taken back under 12 ps (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t53 views,chixoy_dpr,views,-0.4,-0.4,6.2,48 edges over adjusted capacity; all with free tracks,0,8571.1,59083,sign-off --only slack electrical power: setup -4.5 ps SS at u_phv2_inner.main_data[180] to u_pipe2/phv_data[126] behind two inverters stepped down to INVx1; hold +5.5 ps FF; top's own power 33.20 mW
 t54,t53 + changes taken back under 25 ps (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t54 views,chixoy_dpr,views,9.5,0.0,6.2,48 edges over adjusted capacity; all with free tracks,0,8571.9,59083,the same path at +9.5 ps: the ECO's routing moved it 15.5 ps; its two INVx1 slewed 123 and 151 ps on 11 to 12.5 fF; not signed off
-t55,t54 + smaller drives kept only up to 60 ps of output slew at SS (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t55 views,chixoy_dpr,views,22.1,0.0,6.8,48 edges over adjusted capacity; all with free tracks,0,8643.8,59080,sign-off --only slack electrical power: 4821 of 6706 smaller drives taken back; top's own power 34.22 mW (961.74 mW with four partitions of r4; over the goal)
+t55,t54 + smaller drives kept only up to 60 ps of output slew at SS (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t55 views,chixoy_dpr,views,22.1,0.0,6.8,48 edges over adjusted capacity; all with free tracks,0,8643.8,59080,sign-off --only slack electrical power ir: setup +18.7 ps SS and hold +5.8 ps FF; VSS 1.35% and VDD 1.46%; 4821 of 6706 smaller drives taken back; top's own power 34.22 mW (961.74 mW with four partitions of r4; over the goal)
 t56,t54 + smaller drives kept only up to 100 ps of output slew at SS (scratch; the candidate of build r5),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t56 views,chixoy_dpr,views,24.5,0.0,7.1,48 edges over adjusted capacity; all with free tracks,0,8618.9,59081,sign-off --only slack electrical power: setup +17.3 ps SS and hold +5.3 ps FF; top's own power 33.51 mW (961.03 mW with four partitions of r4); own checks: SLVT 12.5%; clock slew 59.1 ps SS; flat setup +14.59 ps SS; flat hold +6.45 ps FF func and +3.01 ps FF shift; clock tree and cell count fail (59081)

@@ -43,14 +43,14 @@ stage puts each buffer 12 um inside the die from its pin's edge
 (``route_port_buffer`` in ``flow/chixoy_dpr/setup.tcl``). The legalised
 buffers of ``phv3_data`` then stood at 395 to 397 um.
 
-======================  ==============  ==============
-Sign-off (ir)           r4              t50
-======================  ==============  ==============
-drop on VSS             2.64% (18.5 mV) 1.41% (9.88 mV)
-drop on VDD             1.90%           1.52%
-worst VSS instance      port buffer     port buffer
-                        at y = 407.7    at y = 396.4
-======================  ==============  ==============
+======================  ================  ================
+Sign-off (ir)           r4                t50
+======================  ================  ================
+drop on VSS             2.64% (18.5 mV)   1.41% (9.88 mV)
+drop on VDD             1.90%             1.52%
+worst VSS instance      port buffer       port buffer
+                        at y = 407.7 um   at y = 396.4 um
+======================  ================  ================
 
 3. Power by class
 =================
@@ -62,26 +62,27 @@ signoff/chixoy_dpr.toml --only power`` on r2's layouts (row r2p), which
 read the top's own power at 32.788 mW, the figure that r2's whole sign-off
 recorded less its four partitions (961.792 - 4 x 232.251). In mW:
 
-================  ======  ======  ======  ======  ======
-class             r2      r4      t50     t55     t56
-================  ======  ======  ======  ======  ======
-setup repair      4.069   7.997   6.873   6.563   6.042
-port buffers      1.545   4.744   4.472   4.283   4.099
-design repair     4.902   0.475   0.460   0.449   0.448
-hold              1.851   1.449   1.416   1.415   1.415
-clock             5.690   5.842   5.843   5.843   5.842
-flops            12.961  13.412  13.412  13.409  13.409
-other logic       1.736   2.275   2.243   2.224   2.223
-channel repeaters 0.033   0.031   0.031   0.031   0.031
-top's own        32.788  36.224  34.750  34.216  33.508
-subsystem         961.79  963.75  962.27  961.74  961.03
-================  ======  ======  ======  ======  ======
+=================  ======  ======  ======  ======  ======
+class                  r2      r4     t50     t55     t56
+=================  ======  ======  ======  ======  ======
+setup repair        4.069   7.997   6.873   6.563   6.042
+port buffers        1.545   4.744   4.472   4.283   4.099
+design repair       4.902   0.475   0.460   0.449   0.448
+hold                1.851   1.449   1.416   1.415   1.415
+clock               5.690   5.842   5.843   5.843   5.842
+flops              12.961  13.412  13.412  13.409  13.409
+other logic         1.736   2.275   2.243   2.224   2.223
+channel repeaters   0.033   0.031   0.031   0.031   0.031
+top's own          32.788  36.224  34.750  34.216  33.508
+subsystem          961.79  963.75  962.27  961.74  961.03
+=================  ======  ======  ======  ======  ======
 
 Against r2, r4's buffers of setup repair and of the ports drew 7.1 mW more,
 and the buffers of design repair that r4 no longer inserts 4.4 mW less.
-Sign-off's activity comes from a run of the routed netlist; the same
-layouts of r2 read 36.41 mW with r4's activity, so figures of one layout
-are only compared under its own activity.
+Sign-off's activity comes from a run of the routed netlist. Sign-off's
+power script, run by hand on r2's layout with r4's activity file, read
+36.41 mW, since r2's repair nets have other names: a layout's figures are
+only compared under its own activity.
 
 4. Power recovery in the ECO
 ============================
@@ -104,7 +105,7 @@ run   keep; smaller drives     kept    setup SS     hold FF      top's own
 t50   no recovery              -       +17.7 ps     +5.6 ps      34.750
 t53   12 ps; any slew          9,268   -4.5 ps      +5.5 ps      33.199
 t54   25 ps; any slew          8,336   flow +9.5    flow +6.2    -
-t55   25 ps; 60 ps of slew     3,612   passes       passes       34.216
+t55   25 ps; 60 ps of slew     3,612   +18.7 ps     +5.8 ps      34.216
 t56   25 ps; 100 ps of slew    5,134   +17.3 ps     +5.3 ps      33.508
 ====  =======================  ======  ===========  ===========  =========
 
@@ -124,8 +125,9 @@ off the cells that drive them.
 5. The candidate
 ================
 
-t56 is the layout that build r5 is to reproduce. The top's own checks on
-it (``make -k LEVEL=chixoy_dpr LEVEL_DIR=build/chixoy_dpr_t56 ... checks``):
+t56 is the layout that build r5 is to reproduce. On t55, whose port
+buffers stand where t56's do, sign-off read the drop at 1.35% on VSS and
+1.46% on VDD. The top's own checks on t56 (``make -k LEVEL=chixoy_dpr LEVEL_DIR=build/chixoy_dpr_t56 ... checks``):
 
 =========================  ================  ================
 check                      r4                t56
@@ -134,13 +136,16 @@ SLVT share                 19.6%             12.54% (7,410)
 clock slew at SS           59.0 ps           59.1 ps
 flat setup, func SS        +14.59 ps         +14.59 ps
 flat hold, func FF         +3.88 ps          +6.45 ps
-flat hold, shift FF        +3.69 ps          +3.01 ps
+flat hold, shift FF        +3.69 ps          +3.01 ps (AXI input)
 clock tree                 fails             fails (skew 44.2 ps,
                                              insertion 516.1 ps)
 cells placed               59,196            59,081 (fails)
-budgets, channels, outline pass              pass
+budgets and channels       pass              pass
+outline                    pass              pass
+scan flush                 pass              pass
 =========================  ================  ================
 
-Not run on t56: the sign-off groups other than slack, electrical and
-power (the drop was read on t50, whose port buffers stand where t56's
-do). Build r5 runs all of them.
+The worst flat hold in shift mode at FF runs from the AXI input
+``s_axi_wdata[3]`` to ``u_axi_slave.w_data[3]``, across the 28 ps of
+uncertainty between the shift clocks. Not run on t56: the sign-off groups
+other than slack, electrical and power. Build r5 runs all of them.
