@@ -141,8 +141,9 @@ set place_density     0.55
 # Those port buffers stand 12 um inside the die edge: beside their pins,
 # 574 of them filled the top rows over the north ports, where the ground
 # rail dropped 2.64% at SS against the top's 2.0% share (build r4); 12 um
-# in, the drop on VSS was 1.41% and on VDD 1.52% (run t50), and setup
-# repair left 1.1 mW less in its buffers.
+# in, sign-off of the top alone read 1.41% on VSS there (run t50, without
+# the partitions' current), build r5 with them 1.87% at a partition, and
+# setup repair left 1.1 mW less in its buffers.
 set place_keep_resize  1.0
 set route_port_buffer  {BUFx4_ASAP7_75t_R {clk axi_clk} 12.0}
 

@@ -11,35 +11,34 @@ AXI4-Lite slave for graph writes, readback and tenant enables.
 
 <img src="runs/pictures/chixoy_dpr.png" width="300" alt="Routed layout of chixoy_dpr">
 
-**Status.** `make signoff` of commit b5f9878 (build r4, the candidate of
-release 1.1) fails at the top: sign-off gives SIGNOFF FAIL on the static
-drop (VSS 2.64% at a north-edge port buffer, against the top's 2.0% share)
-and on release 1.1's power goal (963.75 mW against 961.7 mW), and the
-top's own checks fail on the clock tree against the plan's limits per level
-and on the placed cells against release 1.1's 58,000. The top's clock tree
-is open. The partition gives SIGNOFF PASS and passes its own checks. Each of
-these stands in `signoff/pending` with its figure. Release 1.0 is commit
-549ad5b (build r2, `runs/release_1.0.rst`) and stays the release; release
-1.1 is not made yet, and the targets that r4 misses are marked below.
-Releases are named by commit. The RTL is frozen at commit f23312e. The
-requirements' rate for alternating 16-node tenants cannot be met by four
-single-port graph memories and is recorded at 250 PHVs per 1,000 cycles.
-Each figure below names its build: r2 at 549ad5b, r4 at b5f9878
-(`runs/release_1.1.rst`).
+**Status.** `make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r5` of
+commit d285274 (build r5, the build of release 1.1) in a fresh clone gives
+SIGNOFF PASS at both levels: the partition with 28 checks passed and the
+top with 29, release 1.1's power and area goals included. `make signoff`
+still fails, on the top's own checks: the clock tree against the plan's
+limits per level and the placed cells against release 1.1's 58,000. The
+top's clock tree is open. Both stand in `signoff/pending` with their
+figures. `signoff run --release` on each level of r5 is recorded in
+`runs/release_1.1.rst`; until both give SIGNOFF PASS, release 1.0 (commit
+549ad5b, build r2, `runs/release_1.0.rst`) stays the release. Releases are
+named by commit. The RTL is frozen at commit f23312e. The requirements'
+rate for alternating 16-node tenants cannot be met by four single-port
+graph memories and is recorded at 250 PHVs per 1,000 cycles. Each figure
+below names its build: r2 at 549ad5b, r5 at d285274.
 
 ## Targets and results
 
 `runs/runs.csv` lists every run with its commit and command; the release
 records give the sign-off reports as printed.
 
-| Target | Specification | Release 1.0 (r2) | Candidate 1.1 (r4) |
+| Target | Specification | Release 1.0 (r2) | Release 1.1 (r5) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | partition PASS (28); top PASS (29); `--release` PASS on both | partition PASS (28); top FAIL on ir and goals (27 passed) |
-| Core clock, setup, SS / TT / FF | 709 ps, slack >= 0 | partition +1.2 / +63.3 / +73.2 ps; top +20.7 / +117.6 / +164.2 ps | partition +21.0 / +65.1 / +75.4 ps; top +18.7 / +108.9 / +153.7 ps |
-| Hold, SS / TT / FF | slack >= 0 | partition +30.4 / +18.2 / +12.3 ps; top +13.8 / +11.5 / +5.5 ps | partition +23.4 / +16.3 / +8.7 ps; top +17.6 / +13.1 / +3.2 ps |
-| Partition port budgets | derived from the top, by group and placement | the top takes at most 309.5 of 332 ps (PHV control), 464.5 of 487 (PHV data), 157.7 of 170 (reset) | 262.2 of 332, 427.5 of 487, 156.5 of 170; every group within its budget in both modes |
-| Flat timing, both levels, four placements | slack >= 0 | setup +14.38 ps and hold +14.25 ps (func, SS); hold +10.81 ps (func, FF) | setup +14.59 ps and hold +16.14 ps (func, SS); hold +3.88 ps (func, FF) |
-| Read slack per bank, flat | >= 0 | 352.4 to 407.2 ps at SS, at least 372.7 ps at FF, equal in all four placements | 354.1 (sideband bank) to 407.0 ps at SS, at least 384.8 ps at FF, equal in all four placements |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (28); top PASS (29); `--release` PASS on both | partition PASS (28); top PASS (29) |
+| Core clock, setup, SS / TT / FF | 709 ps, slack >= 0 | partition +1.2 / +63.3 / +73.2 ps; top +20.7 / +117.6 / +164.2 ps | partition +21.0 / +65.1 / +75.4 ps; top +17.3 / +107.0 / +148.6 ps |
+| Hold, SS / TT / FF | slack >= 0 | partition +30.4 / +18.2 / +12.3 ps; top +13.8 / +11.5 / +5.5 ps | partition +23.4 / +16.3 / +8.7 ps; top +24.2 / +16.1 / +5.3 ps |
+| Partition port budgets | derived from the top, by group and placement | the top takes at most 309.5 of 332 ps (PHV control), 464.5 of 487 (PHV data), 157.7 of 170 (reset) | 267.6 of 332, 441.2 of 487, 154.5 of 170; every group within its budget in both modes |
+| Flat timing, both levels, four placements | slack >= 0 | setup +14.38 ps and hold +14.25 ps (func, SS); hold +10.81 ps (func, FF) | setup +14.59 ps and hold +17.40 ps (func, SS); hold +6.45 ps (func, FF) and +3.01 ps (shift, FF) |
+| Read slack per bank, flat | >= 0 | 352.4 to 407.2 ps at SS, at least 372.7 ps at FF, equal in all four placements | at least 354.1 ps (sideband bank) at SS and 384.8 ps at FF, equal in all four placements |
 | AXI4-Lite clock | 705 MHz, derived from clk | generated clock at the `axi_clk` port, 20 ps of pin skew between the domains in both modes | as r2 |
 | Scan shift | 100 MHz | met at every corner | met at every corner (partition +3.6 ns, top +562 ps at SS) |
 | Port budgets N / S / W | 320 / 250 / 700 ps | as specified | as specified |
@@ -47,39 +46,39 @@ records give the sign-off reports as printed.
 | Channels and monitor keep-out | at most 12 um, plain; 20 x 20 um clear | 10.8 um, repeaters only; clear | as r2 (`make channels` passes) |
 | Partition start utilization | 56% | 55.8% | 55.8% |
 | Routing layers | partition M1-M6, top M1-M7 | as specified | as specified; the top's clock nets on M5-M7 |
-| Static IR drop per rail | 1.0% partition + 2.0% top | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 1.88% | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 2.64% (fails) |
-| SLVT share | at most 28% per level | top 14.5%; partition 6.5% | top 19.6%; partition 6.7% |
-| Clock tree at SS, per level (plan 4.1) | skew 30 ps at each level; partition 240 ps; top 250 ps to the partition pins, 470 ps to its registers, boundary skew 15 ps | partition 230.9 ps, skew 16.4 ps; top skew 35.2 ps, pins 223.2 ps, registers 481.1 ps, boundary skew 20.4 to 43.6 ps (fails) | partition 229.4 ps, skew 15.5 ps (passes); top skew 45.9 ps, pins 256.1 ps, registers 517.7 ps, boundary skew 11.6 to 56.8 ps (fails) |
-| Clock-tree slew, every corner and mode | 60 ps | partition 50.6 ps, top 54.4 ps at SS | partition 52.0 ps, top 59.0 ps at SS |
+| Static IR drop per rail | 1.0% partition + 2.0% top | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 1.88% | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 1.87% |
+| SLVT share | at most 28% per level | top 14.5%; partition 6.5% | top 12.5%; partition 6.7% |
+| Clock tree at SS, per level (plan 4.1) | skew 30 ps at each level; partition 240 ps; top 250 ps to the partition pins, 470 ps to its registers, boundary skew 15 ps | partition 230.9 ps, skew 16.4 ps; top skew 35.2 ps, pins 223.2 ps, registers 481.1 ps, boundary skew 20.4 to 43.6 ps (fails) | partition 229.4 ps, skew 15.5 ps (passes); top skew 44.2 ps, pins 256.4 ps, registers 516.1 ps, boundary skew 12.1 to 55.5 ps (fails) |
+| Clock-tree slew, every corner and mode | 60 ps | partition 50.6 ps, top 54.4 ps at SS | partition 52.0 ps, top 59.1 ps at SS |
 | Rate, rate workload | 500 PHVs per 1,000 cycles | partition 500.3; top 500 | partition 500.3; top 500 |
 | Read latency, issue to staging | 6 cycles, equal for every bank | 6, spread 0 | 6, spread 0 |
-| Size | about 315,000 cells and 84 SRAMs placed | 352,160 cells (4 x 68,838 + 76,808), 84 SRAMs | 327,848 cells (4 x 67,163 + 59,196), 84 SRAMs |
+| Size | about 315,000 cells and 84 SRAMs placed | 352,160 cells (4 x 68,838 + 76,808), 84 SRAMs | 327,733 cells (4 x 67,163 + 59,081), 84 SRAMs |
 | Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 28 / 20 | both levels pass (sign-off's mutants check) |
 
 ## Targets of release 1.1
 
 The targets of release 1.1 take back area and power without giving away
-margin. The following table gives them against r2 and r4.
+margin. The following table gives them against r2 and r5.
 
-| Item | 1.0 (r2) | Target of 1.1 | Candidate (r4) | Met |
+| Item | 1.0 (r2) | Target of 1.1 | 1.1 (r5) | Met |
 |---|---|---|---|---|
-| Top cells placed | 76,808 | at most 58,000 | 59,196 | no |
-| Subsystem cells placed | 352,160 | at most 335,000 | 327,848 | yes |
-| `cell_area_um2`, partition / top's own | 10,622.9 / 10,150.7 | below 1.0 | 10,486.6 / 8,774.5 | yes |
-| `power_mw`, partition / top | 232.25 / 961.8 | below 1.0 | 231.88 / 963.75 | partition yes, top no |
-| Setup slack at SS, every level and mode, and flat | partition +1.2 ps | at least +5 ps | partition +21.0, top +18.7, flat +14.59 ps | yes |
-| Hold slack at FF, every level and mode, and flat | top +5.5 ps | at least +5 ps | partition +8.7, top +3.2, flat +3.88 ps | no |
-| SLVT share | top 14.5%, partition 6.5% | no worse than 1.0 | top 19.6%, partition 6.7% | no |
-| IR drop, clock slew, budgets, flat read slack, die area | as above | no worse than 1.0 | as above | no: the top's VSS drop and both levels' clock slew are worse |
+| Top cells placed | 76,808 | at most 58,000 | 59,081 | no |
+| Subsystem cells placed | 352,160 | at most 335,000 | 327,733 | yes |
+| `cell_area_um2`, partition / top's own | 10,622.9 / 10,150.7 | below 1.0 | 10,486.6 / 8,618.9 | yes |
+| `power_mw`, partition / top | 232.25 / 961.8 | below 1.0 | 231.88 / 961.03 | yes |
+| Setup slack at SS, every level and mode, and flat | partition +1.2 ps | at least +5 ps | partition +21.0, top +17.3, flat +14.59 ps | yes |
+| Hold slack at FF, every level and mode, and flat | top +5.5 ps | at least +5 ps | partition +8.7, top +5.3, flat +6.45 ps (func) and +3.01 ps (shift) | no: flat in shift mode |
+| SLVT share | top 14.5%, partition 6.5% | no worse than 1.0 | top 12.5%, partition 6.7% | top yes, partition no |
+| IR drop, clock slew, budgets, flat read slack, die area | as above | no worse than 1.0 | as above | no: both levels' clock slew is worse; the rest yes |
 
 ## Open items
 
-- Top clock tree: skew 45.9 ps, insertion 517.7 ps, 256.1 ps at the partition pins and boundary skew 11.6 to 56.8 ps at SS on r4, against the plan's limits per level (`signoff/pending`), so `make signoff` fails on the top's own checks. The figures are worse than release 1.0's (35.2, 481.1, 223.2 ps): the tree builder of the top times the data paths and spent more skew with the port budgets counted by corner and the partition views of release 1.1 (runs t33 and t34). Three attempts on the trunk in release 1.0 missed (`runs/chixoy_dpr/clock_trunk_trials.rst`).
-- Top cells: 59,196 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow (`runs/chixoy_dpr/t30_t33_recovery.rst`).
-- Top hold at FF: +3.2 ps in sign-off at `phv1_data[31]`, and +3.88 ps in flat timing, against the 5 ps of release 1.1. With hold margins of 5, 6 and 7.5 ps the sign-off figure stayed between 3.2 and 4.5 ps: the worst input paths are set by the register that each reading takes as the reference after the ECO's routing, not by the margin.
-- SLVT share rose to 19.6% at the top and 6.7% in the partition: the SLVT cells stayed about as many (11,583 at the top against 11,137) while 17,600 other cells went. No power recovery was run.
-- The top's VSS drop reads 2.64% on r4, at the port buffer of `phv3_data[187]` in the top row, which the route stage now puts back beside its pin (`signoff/pending`).
-- The top's power is 963.75 mW on r4 against 961.8 mW in release 1.0: its own cells take 36.2 mW, of which 8.0 mW in setup repair buffers and 4.7 mW in port buffers; release 1.0's breakdown was not read (`runs/release_1.1.rst`).
+- Top clock tree: skew 44.2 ps, insertion 516.1 ps, 254.4 to 256.4 ps at the partition pins and boundary skew 12.1 to 55.5 ps at SS on r5, against the plan's limits per level (`signoff/pending`), so `make signoff` fails on the top's own checks. The figures are worse than release 1.0's (35.2, 481.1, 223.2 ps): the tree builder of the top times the data paths and spent more skew with the port budgets counted by corner and the partition views of release 1.1 (runs t33 and t34). Three attempts on the trunk in release 1.0 missed (`runs/chixoy_dpr/clock_trunk_trials.rst`).
+- Top cells: 59,081 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow. Without the placement's repairs (run t51) or with setup repair aimed 5 ps past zero (run t52) the top had more cells (`runs/chixoy_dpr/t30_t33_recovery.rst`, `runs/chixoy_dpr/t50_t56_power.rst`).
+- Flat hold at FF in shift mode: +3.01 ps from the AXI input `s_axi_wdata[3]` to `u_axi_slave.w_data[3]`, across the 28 ps of uncertainty between the shift clocks, against release 1.1's 5 ps (r4: +3.69 ps). The top's own sign-off reads +5.3 ps at FF in both modes. No attempt has been made on this path.
+- Clock-tree slew at SS reads 59.1 ps at the top and 52.0 ps in the partition, within the 60 ps limit but over release 1.0's 54.4 and 50.6 ps: the top's clock nets route on M5 to M7 since a level-one net behind a burst station's gate read 60.7 ps from M4 up (run t46).
+- The partition's SLVT share is 6.7% against 6.5% in release 1.0; the ECO's power recovery (`flow/lib/recover_power.tcl`) runs at the top only.
+- A sign-off run of the top alone (`--only`) has no partition sign-off beside it, so it leaves the partitions' power out, and its static drop omits their current: run t50 read VSS 1.41% where build r5, with the partitions, read 1.87% at `u_pipe2`.
 - The flow reads the top's port paths up to 8 ps better for setup and 1 to 3 ps better for hold at FF than sign-off does.
 - Two mutants of the top survive that no test at the ports can reach (`runs/mutants.rst`).
 
