@@ -15,10 +15,10 @@ in a fresh clone of commit d285274 with an empty ``build/``, started
 (the partition, as in build r4) and t56 (the top) byte for byte. Both
 levels give SIGNOFF PASS. ``make signoff`` itself ends with 6 parts passed
 and 1 failed: the top's own checks fail on the clock tree and the placed
-cells, as listed in section 4. Release 1.1 is commit d285274 once
-``signoff run --release`` gives SIGNOFF PASS on both levels of r5
-(section 6); the record of the figures, ``runs/signoff.csv``, is committed
-after it.
+cells, as listed in section 4. ``signoff run --release`` then gave
+SIGNOFF PASS on both levels of r5 (section 6), so release 1.1 is commit
+d285274. The record of its figures, ``runs/signoff.csv``, written by
+``make signoff`` in the clone, is committed after it.
 
 The parts of r5 took the following times (``build/signoff_parts/results``).
 
@@ -176,8 +176,26 @@ hold at FF reads +6.45 ps.
 ===============
 
 ``signoff run signoff/NAME.toml --release -j 4 --out DIR`` on each level of
-r5, in its clone with the figures that ``make signoff`` recorded, one level
-after the other. Their verdicts are added here as printed.
+r5, in its clone with the figures that ``make signoff`` had recorded, one
+level after the other (2026-12-25 18:38 to 20:24 UTC), as printed::
+
+    dpr_pipe
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dpr_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    chixoy_dpr
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS chixoy_dpr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff lock`` on the landing passes (0 of 11 locked files missing or
+changed). CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed
+10 of 10 at d285274 (1647 s) and at 9d5138d (1343 s).
 
 7. Earlier candidates
 =====================

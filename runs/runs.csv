@@ -78,4 +78,4 @@ t53,t50 + ECO power recovery: one drive down and SLVT to LVT from 60 ps of setup
 t54,t53 + changes taken back under 25 ps (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t54 views,chixoy_dpr,views,9.5,0.0,6.2,48 edges over adjusted capacity; all with free tracks,0,8571.9,59083,the same path at +9.5 ps: the ECO's routing moved it 15.5 ps; its two INVx1 slewed 123 and 151 ps on 11 to 12.5 fF; not signed off
 t55,t54 + smaller drives kept only up to 60 ps of output slew at SS (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t55 views,chixoy_dpr,views,22.1,0.0,6.8,48 edges over adjusted capacity; all with free tracks,0,8643.8,59080,sign-off --only slack electrical power ir: setup +18.7 ps SS and hold +5.8 ps FF; VSS 1.35% and VDD 1.46%; 4821 of 6706 smaller drives taken back; top's own power 34.22 mW (961.74 mW with four partitions of r4; over the goal)
 t56,t54 + smaller drives kept only up to 100 ps of output slew at SS (scratch; the candidate of build r5),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t56 views,chixoy_dpr,views,24.5,0.0,7.1,48 edges over adjusted capacity; all with free tracks,0,8618.9,59081,sign-off --only slack electrical power: setup +17.3 ps SS and hold +5.3 ps FF; top's own power 33.51 mW (961.03 mW with four partitions of r4); own checks: SLVT 12.5%; clock slew 59.1 ps SS; flat setup +14.59 ps SS; flat hold +6.45 ps FF func and +3.01 ps FF shift; clock tree and cell count fail (59081)
-r5,d285274 (fresh clone),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r5,both,sign-off and checks,17.3,0.0,5.3,top 48 edges over adjusted capacity and partition 132; all with free tracks,0,8618.9,59081,partition SIGNOFF PASS (28; setup +21.0 ps SS; hold +8.7 ps FF; power 231.88 mW) and top SIGNOFF PASS (29; setup +17.3 ps SS; hold +5.3 ps FF; power 961.03 mW; VDD 1.90% and VSS 1.87%); DEFs equal p20 and t56; top checks fail on clock_tree and cell_count (59081); SLVT 12.5%; flat hold +6.45 ps func and +3.01 ps shift at FF; hand-off passed
+r5,d285274 (fresh clone),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r5,both,sign-off and checks,17.3,0.0,5.3,top 48 edges over adjusted capacity and partition 132; all with free tracks,0,8618.9,59081,partition SIGNOFF PASS (28; setup +21.0 ps SS; hold +8.7 ps FF; power 231.88 mW) and top SIGNOFF PASS (29; setup +17.3 ps SS; hold +5.3 ps FF; power 961.03 mW; VDD 1.90% and VSS 1.87%); DEFs equal p20 and t56; top checks fail on clock_tree and cell_count (59081); SLVT 12.5%; flat hold +6.45 ps func and +3.01 ps shift at FF; hand-off passed; --release PASS on both levels (29 and 30 with record); release 1.1

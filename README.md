@@ -11,20 +11,20 @@ AXI4-Lite slave for graph writes, readback and tenant enables.
 
 <img src="runs/pictures/chixoy_dpr.png" width="300" alt="Routed layout of chixoy_dpr">
 
-**Status.** `make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r5` of
-commit d285274 (build r5, the build of release 1.1) in a fresh clone gives
-SIGNOFF PASS at both levels: the partition with 28 checks passed and the
-top with 29, release 1.1's power and area goals included. `make signoff`
-still fails, on the top's own checks: the clock tree against the plan's
-limits per level and the placed cells against release 1.1's 58,000. The
-top's clock tree is open. Both stand in `signoff/pending` with their
-figures. `signoff run --release` on each level of r5 is recorded in
-`runs/release_1.1.rst`; until both give SIGNOFF PASS, release 1.0 (commit
-549ad5b, build r2, `runs/release_1.0.rst`) stays the release. Releases are
-named by commit. The RTL is frozen at commit f23312e. The requirements'
-rate for alternating 16-node tenants cannot be met by four single-port
-graph memories and is recorded at 250 PHVs per 1,000 cycles. Each figure
-below names its build: r2 at 549ad5b, r5 at d285274.
+**Status.** Release 1.1 is commit d285274 (build r5): one `make signoff
+THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r5` in a fresh clone gives SIGNOFF
+PASS at both levels (the partition with 28 checks passed, the top with 29,
+release 1.1's power and area goals included), and `signoff run --release`
+then gives SIGNOFF PASS on both (29 and 30, with the record of
+`runs/signoff.csv`). `make signoff` still fails, on the top's own checks:
+the clock tree against the plan's limits per level and the placed cells
+against release 1.1's 58,000. The top's clock tree is open. Both stand in
+`signoff/pending` with their figures. Release 1.0 is commit 549ad5b (build
+r2, `runs/release_1.0.rst`). Releases are named by commit. The RTL is
+frozen at commit f23312e. The requirements' rate for alternating 16-node
+tenants cannot be met by four single-port graph memories and is recorded
+at 250 PHVs per 1,000 cycles. Each figure below names its build: r2 at
+549ad5b, r5 at d285274 (`runs/release_1.1.rst`).
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ records give the sign-off reports as printed.
 
 | Target | Specification | Release 1.0 (r2) | Release 1.1 (r5) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | partition PASS (28); top PASS (29); `--release` PASS on both | partition PASS (28); top PASS (29) |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (28); top PASS (29); `--release` PASS on both | partition PASS (28); top PASS (29); `--release` PASS on both (29 and 30) |
 | Core clock, setup, SS / TT / FF | 709 ps, slack >= 0 | partition +1.2 / +63.3 / +73.2 ps; top +20.7 / +117.6 / +164.2 ps | partition +21.0 / +65.1 / +75.4 ps; top +17.3 / +107.0 / +148.6 ps |
 | Hold, SS / TT / FF | slack >= 0 | partition +30.4 / +18.2 / +12.3 ps; top +13.8 / +11.5 / +5.5 ps | partition +23.4 / +16.3 / +8.7 ps; top +24.2 / +16.1 / +5.3 ps |
 | Partition port budgets | derived from the top, by group and placement | the top takes at most 309.5 of 332 ps (PHV control), 464.5 of 487 (PHV data), 157.7 of 170 (reset) | 267.6 of 332, 441.2 of 487, 154.5 of 170; every group within its budget in both modes |
