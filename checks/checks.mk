@@ -66,6 +66,10 @@ CLOCK_BLOCK_CELL_chixoy_dpr           = $(PARTITION)
 CLOCK_BLOCK_LATENCY_chixoy_dpr        = $(BUILD)/chixoy_dpr/partition/views/$(PARTITION).latency
 CLOCK_BLOCK_LATENCY_CORNER            = SS
 
+# Clock path that the two registers of a boundary path do not share, on
+# each side, read flat at both corners
+UNSHARED_CLOCK_MAX_PS                 = 250
+
 # Any other level, such as a check case, takes the partition's limits
 CLOCK_SKEW_MAX_PS          = $(or $(CLOCK_SKEW_MAX_PS_$(LEVEL)),$(CLOCK_SKEW_MAX_PS_dpr_pipe))
 CLOCK_LATENCY_MAX_PS       = $(or $(CLOCK_LATENCY_MAX_PS_$(LEVEL)),$(CLOCK_LATENCY_MAX_PS_dpr_pipe))
@@ -94,7 +98,7 @@ ifeq ($(LEVEL),chixoy_dpr)
 LEVEL_LEF       = $(PARTITION_VIEWS)/$(PARTITION).lef
 LEVEL_LIBS      = $(PARTITION)=$(PARTITION_VIEWS)/$(PARTITION)_SS.lib,$(PARTITION_VIEWS)/$(PARTITION)_TT.lib,$(PARTITION_VIEWS)/$(PARTITION)_FF.lib
 LEVEL_CHECKS    = utilization outline channels slvt_share clock_tree clock_slew flat_timing scan_flush reset_x floorplan_targets budget_check \
-                  cell_count
+                  cell_count unshared_clock
 SCAN_NETLISTS   = $(PARTITION_DIR)/final/$(PARTITION).v $(FINAL_NETLIST)
 SCAN_AXI_CLOCK  = 1
 else
@@ -191,6 +195,7 @@ floorplan_targets:
 CLOCK_TREE_RUNS = $(foreach corner,SS FF,clock_tree.$(corner).func)
 CLOCK_SLEW_RUNS = $(foreach corner,SS TT FF,$(foreach mode,func shift,clock_slew.$(corner).$(mode)))
 FLAT_RUNS       = $(foreach corner,SS FF,$(foreach mode,func shift,flat_timing.$(corner).$(mode)))
+UNSHARED_RUNS   = $(foreach corner,SS FF,unshared_clock.$(corner).func)
 
 run_corner = $(word 2,$(subst ., ,$@))
 run_mode   = $(word 3,$(subst ., ,$@))
@@ -198,8 +203,9 @@ run_mode   = $(word 3,$(subst ., ,$@))
 clock_tree: $(CLOCK_TREE_RUNS)
 clock_slew: $(CLOCK_SLEW_RUNS)
 flat_timing: $(FLAT_RUNS)
+unshared_clock: $(UNSHARED_RUNS)
 
-.PHONY: $(CLOCK_TREE_RUNS) $(CLOCK_SLEW_RUNS) $(FLAT_RUNS)
+.PHONY: $(CLOCK_TREE_RUNS) $(CLOCK_SLEW_RUNS) $(FLAT_RUNS) $(UNSHARED_RUNS)
 
 $(CLOCK_TREE_RUNS):
 	$(call check_run,$@,$(CHECK_ENV) CHECK_CORNER=$(run_corner) CHECK_MODE=$(run_mode) \
@@ -221,6 +227,14 @@ $(FLAT_RUNS):
 	    FLAT_PARTITIONS="$(PARTITIONS)" FLAT_BANK_CELL=fakeregfile_64x64 \
 	    FLAT_BANKS_PER_PARTITION=$(FLAT_BANKS_PER_PARTITION) \
 	    $(TIMER) $(CHECKS)/flat_timing.tcl)
+
+# The flat design of flat_timing, in functional mode
+$(UNSHARED_RUNS):
+	$(call check_run,$@,$(CHECK_ENV) CHECK_CORNER=$(run_corner) CHECK_MODE=$(run_mode) \
+	    CHECK_BLOCK_LIBS=none CHECK_NETLISTS="$(FLAT_NETLISTS)" \
+	    CHECK_BLOCK_SPEFS="$(foreach instance,$(PARTITIONS),$(instance)=$(PARTITION_SPEF))" \
+	    FLAT_PARTITIONS="$(PARTITIONS)" UNSHARED_CLOCK_MAX_PS=$(UNSHARED_CLOCK_MAX_PS) \
+	    $(TIMER) $(CHECKS)/unshared_clock.tcl)
 
 # ----------------------------------------------------------------------------
 # Simulations
@@ -284,6 +298,10 @@ check_cases:
 	    FLAT_NETLISTS="$(CURDIR)/$(CASES)/flat_case_part.v $(CURDIR)/$(CASES)/flat_case_top.v" \
 	    PARTITION_SPEF=$(CURDIR)/$(CASES)/flat_case_part.spef FINAL_SPEF=$(CURDIR)/$(CASES)/flat_case_top.spef \
 	    SDC_func=$(CURDIR)/$(CASES)/flat_case.sdc FLAT_BANKS_PER_PARTITION=1,setup WNS)
+	$(call expect_fail,unshared_clock,unshared_clock.SS.func LEVEL=unshared_case_top \
+	    FLAT_NETLISTS="$(CURDIR)/$(CASES)/unshared_case_part.v $(CURDIR)/$(CASES)/unshared_case_top.v" \
+	    PARTITION_SPEF=$(CURDIR)/$(CASES)/unshared_case_part.spef FINAL_SPEF=$(CURDIR)/$(CASES)/unshared_case_top.spef \
+	    SDC_func=$(CURDIR)/$(CASES)/unshared_case.sdc,top side)
 	$(call expect_fail,scan_flush,scan_flush LEVEL=scan_unbalanced SCAN_CHAINS_scan_unbalanced=2 \
 	    SCAN_NETLISTS=$(CURDIR)/$(CASES)/scan_unbalanced.v,chains differ)
 	$(call expect_fail,budget_check,budget_check LEVEL=chixoy_dpr BUDGET_FILE=$(CASES)/budget_low.tcl,budget_check)

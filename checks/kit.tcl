@@ -142,6 +142,110 @@ proc load_timing {corner mode} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Clock paths of a flat design
+# ----------------------------------------------------------------------------
+
+# Pins and ports go by full name; times are rising-edge arrivals
+proc pin_object {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        return $pin
+    }
+    return [get_ports $name]
+}
+proc late  {name} { get_property [pin_object $name] arrival_max_rise }
+proc early {name} { get_property [pin_object $name] arrival_min_rise }
+
+# The pins of a clock pin's path from the port, as a list of full names:
+# every driving output pin and the clock pin itself. A net inside a
+# partition that has no driver there continues outside through the
+# partition's pin of the same name.
+set clock_chains [dict create]
+proc clock_chain {pin_name} {
+    if {[dict exists $::clock_chains $pin_name]} {
+        return [dict get $::clock_chains $pin_name]
+    }
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    set driver ""
+    while {$driver eq ""} {
+        foreach candidate [get_pins -of_objects $net] {
+            if {[get_property $candidate direction] eq "output" && ![get_property $candidate is_hierarchical]} {
+                set driver $candidate
+            }
+        }
+        if {$driver ne ""} break
+        set outer [get_pins -quiet [get_full_name $net]]
+        if {[llength $outer] == 1 && [get_property $outer is_hierarchical]} {
+            set net [get_nets -of_objects $outer]
+            continue
+        }
+        set port [get_ports -quiet -of_objects $net]
+        if {[llength $port] == 0} {
+            foreach candidate [get_ports -quiet *] {
+                if {[get_full_name [get_nets -of_objects $candidate]] eq [get_full_name $net]} {
+                    set port $candidate
+                }
+            }
+        }
+        if {[llength $port] == 1} {
+            set chain [list [get_full_name $port] $pin_name]
+            dict set ::clock_chains $pin_name $chain
+            return $chain
+        }
+        fail "no driver of [get_full_name $net] behind $pin_name"
+    }
+
+    # Buffers and inverters pass the clock on their input, gates on CLK
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+        set input $cell_name/CLK
+    } else {
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} {
+            fail "clock path cell $cell_name ([get_property $cell ref_name]) has [llength $inputs] inputs"
+        }
+        set input [get_full_name $inputs]
+    }
+    set chain [concat [clock_chain $input] [list [get_full_name $driver] $pin_name]]
+    dict set ::clock_chains $pin_name $chain
+    return $chain
+}
+
+# The last pin that two clock paths share
+proc common_pin {chain_a chain_b} {
+    set common ""
+    foreach a $chain_a b $chain_b {
+        if {$a ne $b} break
+        set common $a
+    }
+    if {$common eq ""} {
+        fail "clock paths share no pin: [lindex $chain_a end] and [lindex $chain_b end]"
+    }
+    return $common
+}
+
+# The clock pin of the register that owns a pin
+proc clock_pin_of {pin} {
+    set cell [get_cells -of_objects $pin]
+    set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    if {[llength $clock_pins] != 1} {
+        fail "[get_full_name $cell] ([get_property $cell ref_name]) has [llength $clock_pins] register clock pins"
+    }
+    return [get_full_name $clock_pins]
+}
+
+# Setup paths through the inputs or outputs of a partition, up to a number
+# per endpoint
+set boundary_group_cap 1000000
+proc boundary_paths {partition direction per_endpoint} {
+    set through [get_pins -of_objects [get_cells $partition] -filter "direction == $direction"]
+    return [find_timing_paths -through $through -path_delay max \
+        -group_path_count $::boundary_group_cap -endpoint_path_count $per_endpoint -unique_paths_to_endpoint]
+}
+
 # Physical-only cells that no utilization or share counts
 proc is_fill_master {master} {
     set name [$master getName]

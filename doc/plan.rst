@@ -210,8 +210,12 @@ the top it reads the partition through its timing model, so the boundary
 skew is taken against the partition's mean insertion delay as measured in
 the partition's own constraints (206.2 ps on p06; the flat timing of t25
 gives 214.6 ps), and only at the slow corner, where that figure is known.
-The unshared clock path is read from the flat breakdown,
-``make LEVEL=chixoy_dpr clock_breakdown``.
+``make LEVEL=chixoy_dpr unshared_clock`` holds the unshared clock path on
+each side, from the flat timing of both levels in every placement at the
+slow and the fast corner. It pairs the registers of every setup path through
+a partition pin and reads each side as the late arrival at the register less
+that at the last clock pin that the two paths share, since setup takes the
+launch side late and hold the capture side.
 
 Layout t25 shows what the boundary paths cost when they share only the trunk's
 entry. The following table gives its breakdown from the flat timing of both

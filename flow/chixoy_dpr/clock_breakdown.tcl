@@ -24,16 +24,7 @@ proc value {name number} {
     line [format "%-44s %s" $name [format %.1f $number]]
 }
 
-# Pins and ports go by full name
-proc pin_object {name} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1} {
-        return $pin
-    }
-    return [get_ports $name]
-}
-proc late  {name} { get_property [pin_object $name] arrival_max_rise }
-proc early {name} { get_property [pin_object $name] arrival_min_rise }
+# Mean of the late and early arrivals, as without derate
 proc nominal {pin} { expr {([late $pin] + [early $pin]) / 2.0} }
 
 proc mean {values} {
@@ -51,85 +42,6 @@ proc stats {values} {
     }
     format "%5d  %7.1f %7.1f %7.1f" [llength $values] \
         [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]
-}
-
-# ----------------------------------------------------------------------------
-# Clock paths traced back through the netlist
-# ----------------------------------------------------------------------------
-
-# The pins of a clock pin's path from the port, as a list of full names:
-# every driving output pin and the clock pin itself. A net inside a
-# partition that has no driver there continues outside through the
-# partition's pin of the same name.
-set chains [dict create]
-proc clock_chain {pin_name} {
-    if {[dict exists $::chains $pin_name]} {
-        return [dict get $::chains $pin_name]
-    }
-    set pin [get_pins $pin_name]
-    set net [get_nets -of_objects $pin]
-    set driver ""
-    while {$driver eq ""} {
-        foreach candidate [get_pins -of_objects $net] {
-            if {[get_property $candidate direction] eq "output" && ![get_property $candidate is_hierarchical]} {
-                set driver $candidate
-            }
-        }
-        if {$driver ne ""} break
-        set outer [get_pins -quiet [get_full_name $net]]
-        if {[llength $outer] == 1 && [get_property $outer is_hierarchical]} {
-            set net [get_nets -of_objects $outer]
-            continue
-        }
-        set port [get_ports -quiet -of_objects $net]
-        if {[llength $port] == 0} {
-            foreach candidate [get_ports -quiet *] {
-                if {[get_full_name [get_nets -of_objects $candidate]] eq [get_full_name $net]} {
-                    set port $candidate
-                }
-            }
-        }
-        if {[llength $port] == 1} {
-            set chain [list [get_full_name $port] $pin_name]
-            dict set ::chains $pin_name $chain
-            return $chain
-        }
-        fail "no driver of [get_full_name $net] behind $pin_name"
-    }
-
-    # Buffers and inverters pass the clock on their input, gates on CLK
-    set cell [get_cells -of_objects $driver]
-    set cell_name [get_full_name $cell]
-    if {[string match ICG* [get_property $cell ref_name]]} {
-        set input $cell_name/CLK
-    } else {
-        set inputs [get_pins -of_objects $cell -filter "direction == input"]
-        if {[llength $inputs] != 1} {
-            fail "clock path cell $cell_name ([get_property $cell ref_name]) has [llength $inputs] inputs"
-        }
-        set input [get_full_name $inputs]
-    }
-    set chain [concat [clock_chain $input] [list [get_full_name $driver] $pin_name]]
-    dict set ::chains $pin_name $chain
-    return $chain
-}
-
-# The last pin that two clock paths share
-proc common_pin {chain_a chain_b} {
-    set common ""
-    foreach a $chain_a b $chain_b {
-        if {$a ne $b} break
-        set common $a
-    }
-    if {$common eq ""} {
-        fail "clock paths share no pin: [lindex $chain_a end] and [lindex $chain_b end]"
-    }
-    return $common
-}
-
-proc clock_pin_of {pin} {
-    set cell [get_cells -of_objects $pin]
-    return [get_full_name $cell]/CLK
 }
 
 # ----------------------------------------------------------------------------
@@ -251,9 +163,7 @@ set all_ocv {}
 set all_cost {}
 foreach partition $partitions {
     foreach direction {input output} {
-        set through [get_pins -of_objects [get_cells $partition] -filter "direction == $direction"]
-        set paths [find_timing_paths -through $through -path_delay max \
-            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set paths [boundary_paths $partition $direction 1]
         set skews {}
         set costs {}
         set ocvs {}
