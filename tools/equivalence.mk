@@ -2,11 +2,10 @@
 # equivalence.mk   Command of the equivalence check
 # ============================================================================
 
-# The reference comes from gatesyn ref, the proof from eqcheck; a routed
-# database gets its netlist from laypnr. Only exit 0 of eqcheck passes.
-# The Makefile names what to hold, remove and box in EQUIVALENCE_*; this
-# file turns them into the tool's own options.
 EQUIVALENCE_WALL_S ?= 1800
+# The Makefile's lists of what to hold, remove and box (EQUIVALENCE_*)
+# become the tool's own options in eqcheck.tcl, and laypnr writes a routed
+# database's netlist. Only exit 0 of eqcheck passes.
 EQUIVALENCE_RUN     = EQCHECK_PNR="$(PNR_RUN)" EQCHECK_WALL_S=$(EQUIVALENCE_WALL_S) \
                       EQCHECK_HOLD="$(EQUIVALENCE_HOLD)" EQCHECK_REMOVE="$(EQUIVALENCE_REMOVE)" \
                       EQCHECK_BOXES="$(EQUIVALENCE_BOXES)" EQCHECK_BOX_TIES="$(EQUIVALENCE_BOX_TIES)" \
