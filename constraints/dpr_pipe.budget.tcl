@@ -2,11 +2,7 @@
 # dpr_pipe.budget.tcl   Port budgets of the pipe partition
 # ============================================================================
 # Times in ps outside the partition, counted from the mean clock arrival at
-# its registers, as the partition's constraints count them. Read by
-# dpr_pipe.func.sdc and dpr_pipe.shift.sdc, by the top's ECO (which aims
-# the top's side of each link at the input budgets) and by
-# `make LEVEL=chixoy_dpr budget_check` (which fails where the top takes more
-# than a budget). The plan, section 5.4, gives the derivation.
+# its registers, as the partition's constraints count them.
 
 # ----------------------------------------------------------------------------
 # Port groups

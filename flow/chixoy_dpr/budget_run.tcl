@@ -2,12 +2,9 @@
 # budget_run.tcl   Session that measures the partition port budgets
 # ============================================================================
 
-# MODE selects the top's constraints: func (core_clk, 709 ps) or shift
-# (scan_clk, 10 ns). BUDGET_FILE names the budgets to compare against, the
-# committed ones by default. The session ends with BUDGETS PASS or FAIL.
-
 source $::env(FLOW_ROOT)/flow/lib/util.tcl
 
+# Stage, mode and the budgets to compare against
 set stage [expr {[info exists ::env(BUDGET_STAGE)] ? $::env(BUDGET_STAGE) : "eco"}]
 set mode  $::env(MODE)
 set budget_file [expr {[info exists ::env(BUDGET_FILE)] ? $::env(BUDGET_FILE) \
@@ -19,6 +16,7 @@ set sdc_file $flow_root/constraints/chixoy_dpr.$mode.sdc
 set clock_period [dict get {func 709.0 shift 10000.0} $mode]
 set uncertainty  21.0
 
+# Wires of the stage at the slow corner
 flow_open $stage slow
 flow_clock_tree_built
 if {$stage in {route eco final}} {

@@ -2,21 +2,6 @@
 # budgets.tcl   Partition port budgets taken by the top
 # ============================================================================
 
-# Run on a top database with its tree built and parasitics extracted, in the
-# constraints of one mode. A budget is the share of the period spent outside
-# the partition, counted as the partition's constraints count it: from the
-# mean clock arrival at the partition's own registers, which is the arrival
-# at its clock pin plus its own mean insertion delay.
-#
-#   input   taken = data arrival at the pin - partition mean arrival
-#   output  taken = period - uncertainty - (required time at the pin
-#                   - partition mean arrival)
-#
-# The port groups and the committed budgets are those of
-# constraints/dpr_pipe.budget.tcl. The table gives, for each group and
-# placement, the most that the top takes and its pin; a group over its
-# budget in any placement is a failure.
-
 # The group of a partition port in dpr_pipe.budget.tcl
 proc budget_group_of {port} {
     foreach {group direction patterns} $::budget_groups {
@@ -40,6 +25,8 @@ proc budget_partition_latency {} {
     return [string trim [read [open $latency_file]]]
 }
 
+# On a top database with its tree built and parasitics extracted, in the
+# constraints of one mode
 proc budgets_measure {mode period uncertainty report_file} {
     global partition budget_groups budget
 
@@ -50,6 +37,10 @@ proc budgets_measure {mode period uncertainty report_file} {
     foreach inst [flow_insts_of $partition] {
         set copy [$inst getName]
         lappend copies $copy
+        # A budget is the share of the period spent outside the partition,
+        # counted as the partition's constraints count it: from the mean
+        # clock arrival at its own registers, the arrival at its clock pin
+        # plus its mean insertion delay.
         set mean [expr {[get_property [get_pins $copy/clk] arrival_max_rise] + $partition_latency}]
         foreach pin [get_pins $copy/*] {
             set port [get_property $pin lib_pin_name]
@@ -60,6 +51,8 @@ proc budgets_measure {mode period uncertainty report_file} {
             # no budget (the top cuts setup through scan inputs in func).
             if {![string is double -strict $slack] || $slack > 1e20} continue
             set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+            # input: arrival - mean
+            # output: period - uncertainty - (required time - mean)
             if {[get_property $pin direction] eq "input"} {
                 set value [expr {$arrival - $mean}]
             } else {

@@ -2,16 +2,6 @@
 # bumps.tcl   Supply bumps of the top as sign-off feed points
 # ============================================================================
 
-# The bumps stand on a lattice whose sites alternate between VDD and VSS in
-# both directions. Across, the pitch divides the distance between the two
-# partition columns, and the middle of each column falls between two bump
-# columns, where sign-off puts the partition's current. Up, the pitch fits
-# the die height with the outer pads at the die edges. Each bump feeds
-# points spread over its pad: the crossings of the net's M9 and M8 straps
-# nearest to the columns and rows of bump_points under the pad. Sign-off matches each
-# point against every wire of the net, and a point on every strap under
-# each pad (7,000 a rail) kept it busy for over ten minutes a rail. The
-# table is written for the sign-off configuration's power section.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set die_x [flow_dbu_to_um [$die xMax]]
@@ -24,12 +14,16 @@ foreach inst [$block getInsts] {
     lappend middles [flow_dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 set middles [lsort -real -unique $middles]
+# Across, the pitch divides the distance between the two partition
+# columns, and the middle of each column falls between two bump columns,
+# where sign-off puts the partition's current.
 set column_distance [expr {[lindex $middles 1] - [lindex $middles 0]}]
 set pitch_x [expr {$column_distance / round($column_distance / $bump_pitch)}]
 set first_x [expr {fmod([lindex $middles 0] - $pitch_x / 2, $pitch_x)}]
 if {$first_x < $bump_size / 2} {
     set first_x [expr {$first_x + $pitch_x}]
 }
+# Up, the pitch fits the die height with the outer pads at the die edges
 set span_y  [expr {$die_y - $bump_size}]
 set pitch_y [expr {$span_y / round($span_y / $bump_pitch)}]
 set first_y [expr {$bump_size / 2}]
@@ -60,7 +54,11 @@ proc nearest {values target} {
     return $best
 }
 
-# Feed points under a pad, as offsets from its centre
+# Feed points under a pad, as offsets from its centre. Each point is the
+# crossing of the net's M9 and M8 straps nearest to one column and row of
+# bump_points. Sign-off matches each point against every wire of the net,
+# and a point on every strap under each pad (7,000 a rail) kept it busy
+# for over ten minutes a rail.
 proc point_offsets {count} {
     set offsets {}
     for {set index 0} {$index < $count} {incr index} {
@@ -78,6 +76,7 @@ for {set column 0} {$first_x + $column * $pitch_x <= $die_x - $bump_size / 2 + 1
     set bump_x [expr {$first_x + $column * $pitch_x}]
     for {set row 0} {$first_y + $row * $pitch_y <= $die_y - $bump_size / 2 + 1e-6} {incr row} {
         set bump_y [expr {$first_y + $row * $pitch_y}]
+        # Sites alternate between VDD and VSS in both directions
         set net    [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
         dict incr bumps $net
         foreach offset_x $point_columns {
@@ -90,6 +89,7 @@ for {set column 0} {$first_x + $column * $pitch_x <= $die_x - $bump_size / 2 + 1
     }
 }
 
+# Power section of the sign-off configuration
 set table [open $build_dir/bumps.toml w]
 puts $table "\[power\]"
 dict for {net points} $sources {

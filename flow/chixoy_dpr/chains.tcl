@@ -2,13 +2,8 @@
 # chains.tcl   Scan chains of the top through spine and partitions
 # ============================================================================
 
-# Chain 4p+c enters at scan_in[4p+c], passes a share of the spine's AXI
-# flops, then a share of its core flops, and then enters chain c of
-# partition p, whose scan_out[c] reaches scan_out[4p+c] through one more
-# core flop of the share. The spine's core
-# flops are ordered by their angle about the die centre and cut into equal
-# runs, so that each partition's four runs lie mostly in its own quarter of
-# the spine. A lockup latch sits wherever the chain changes clock tree.
+# Chain 4p+c runs from scan_in[4p+c] through a share of the spine's flops
+# and chain c of partition p to scan_out[4p+c]
 proc scan_stitch_top {} {
     global scan_chain_count partition_chains placements scan_exclude
     set block [ord::get_db_block]
@@ -36,6 +31,8 @@ proc scan_stitch_top {} {
             lappend core_flops [list $angle $radius $inst]
         }
     }
+    # By angle about the die centre, cut into equal runs below, so that each
+    # partition's four runs lie mostly in its own quarter of the spine
     set core_flops [lsort -real -index 0 $core_flops]
     set axi_flops  [lsort -real -index 0 $axi_flops]
 
@@ -94,6 +91,7 @@ proc scan_stitch_top {} {
             foreach member $members {
                 set inst [lindex $member 2]
                 set clock [scan_clock_source $inst]
+                # A lockup latch wherever the chain changes clock tree
                 if {$source ne "" && $clock ne $source} {
                     set net [scan_lockup_latch $net [[$previous findITerm CLK] getNet] $top_chain $latches]
                     incr latches

@@ -2,11 +2,6 @@
 # channels.tcl   Plain channels with the west ports' repeaters
 # ============================================================================
 
-# The centreline channels hold routing and repeaters only. Each west port
-# gets two repeaters placed here by hand, one at its pin and one halfway to
-# the spine, and blockages then close the rest of the channel rows. The
-# port nets are kept as built, so that no port buffer lands beyond the
-# channel.
 set block [ord::get_db_block]
 set south_top    [expr {[dict get $rows south] + $partition_height}]
 set north_bottom [dict get $rows north]
@@ -123,6 +118,8 @@ foreach bterm [$block getBTerms] {
         }
         incr repeaters
     }
+    # The port net is kept as built, so that no port buffer lands beyond
+    # the channel
     set_dont_touch [get_nets [[$bterm getNet] getName]]
 }
 puts "channels: $repeaters repeaters for the west ports"
@@ -131,8 +128,9 @@ puts "channels: $repeaters repeaters for the west ports"
 # Blockages
 # ----------------------------------------------------------------------------
 
-# Every free stretch of a channel row is blocked, around the taps and the
-# repeaters, since a fixed cell may not lie under a blockage.
+# The channels hold routing and repeaters only. Every free stretch of a
+# channel row is blocked, around the taps and the repeaters, since a fixed
+# cell may not lie under a blockage.
 set east_rows [channel_rows [dict get $columns east] $south_top $die_width $north_bottom]
 set blockages 0
 dict for {row_y spans} [channel_taken [concat $west_rows $east_rows]] {

@@ -2,10 +2,6 @@
 # clock_breakdown.tcl   Clock insertion and boundary skew of the top, flat
 # ============================================================================
 
-# Both levels' netlists are read with the partition's parasitics under each
-# placement, as for flat timing, in functional mode at one corner. Times are
-# the clock's rising-edge arrivals, late unless marked early, in ps.
-
 source [file join $::env(FLOW_ROOT) checks kit.tcl]
 set ::check_name clock_breakdown
 
@@ -13,6 +9,8 @@ set corner     [setting CHECK_CORNER SS]
 set partitions [setting FLAT_PARTITIONS]
 set out_file   [setting BREAKDOWN_FILE]
 
+# Both levels flat, with the partition's parasitics under each placement,
+# as for flat timing
 load_timing $corner func
 
 set report [open $out_file w]
@@ -32,6 +30,7 @@ proc pin_object {name} {
     }
     return [get_ports $name]
 }
+# Rising-edge arrivals in ps, late unless marked early
 proc late  {name} { get_property [pin_object $name] arrival_max_rise }
 proc early {name} { get_property [pin_object $name] arrival_min_rise }
 proc nominal {pin} { expr {([late $pin] + [early $pin]) / 2.0} }

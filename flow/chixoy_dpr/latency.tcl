@@ -2,13 +2,10 @@
 # latency.tcl   Partition insertion delay from its netlist and SPEF
 # ============================================================================
 
-# The partition's registers are clocked this long after its clock pin, as
-# the mean over its registers at the slow corner, memories left out. The
-# figure is measured on the copy that the top is built against, in the
-# partition's own functional constraints with the extracted wires.
 set flow_root $::env(FLOW_ROOT)
 source $flow_root/flow/lib/platform.tcl
 
+# The copy that the top is built against
 set copy_dir  $flow_root/build/chixoy_dpr/partition
 set partition dpr_pipe
 
@@ -28,6 +25,8 @@ read_sdc $flow_root/constraints/$partition.func.sdc
 set_propagated_clock [all_clocks]
 read_spef $copy_dir/final/${partition}_SS.spef
 
+# Mean clock arrival over the registers after the clock pin, memories left
+# out, in the partition's own functional constraints at the slow corner
 set latency [mean_clock_arrival core_clk]
 set out [open $copy_dir/views/$partition.latency w]
 puts $out [format %.1f $latency]

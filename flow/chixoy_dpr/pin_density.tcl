@@ -2,9 +2,6 @@
 # pin_density.tcl   Pins per layer along each edge of the top
 # ============================================================================
 
-# For each edge and layer: the pins, the span that they cover, pins per
-# micron of edge that holds pins, and the share of the layer's tracks that
-# they take there. Gaps wider than 2 um, such as the keep-out, do not count.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set counts {}
@@ -31,6 +28,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Per edge and layer: pins, the span that they cover, pins per micron of
+# edge that holds pins, and the share of the layer's tracks that they take
+# there
 puts [format "%-6s %-6s %6s %10s %10s %8s %8s" edge layer pins from_um to_um per_um tracks]
 foreach key [lsort [dict keys $counts]] {
     lassign $key edge layer
@@ -39,6 +39,7 @@ foreach key [lsort [dict keys $counts]] {
     set to    [ord::dbu_to_microns [lindex $positions end]]
     set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
     set count [llength $positions]
+    # Gaps wider than 2 um, such as the keep-out, do not count
     set span  $pitch
     foreach near [lrange $positions 0 end-1] far [lrange $positions 1 end] {
         set gap [ord::dbu_to_microns [expr {$far - $near}]]

@@ -2,13 +2,13 @@
 # cell_mix.mk   Cells of a level by function, stage by stage
 # ============================================================================
 
-# Each stage is counted in a session of its own into
-# build/LEVEL/reports/cell_mix_STAGE.txt, and the tables join them.
 MIX_STAGES  ?= synth place cts route eco final
 HOLD_STAGE  ?= final
 
 .PHONY: cell_mix hold_paths hold_trial hold_spread
 
+# Each stage counted in a session of its own into
+# build/LEVEL/reports/cell_mix_STAGE.txt, then joined into cell_mix.rst
 cell_mix:
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@for stage in $(MIX_STAGES); do \

@@ -2,19 +2,13 @@
 # port_buffers.tcl   A buffer next to every switching port
 # ============================================================================
 
-# The timing repairs remove some of the buffers that the placement put at
-# the ports, so that logic meets the port; sign-off wants a buffer at each
-# port that switches. Every such port gets one back here, next to its pin.
-# Ports in skip (the clocks) and constant or unused ports are left alone.
-# With an inset, each buffer goes that far (um) inside the die from the
-# edge that its pin is on, so that a dense row of port pins does not put a
-# row of buffers on the outermost rails.
-
 proc port_buffer_master {inst} {
     regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
-# The pin's centre, moved inset um inward from the nearest die edge.
+# The pin's centre, moved inset um inward from the nearest die edge, so
+# that a dense row of port pins does not put a row of buffers on the
+# outermost rails
 proc port_buffer_location {die pin_box inset} {
     set x [flow_dbu_to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set y [flow_dbu_to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
@@ -30,6 +24,10 @@ proc port_buffer_location {die pin_box inset} {
     list $x $y
 }
 
+# The timing repairs remove some of the buffers that the placement put at
+# the ports, so that logic meets the port, and sign-off wants a buffer at
+# each port that switches. Ports in skip (the clocks) and constant or
+# unused ports are left alone.
 proc eco_port_buffers {cell skip {inset 0}} {
     set block [ord::get_db_block]
     set die   [$block getDieArea]

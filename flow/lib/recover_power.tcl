@@ -2,19 +2,7 @@
 # recover_power.tcl   Smaller and slower buffers where setup slack is spare
 # ============================================================================
 
-# The timing repairs size the buffers and inverters of long nets for the
-# paths of their stage; many of them end on paths with far more setup slack
-# than the repair needed. Each buffer or inverter that a repair or the port
-# buffering added (names in prefixes), whose worst setup slack at the slow
-# corner is at least min_slack, steps down one drive in its family and
-# threshold voltage; every cell with an SLVT master and at least
-# min_slack then moves to LVT, which has the same layout. A smaller drive
-# whose output slews over max_slew is taken back. Every end that the
-# changes leave under keep ps of setup slack at the slow corner takes back
-# the changes on its worst path, until none is left under keep. Slew and
-# capacitance stay within their limits: a change whose cell or its driver
-# breaks one is taken back too. Clock cells are never touched. Times in ps.
-
+# Next smaller drive of the same family and threshold voltage
 proc recover_power_smaller {master} {
     if {![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> family vt]} {
         return ""
@@ -48,6 +36,7 @@ proc recover_power_dont_use {name} {
     return 0
 }
 
+# LVT twin of an SLVT cell, which has the same layout
 proc recover_power_lvt {master} {
     if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> stem]} { return "" }
     set other ${stem}_ASAP7_75t_L
@@ -97,11 +86,18 @@ proc recover_power_electrical_pins {} {
     return [lsort -unique $pins]
 }
 
+# The timing repairs size the buffers and inverters of long nets for the
+# paths of their stage, and many of them end on paths with far more setup
+# slack than the repair needed. Times in ps.
 proc eco_recover_power {min_slack keep max_slew prefixes} {
     set block [ord::get_db_block]
     set changed [dict create]
     array set count {drive 0 vt 0}
-    # Drive first, then threshold voltage, each on the slack as it stands.
+    # Drive first, on the buffers and inverters that a repair or the port
+    # buffering added (names in prefixes), then SLVT to LVT on any cell. A
+    # cell changes where its worst setup slack at the slow corner is at
+    # least min_slack, on the slack as it stands. Clock cells are never
+    # touched.
     foreach step {drive vt} {
         foreach inst [$block getInsts] {
             set name [$inst getName]
@@ -145,7 +141,8 @@ proc eco_recover_power {min_slack keep max_slew prefixes} {
     }
     puts "eco: $taken smaller drives over $max_slew ps of slew taken back"
 
-    # Take back the changes on each path left under keep.
+    # Each end left under keep at the slow corner takes back the changes on
+    # its worst path, until none is left under keep.
     for {set round 1} {$round <= 20} {incr round} {
         set taken 0
         set ends [find_timing_paths -path_delay max -scene slow -slack_max $keep \

@@ -2,9 +2,6 @@
 # stage_extract.tcl   Netlist and parasitics of a stage's database
 # ============================================================================
 
-# A routed stage is extracted; a placed one gets the placement's estimates.
-# The kit has one set of extraction rules, so one SPEF serves every corner,
-# as in the final stage.
 source $::env(FLOW_ROOT)/flow/lib/util.tcl
 
 set stage   $::env(EXTRACT_STAGE)
@@ -22,5 +19,7 @@ if {$stage in {route eco}} {
     estimate_parasitics -placement -spef_file $out_dir/$design_name.spef
     file rename -force $out_dir/${design_name}_slow.spef $out_dir/${design_name}_SS.spef
 }
+# The kit has one set of extraction rules, so one SPEF serves every
+# corner, as in the final stage
 file copy -force $out_dir/${design_name}_SS.spef $out_dir/${design_name}_FF.spef
 puts "extract: $stage netlist and parasitics in $out_dir"
