@@ -443,8 +443,9 @@ hand-off. The scratch runs are rows of ``runs/runs.csv``.
 
 Release 1.0 (commit 549ad5b, build r2) was read against what its
 integration would still refuse. Each finding, its answer and the run or
-test that shows it are listed below. The candidate of release 1.1 is build
-r4 of commit b5f9878 (``runs/release_1.1.rst``).
+test that shows it are listed below. Release 1.1 is commit d285274, build
+r5 (``runs/release_1.1.rst``), and build r4 of commit b5f9878 was an
+earlier candidate.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +459,8 @@ r4 of commit b5f9878 (``runs/release_1.1.rst``).
      - The README and the release record name tags ``v1.0`` and
        ``v1.0-rc1``, which the repository does not hold.
      - Releases are named by commit: release 1.0 is commit 549ad5b, its
-       candidate was 2a23582, and the candidate of release 1.1 is b5f9878 (build r4).
+       candidate was 2a23582, and release 1.1 is commit d285274 (build
+       r5).
      - README and ``runs/release_1.0.rst`` name commits only.
    * - RV-10
      - The README's status did not say at once that ``make signoff`` fails
@@ -466,14 +468,15 @@ r4 of commit b5f9878 (``runs/release_1.1.rst``).
      - The README's first status lines name the checks that fail and say
        that the top's clock tree is open against the plan's limits per
        level.
-     - README, status; ``signoff/pending`` keeps the row with r4's figures.
+     - README, status; ``signoff/pending`` keeps the row with r5's figures.
    * - RV-11
      - Release 1.0 was built at 100bd64 and its hand-off made again at
        549ad5b on the same build.
      - Release 1.1 is one ``make signoff`` of the release commit itself, in
        a fresh clone with an empty ``build/``.
-     - Build r4 of b5f9878 in a fresh clone (``runs/release_1.1.rst``); its
-       layouts equal those of scratch runs p20 and t49 byte for byte.
+     - Build r5 of d285274 in a fresh clone (``runs/release_1.1.rst``); its
+       layouts equal those of scratch runs p20 and t56 byte for byte, and
+       ``signoff run --release`` gives SIGNOFF PASS on both levels.
    * - RV-12
      - ``runs/runs.csv`` gave no global-route overflow from p08 on, though
        the route logs state it; the top's global route left 5 gcell edges
@@ -483,9 +486,10 @@ r4 of commit b5f9878 (``runs/release_1.1.rst``).
        edges with more wires than tracks (GRT-9014). With the router's
        crosstalk repair off, the top's global route ends with no edge
        short of tracks.
-     - Runs p16 to p20 and t30 to t49 and builds r3 and r4 in
-       ``runs/runs.csv``; of these only t42 left an edge with more wires
-       than tracks (one), and r4 left none.
+     - Runs p16 to p20 and t30 to t56 and build r5 in ``runs/runs.csv``;
+       of those that were routed and whose log was read (t47's was not),
+       only t42 left an edge with more wires than tracks (one), and r5 left
+       none at either level.
    * - RV-13
      - The flow's final report disagreed with the ECO stage and sign-off on
        the same layout (partition: -1.5, +4.9 and +1.2 ps), since it read
@@ -496,8 +500,61 @@ r4 of commit b5f9878 (``runs/release_1.1.rst``).
        corner's reference register and hold from the fast corner's, as
        sign-off does one corner at a time. The gaps that remain are listed
        in the run records.
-     - p20 (the partition of r4): final report +13.6 ps, ECO +13.6 ps,
-       sign-off +21.0 ps (``runs/dpr_pipe/p16_p20_recovery.rst``). Top
-       runs t34 to t49: hold at FF read 1 to 3 ps worse in sign-off than in
-       the flow, and port setup paths up to 8 ps worse
+     - p20 (the partition of r4 and r5): final report +13.6 ps, ECO
+       +13.6 ps, sign-off +21.0 ps (``runs/dpr_pipe/p16_p20_recovery.rst``).
+       Top runs t34 to t49: hold at FF read 1 to 3 ps worse in sign-off
+       than in the flow, and port setup paths up to 8 ps worse
        (``runs/chixoy_dpr/t30_t33_recovery.rst``); these gaps stay open.
+
+7. Release 1.1 review
+=====================
+
+Release 1.1 (commit d285274, build r5) was read against what its
+integration would still refuse. Each finding, its answer and the run or
+test that shows it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - ID
+     - Finding
+     - Answer
+     - Run and result
+   * - RV-14
+     - Crosstalk is neither analysed nor repaired, and the README did not
+       say so. Sign-off times no crosstalk, the router's noise repair of
+       nets into and over the partitions is turned off
+       (``tools/layout_hooks.tcl``), and four buses of about 550 bits, the
+       PHV links (569 bits each) and the burst links (539 bits each), run
+       the full length of the spine.
+     - The README's open items and the plan (section 6.1) state that
+       crosstalk delay and glitches are unchecked at both levels, and give
+       the spine buses' layer and spacing plan as what limits them: pins on
+       alternate tracks of M3, M5 and M7 at 90% fill, each layer's minimum
+       width and spacing without shields, global routing at 75% of the
+       tracks, and how the wires lie on r5. No analysis or repair was
+       added.
+     - Final DEF of build r5, read by a script outside the repository:
+       79.9% of the links' 1,159,301 um of wire runs north to south on M3,
+       M5 and M7 and 0.2% lies over the partitions. Beside their pieces of
+       10 um or more the neighbouring track is empty along 78.5% (M3),
+       57.3% (M5) and 56.4% (M7) of the length. No crosstalk delay or
+       glitch has been computed, so the item stays open.
+   * - RV-18
+     - Section 6 named build r4 of b5f9878 as the candidate of release 1.1,
+       which is commit d285274 (build r5). ``flow/lib/recover_power.tcl``
+       opened with a paragraph that summed up its steps and options.
+     - Section 6 names release 1.1 and gives r5's figures, with r4 as an
+       earlier candidate. The opening paragraph of ``recover_power.tcl``
+       became short comments at its steps, each fact kept. Fourteen other
+       files that opened the same way were mended alike, in comments only.
+       They are ``budget_run.tcl``, ``budgets.tcl``, ``bumps.tcl``,
+       ``chains.tcl``, ``channels.tcl``, ``clock_breakdown.tcl``,
+       ``latency.tcl`` and ``pin_density.tcl`` in ``flow/chixoy_dpr/``,
+       ``cell_mix.mk``, ``give_back.tcl``, ``port_buffers.tcl`` and
+       ``stage_extract.tcl`` in ``flow/lib/``, ``tools/equivalence.mk``
+       and ``constraints/dpr_pipe.budget.tcl``. No file of ``checks/``
+       opened with such a summary.
+     - No run. ``git diff`` of the change holds comment lines only, and the
+       blank lines that followed the removed paragraphs.

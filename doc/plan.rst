@@ -393,6 +393,55 @@ south pins need about 68 um. Every horizontal cut of the spine carries about
 2,200 bits north to south on M3, M5 and M7, and may run on M7 over the
 partitions.
 
+Each PHV link carries 569 bits (512 of data, 32 of validity, 6 of tenant, 16
+of tag, valid, last and ready) and each burst link 539 (512 of data, 16 of
+tag, 7 of byte count, valid, last, up and credit). The PHV links of the south
+partitions and the burst links of the north partitions run the full height
+of the spine. The links are routed at the minimum width of each layer (18 nm
+on M3, 24 nm on M5 and 32 nm on M7), and at the minimum spacing, of the same
+size, where two wires lie on neighbouring tracks. They have no wider rule and
+no shields, and global routing plans every signal layer at 75% of its tracks.
+
+Crosstalk delay and crosstalk glitches are not analysed at either level, and
+nothing repairs them. Sign-off times the extracted wires in OpenROAD's timer,
+which counts each coupling capacitance as a plain load, and its timing check
+has no setting for switching neighbours. The router's repair of nets into and
+over the hardened blocks against noise is turned off, since at the top of
+release 1.0 it took 13,221 buffers at the route stage for one slew violation
+(run r2). On that layout the router's own estimate found 91 pins whose edges
+switching neighbours could slow to over 71 ps, the worst to 281 ps. Note that
+the bits of one link switch on the same clock edge, so a wire's neighbours
+from its own link switch within its own timing window.
+
+What limits the coupling on the spine buses is their layer and spacing plan.
+The pins stand on alternate tracks of M3, M5 and M7 at 90% fill, so at the
+die edge every bus wire has a free track on each side. The final DEF of build
+r5 shows how the links lie. Of their 1,159,301 um of wire, counted over every
+net from the pins through both stations to the partition pins, 79.9% runs
+north to south on M3, M5 and M7, and 0.2% lies over the partitions (10 um of
+it on M7). Of 13 cuts across the spine, from 30 to 380 um above its south
+end, the fullest lies 90 um above it, where link wires hold 36% of the M3
+tracks, 56% of M5 and 54% of M7. Other signal nets hold at most 6.1% of a
+layer's tracks at any of the cuts. The following table gives what lies on
+the neighbouring tracks of the north-south pieces of 10 um or more, as a
+share of their length summed over both sides.
+
+=====  ==========  =====  =========  ==========  =====  =====  ===========
+Layer  Pieces, um  Empty  Same link  Other link  Other  Strap  Both sides
+                                                 net           empty
+=====  ==========  =====  =========  ==========  =====  =====  ===========
+M3     157,639     78.5%  14.8%      5.5%        1.2%   0.0%   63.9%
+M5     245,469     57.3%  28.4%      11.0%       1.4%   2.0%   36.5%
+M7     207,748     56.4%  30.6%      10.6%       1.6%   0.8%   36.0%
+=====  ==========  =====  =========  ==========  =====  =====  ===========
+
+A strap counts where it blocks the neighbouring track. Of the 8,868 link nets
+of 50 um or more on r5, the longest runs 173 um. The median one has a link
+wire on the next track along 35% of its length on each side, and one in ten
+along 63% or more. These figures say how often a neighbour is there, not what
+it costs: no crosstalk delay or glitch has been computed for these wires. They
+were read from the DEF by a script that is not part of the repository.
+
 6.2 Partition
 -------------
 

@@ -75,6 +75,7 @@ margin. The following table gives them against r2 and r5.
 
 - Top clock tree: skew 44.2 ps, insertion 516.1 ps, 254.4 to 256.4 ps at the partition pins and boundary skew 12.1 to 55.5 ps at SS on r5, against the plan's limits per level (`signoff/pending`), so `make signoff` fails on the top's own checks. The figures are worse than release 1.0's (35.2, 481.1, 223.2 ps): the tree builder of the top times the data paths and spent more skew with the port budgets counted by corner and the partition views of release 1.1 (runs t33 and t34). Three attempts on the trunk in release 1.0 missed (`runs/chixoy_dpr/clock_trunk_trials.rst`).
 - Top cells: 59,081 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow. Without the placement's repairs (run t51) or with setup repair aimed 5 ps past zero (run t52) the top had more cells (`runs/chixoy_dpr/t30_t33_recovery.rst`, `runs/chixoy_dpr/t50_t56_power.rst`).
+- Crosstalk is neither analysed nor repaired at either level. Sign-off times the extracted wires in OpenROAD's timer, which counts each coupling capacitance as a plain load, and neither `signoff help timing` nor `signoff/*.toml` offers or sets an analysis of switching neighbours. The router's noise repair of nets into and over the partitions is turned off (`tools/layout_hooks.tcl`). Crosstalk delay and glitches are therefore unchecked, above all on the spine buses: four PHV links of 569 bits and four burst links of 539 bits, whose nets run up to 173 um at minimum width, and at minimum spacing where two lie on neighbouring tracks. What limits the coupling is their layer and spacing plan (`doc/plan.rst`, section 6.1). On r5 the track beside their long wires is empty along 78.5% of the length on M3, 57.3% on M5 and 56.4% on M7.
 - Flat hold at FF in shift mode: +3.01 ps from the AXI input `s_axi_wdata[3]` to `u_axi_slave.w_data[3]`, across the 28 ps of uncertainty between the shift clocks, against release 1.1's 5 ps (r4: +3.69 ps). The top's own sign-off reads +5.3 ps at FF in both modes. No attempt has been made on this path.
 - Clock-tree slew at SS reads 59.1 ps at the top and 52.0 ps in the partition, within the 60 ps limit but over release 1.0's 54.4 and 50.6 ps: the top's clock nets route on M5 to M7 since a level-one net behind a burst station's gate read 60.7 ps from M4 up (run t46).
 - The partition's SLVT share is 6.7% against 6.5% in release 1.0; the ECO's power recovery (`flow/lib/recover_power.tcl`) runs at the top only.
