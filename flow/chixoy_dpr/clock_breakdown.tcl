@@ -2,10 +2,6 @@
 # clock_breakdown.tcl   Clock insertion and boundary skew of the top, flat
 # ============================================================================
 
-# Both levels' netlists are read with the partition's parasitics under each
-# placement, as for flat timing, in functional mode at one corner. Times are
-# the clock's rising-edge arrivals, late unless marked early, in ps.
-
 source [file join $::env(FLOW_ROOT) checks kit.tcl]
 set ::check_name clock_breakdown
 
@@ -13,6 +9,8 @@ set corner     [setting CHECK_CORNER SS]
 set partitions [setting FLAT_PARTITIONS]
 set out_file   [setting BREAKDOWN_FILE]
 
+# Both levels flat, with the partition's parasitics under each placement,
+# as for flat timing
 load_timing $corner func
 
 set report [open $out_file w]
