@@ -79,3 +79,8 @@ t54,t53 + changes taken back under 25 ps (scratch; not kept),make LEVEL=chixoy_d
 t55,t54 + smaller drives kept only up to 60 ps of output slew at SS (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t55 views,chixoy_dpr,views,22.1,0.0,6.8,48 edges over adjusted capacity; all with free tracks,0,8643.8,59080,sign-off --only slack electrical power ir: setup +18.7 ps SS and hold +5.8 ps FF; VSS 1.35% and VDD 1.46%; 4821 of 6706 smaller drives taken back; top's own power 34.22 mW (961.74 mW with four partitions of r4; over the goal)
 t56,t54 + smaller drives kept only up to 100 ps of output slew at SS (scratch; the candidate of build r5),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t56 views,chixoy_dpr,views,24.5,0.0,7.1,48 edges over adjusted capacity; all with free tracks,0,8618.9,59081,sign-off --only slack electrical power: setup +17.3 ps SS and hold +5.3 ps FF; top's own power 33.51 mW (961.03 mW with four partitions of r4); own checks: SLVT 12.5%; clock slew 59.1 ps SS; flat setup +14.59 ps SS; flat hold +6.45 ps FF func and +3.01 ps FF shift; clock tree and cell count fail (59081)
 r5,d285274 (fresh clone),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r5,both,sign-off and checks,17.3,0.0,5.3,top 48 edges over adjusted capacity and partition 132; all with free tracks,0,8618.9,59081,partition SIGNOFF PASS (28; setup +21.0 ps SS; hold +8.7 ps FF; power 231.88 mW) and top SIGNOFF PASS (29; setup +17.3 ps SS; hold +5.3 ps FF; power 961.03 mW; VDD 1.90% and VSS 1.87%); DEFs equal p20 and t56; top checks fail on clock_tree and cell_count (59081); SLVT 12.5%; flat hold +6.45 ps func and +3.01 ps shift at FF; hand-off passed; --release PASS on both levels (29 and 30 with record); release 1.1
+t75,9e40625 + ECO repairs on both modes with the shift constraints (scratch; r5's partition),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t75 views,chixoy_dpr,views,20.9,0.0,7.0,48 edges over adjusted capacity; all with free tracks,0,8612.7,59070,floorplan to route DEFs equal r5's; sign-off --only slack electrical: setup +13.8 ps SS and hold +5.4 ps FF; flat hold at FF +5.16 ps shift (s_axi_wdata[19]; r5 +3.01 ps at s_axi_wdata[3]) and +6.46 ps func; flat setup +14.59 ps SS (runs/chixoy_dpr/t75_shift_hold.rst)
+t76,t75 + 3 ps more hold uncertainty between the shift clocks in the ECO's repairs (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t76 views,chixoy_dpr,views,13.4,0.0,7.0,48 edges over adjusted capacity; all with free tracks,0,8612.4,59070,sign-off --only slack electrical: setup +11.9 ps SS (phv2_valid) and hold +5.4 ps FF in both modes; flat hold at FF +6.45 ps in shift and func (phv0_data[48]); AXI ends +15.95 ps and more; flat setup +14.59 ps SS; SLVT 12.12%; clock slew 59.1 ps SS; budgets pass; cell count fails (59070)
+t77,t76 with the shift constraints read only for the ECO's last hold repair (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t77 views,chixoy_dpr,views,16.4,0.0,6.9,48 edges over adjusted capacity; all with free tracks,0,8613.0,59069,sign-off --only slack electrical: setup +10.9 ps SS and hold +4.7 ps FF at phv0_hv[30] in both modes; flat hold at FF +6.46 ps in shift and func
+t78,t76 with reworded comments in flow/chixoy_dpr/eco.tcl (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t78 views,chixoy_dpr,views,13.4,0.0,7.0,48 edges over adjusted capacity; all with free tracks,0,8612.4,59070,ECO and final DEFs with netlist and SPEF equal t76's byte for byte (GDS differs in its date records only); not signed off separately
+t79,t76 with the comments of flow/chixoy_dpr/eco.tcl as committed (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t79 views,chixoy_dpr,views,13.4,0.0,7.0,48 edges over adjusted capacity; all with free tracks,0,8612.4,59070,ECO and final DEFs with netlist and SPEF and hand-off SDC equal t76's byte for byte; not signed off separately
