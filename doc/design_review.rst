@@ -541,6 +541,45 @@ test that shows it are listed below.
        10 um or more the neighbouring track is empty along 78.5% (M3),
        57.3% (M5) and 56.4% (M7) of the length. No crosstalk delay or
        glitch has been computed, so the item stays open.
+   * - RV-15
+     - Plan section 4.1 limits the unshared clock path to 250 ps on each
+       side of a boundary register path, but no check held that limit, and
+       ``make LEVEL=chixoy_dpr clock_breakdown`` gave only the two sides
+       summed.
+     - ``make LEVEL=chixoy_dpr unshared_clock``, among the top's checks,
+       pairs the registers of every setup path through a partition pin in
+       the flat timing of all four placements at SS and FF. Each side is
+       the late arrival at the register less that at the last clock pin
+       that the two paths share, and the check fails where one is over
+       250 ps, or where it finds no pair. Its bad input is the case
+       ``unshared_clock`` of ``make check_cases``.
+     - Build r5 fails: top side 412.4 to 426.5 ps and partition side
+       377.2 to 379.4 ps at SS, 246.9 to 252.3 ps and 236.1 to 237.2 ps
+       at FF, all 7,204 pairs parting at the west channel's entry
+       repeater. Run t65 of the new clock structure passes: at most
+       217.1 ps on the top side and 220.7 ps on the partition side at SS.
+   * - RV-16
+     - The flow reads the top's port paths up to 8 ps better than sign-off
+       for setup and 1 to 3 ps better for hold at FF, and the partition
+       7.4 ps worse, so setup repair aims 10 ps past zero.
+     - Open. The paths have not yet been compared one by one, and the
+       repair margins are unchanged.
+     - None.
+   * - RV-17
+     - Release 1.1 asked for +5 ps of flat hold at FF in every mode, and
+       the shift mode's +3.01 ps (``s_axi_wdata[3]`` to
+       ``u_axi_slave.w_data[3]``) was not attempted.
+     - The cause is that no repair of the flow reads the shift constraints.
+       In functional mode the AXI inputs are timed from ``axi_clk`` with
+       8 ps of uncertainty (+24.9 ps in r5's ECO); in shift mode they count
+       from the scan clock's reference register with the 20 ps of pin skew
+       added. An ECO that times both modes mended r5's layout, but with the
+       clock structure of section 8 it left hold short, so it was taken
+       out again. The ECO still repairs the functional constraints alone,
+       which stays open.
+     - Run t76 (``runs/chixoy_dpr/t75_shift_hold.rst``): +6.45 ps on r5's
+       layout. Run t68: -3.89 ps at FF with the new clock structure. Run
+       t66, as committed: +7.42 ps at FF in shift mode.
    * - RV-18
      - Section 6 named build r4 of b5f9878 as the candidate of release 1.1,
        which is commit d285274 (build r5). ``flow/lib/recover_power.tcl``
@@ -558,3 +597,118 @@ test that shows it are listed below.
        opened with such a summary.
      - No run. ``git diff`` of the change holds comment lines only, and the
        blank lines that followed the removed paragraphs.
+
+8. Review of the clock structure
+================================
+
+The clock structure of plan section 4.1 (trunk, taps at two depths,
+station feeds, balance at the tree and again on routed wires) was worked
+through from the requirements and that section alone, before it was
+built into a release. Each finding, its answer and the run that shows it
+are listed below. Runs t57 to t68 are recorded in
+``runs/chixoy_dpr/t57_t68_clock_structure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - ID
+     - Finding
+     - Answer
+     - Run and result
+   * - CR-1
+     - At 250 ps a side, 5% derates cost 25 ps, and 37 ps at the 1.48
+       times that run t25 measured, so with 15 ps of skew a boundary path
+       can use 52 ps against the 40 ps allowance. Holding each side to
+       250 ps does not hold the allowance (high).
+     - Open. The limits stand as the plan sets them. The flat breakdown
+       reports each boundary pair's skew and derate cost, and no check
+       holds that cost against the allowance yet.
+     - Run t64: skew and derate cost of a boundary pair at most 47.6 ps
+       at SS; flat setup +13.77 ps at SS, so no boundary path fails.
+   * - CR-2
+     - A station gate clocks as many registers as a spine gate, so its
+       branch is no shorter, and a late station cannot be mended, since
+       delaying the pins delays the stations behind them too (high).
+     - Partly answered. Each station gate has a feed of its own (run t59
+       on), the top's gates are ICGx4, and the last cell of each branch is
+       sized to its target (run t65). Stations whose gated tree spans up
+       to 91 um still end late.
+     - Run t65: the burst inner stations of u_pipe1 and u_pipe3 end 17.8
+       and 17.9 ps after their partitions' registers at the tree stage,
+       and u_pipe3's 18.4 ps after on routed wires.
+   * - CR-3
+     - Sinks shared by two partitions hang on a spine tap, so their
+       boundary paths part at the root and each side exceeds 250 ps
+       (high).
+     - Not seen. Every setup path through a partition pin is paired by
+       ``unshared_clock``, and none parts above the pin buffer. Nine paths
+       to clock gates and ten top-to-top paths through the partitions'
+       reset gating are not paired, and lockup latches are timed for hold
+       only in functional mode.
+     - Run t65: ``unshared_clock`` passes in all four placements at SS
+       (at most 220.7 ps) and FF (at most 141.9 ps).
+   * - CR-4
+     - The boundary skew is taken against the partition's mean from its
+       own constraints (206.2 ps), while the flat mean is about 8 ps later
+       and single registers lie up to 26 ps from the mean (high).
+     - Open. ``make clock_tree`` keeps the model mean. The flat breakdown
+       gives the skew of each pair.
+     - Run t64: ``clock_tree`` reads -9.5 to +15.4 ps against the model
+       mean; the flat pairs read -21.2 to +17.3 ps.
+   * - CR-5
+     - Branches within 6 ps of their target and trees with 20 ps of skew
+       give up to 32 ps between two branches, over the 30 ps limit
+       (medium).
+     - Confirmed. A delay buffer moves a branch by 25 to 28 ps, so a
+       branch ends up to half of that from its target. The size trim of
+       run t65 brought most branches within 2 ps at the tree stage.
+     - Run t64: skew 29.5 ps at SS and 37.5 ps at FF; run t65: 35.9 and
+       30.1 ps.
+   * - CR-6
+     - The smallest delay step is about 28 ps, so a branch 7 to 22 ps
+       early cannot come within 6 ps, and the pins have 5 ps of room
+       (high).
+     - Confirmed and partly answered. BUFx2 and BUFx4 measured 24.9 and
+       27.2 ps on run t63. The tree stage and the ECO now try each size of
+       the last cell of a branch (run t65).
+     - Runs t63 to t65, ``cts.log`` and ``eco.log``: branches within
+       -13.4 to +11.7 ps (t64) and -13.8 to +17.7 ps (t65) after the
+       routed balance.
+   * - CR-7
+     - The trunk's cells and wires add up to 160 to 173 ps, not 150 ps,
+       so the pins land at 255 to 268 ps (medium).
+     - Not seen on the layouts, whose late arrivals at SS are within the
+       limit.
+     - Run t64: pins 231.9 to 241.3 ps; run t65: 230.0 to 238.3 ps.
+   * - CR-8
+     - Nothing bounds the skew at FF, where cells speed up more than
+       wires (medium).
+     - Confirmed. ``make clock_tree`` holds the skew at FF too, and fails
+       there on both runs. The AXI tree is padded with BUFx4, not hold
+       buffers, and stays within 3 ps of its own registers at FF.
+     - Run t64: skew 37.5 ps at FF; run t65: 30.1 ps.
+   * - CR-9
+     - Shift mode is not specified: the two trees share no path, and a
+       scan crossing between trees may miss hold at FF (medium).
+     - Measured. The flat timing in shift mode holds every path.
+     - Runs t64 and t65: flat hold in shift mode at FF +7.45 and
+       +6.05 ps.
+   * - CR-10
+     - The 40 ps clock allowance counts the registers' setup within a
+       level but not at the boundary (medium).
+     - Open. Sections 4.1 and 5.1 are not yet brought to one count.
+     - None.
+   * - CR-11
+     - The 470 ps limit is below its own sum, 250 + 206.2 + 15 = 471.2 ps
+       (low).
+     - None. The limit stands, since limits are not eased, and a layout
+       with its pins under 250 ps meets it.
+     - Run t64: 458.7 ps at SS.
+   * - CR-12
+     - The trunk's slew margin is small: a root that drives both arms and
+       the taps reaches about 55 to 64 ps at SS (low).
+     - Confirmed, and worse on the layout. A second root now drives the
+       spine taps (run t65). The north arm is still over.
+     - Run t64: 79.7 ps at SS at a spine tap; run t65: 66.6 ps at SS and
+       61.2 ps at TT at the north arm.

@@ -158,11 +158,81 @@ constraints add it to the uncertainty of the transfers between the domains. A di
 would place the slave's phase on either of two ``clk`` edges after its reset,
 and would clock the AXI logic at 709 ps while it was timed at 1,418 ps.
 
-Both clocks enter on the west edge at the centerline. The core root buffer sits
-at the spine's centre, with branches of equal length to the four partition
-clock pins, which are at the same height on every placement. The ``axi_clk``
-tree feeds only the AXI slave and is balanced to the core tree's insertion
-delay at the spine.
+Both clocks enter on the west edge at the centerline and cross the west
+channel on repeaters. The core clock then runs on a fixed trunk, built by
+``flow/chixoy_dpr/clock.tcl`` before the tree builder runs, and the tree
+builder works only below the trunk's taps. The trunk is designed from the
+sinks that each tap serves, as given in the following table.
+
+===========================  ===============================  ==================================
+Segment                      Cells                            Serves
+===========================  ===============================  ==================================
+Entry                        Two channel repeaters, one       Everything behind it
+                             repeater halfway to the centre
+Root                         BUFx24 at the spine's centre     Both arms
+Spine root                   BUFx24 beside the root           Both spine taps
+Arm, north and south         BUFx24 on the spine axis at the  The two partition pin buffers of
+                             height of the partition pins     its half
+Pin buffer                   BUFx24 3 um from each            The partition clock pin and the
+                             partition clock pin              partition's stations
+Station feed                 A buffer beside each station     The boundary stations of one
+                             gate and one at the centre of    partition: its PHV main gate,
+                             the station registers, with      its burst inner gate and the
+                             repeaters every 100 um           registers without a gate
+Spine tap, north and south   BUFx12f at the centre of the     Every other top register and gate
+                             sinks of its half                of that half
+AXI entry                    Channel repeaters and delay      The AXI side of the slave
+                             buffers
+===========================  ===============================  ==================================
+
+The sinks are sorted by query. A boundary station is a top register in the
+fan-in of a partition's inputs or in the fan-out of its outputs, or the
+clock gate in front of such registers. A sink found for two partitions is
+served by a spine tap. All other core sinks go to the spine tap of the half
+in which they are placed.
+
+The taps stand at two depths because the two kinds of branch below them
+differ. A partition's registers are clocked about 205 ps after its clock
+pin. A spine register behind a clock gate is about 280 ps behind its tap:
+the tap's tree to the gate, the gate, and a tree of 536 or 567 registers
+over up to 90 um. The spine taps therefore hang on a root of their own
+beside the core root, two stages ahead of the pin buffers. One root that
+drove both arms and the taps' wires slewed 77 to 80 ps at SS at their
+inputs (run t64). The stations hang behind the pin buffer, so that
+a boundary register and the partition's registers share the trunk down to
+the pin buffer's output. The unshared clock path on the partition's side is
+then the pin's 3 um of wire and the partition's own tree, and on the top's
+side the station feed and the tree behind it, each under 250 ps. Each
+station gate is fed on its own, because a partition's two boundary gates lie
+up to 130 um apart (the burst stations of the north partitions stand toward
+the south edge), and one tree to both reached them 30 to 60 ps after the
+partition's registers (run t58). Every net of the trunk drives buffers only,
+so that the west and east branches of each arm see equal loads, and every
+gate of the top is an ICGx4, since the smallest gate gave its first buffer
+39 to 45 ps of slew at the slow corner. A gate more than 40 um from the root
+of its tree gets a repeater halfway.
+
+The tree builder builds each tap's tree to a skew bound of 20 ps and a slew
+aim of 40 ps at the slow corner, without looking at the data paths, so it
+spends no skew on them, and no tree waits for another. Each branch of a tap
+starts at a gate or at one buffer in front of the tap's registers without a
+gate. The branches are then balanced by delay buffers at their heads, each
+of about 27 ps at SS. A station is brought to its partition's registers, the
+arrival at the pin plus the partition's mean insertion delay, and a spine
+branch to the mean over the four partitions, each to within half a delay
+buffer. Where a spine branch is later than that by more than 6 ps, the four
+pin buffers are delayed together, as long as the pins stay under their
+limit. A station that is later than its partition cannot be mended this
+way, since it hangs behind the pin buffer. The tree stage balances on placement estimates. On routed
+wires a branch moved by up to 38 ps against them (run t62: the long station
+feeds of the east partitions came earlier, since the estimate takes the
+clock wire at the resistance of M5 and the router carried them on M6 and
+M7), so the ECO stage balances again on the extracted wires before it
+repairs timing, adding or removing delay buffers at the heads.
+
+The ``axi_clk`` tree feeds only the AXI slave. Its root takes delay buffers
+until its registers meet the spine's target, since transfers between the
+domains are timed at the core period.
 
 The trees are held to limits at each level, at the slow corner unless the
 table says otherwise. A partition is measured from its clock pin to its own
@@ -200,8 +270,8 @@ and the skew may take the other 15 ps. The partition's own insertion delay is
 the larger part of the unshared path on the partition side, so it is held at
 240 ps, the tree as closed on run p06 (206 ps mean, 232 ps at most) with a
 little margin. The insertion delay to the partition clock pins is the
-trunk: the west channel, four buffer stages from the spine's centre to the
-pins and one balance step, 250 ps. The top's registers are balanced to the
+trunk: the west channel and its repeaters, about 95 ps, and the root, the
+arm and the pin buffer, about 150 ps, 250 ps with a little margin. The top's registers are balanced to the
 partition's registers, so their insertion delay is at most the 250 ps to the
 pin, the partition's 206 ps mean and the 15 ps of boundary skew, 470 ps.
 

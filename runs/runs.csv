@@ -84,3 +84,15 @@ t76,t75 + 3 ps more hold uncertainty between the shift clocks in the ECO's repai
 t77,t76 with the shift constraints read only for the ECO's last hold repair (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t77 views,chixoy_dpr,views,16.4,0.0,6.9,48 edges over adjusted capacity; all with free tracks,0,8613.0,59069,sign-off --only slack electrical: setup +10.9 ps SS and hold +4.7 ps FF at phv0_hv[30] in both modes; flat hold at FF +6.46 ps in shift and func
 t78,t76 with reworded comments in flow/chixoy_dpr/eco.tcl (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t78 views,chixoy_dpr,views,13.4,0.0,7.0,48 edges over adjusted capacity; all with free tracks,0,8612.4,59070,ECO and final DEFs with netlist and SPEF equal t76's byte for byte (GDS differs in its date records only); not signed off separately
 t79,t76 with the comments of flow/chixoy_dpr/eco.tcl as committed (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t79 views,chixoy_dpr,views,13.4,0.0,7.0,48 edges over adjusted capacity; all with free tracks,0,8612.4,59070,ECO and final DEFs with netlist and SPEF and hand-off SDC equal t76's byte for byte; not signed off separately
+t57,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t57 cts,chixoy_dpr,cts,n/r,n/r,n/r,not routed,n/r,n/r,n/r,trunk with taps of equal depth and one station tree per partition behind its pin buffer; spine gated branches 451 to 519 ps at the tree stage against a 444 ps target; the balance delayed the pins to 862 ps
+t58,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t58 cts,chixoy_dpr,cts,n/r,n/r,n/r,not routed,n/r,n/r,n/r,spine taps on the root and one station tree per partition on its arm; stations 460 to 544 ps against 462 ps at the tree stage
+t59,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t59 route,chixoy_dpr,route,14.6 (flat),n/r,-1.9 (flat),not read (folder removed),n/r,n/r,n/r,a feed for each station gate with repeaters every 60 um; flat breakdown at route: top 446.9 to 488.0 ps (skew 41.1 ps); pins up to 261.3 ps; boundary pairs -24.3 to +35.2 ps
+t60,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t60 route,chixoy_dpr,route,1.7 (flat),n/r,6.0 (flat),not read (folder removed),n/r,n/r,n/r,BUFx24 arms and feeds every 100 um; stations balanced to their own partition; flat breakdown at route: top 443.3 to 480.0 ps (skew 36.8 ps); pins 242.3 to 260.7 ps; boundary pairs -15.7 to +18.6 ps; unshared path of both sides at most 490.4 ps
+t61,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t61 cts,chixoy_dpr,cts,n/r,n/r,n/r,not routed,n/r,n/r,n/r,stations behind the pin buffers and the spine taps beside the root; north spine branch 507 ps against 451 ps at the tree stage
+t62,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t62 route,chixoy_dpr,route,10.9 (flat),n/r,9.6 (flat),51 edges over adjusted capacity; all with free tracks,n/r,n/r,n/r,spine taps at the centres of their sinks and ICGx4 gates; flat breakdown at route: pins 231.2 to 242.4 ps; top 418.7 to 468.7 ps (skew 50.1 ps); the east partitions' station registers 24 to 38 ps earlier than estimated
+t63,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t63 eco,chixoy_dpr,eco (failed),n/r,n/r,n/r,n/r,n/r,n/r,n/r,first ECO balance on the extracted wires; the stage stopped on script errors that were mended on its route database in a session of its own; BUFx2 and BUFx4 delay buffers measured 24.9 and 27.2 ps
+t64,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t64 views,chixoy_dpr,views,21.1,0.0,4.1,26 edges over adjusted capacity; all with free tracks,0,8598.9,58364,own checks: clock_tree fails (SS skew 29.5 ps; insertion 458.7 ps; pins 231.9 to 241.3 ps; boundary -9.5 to +15.4 ps; FF skew 37.5 ps); clock slew 79.7 ps SS and 74.0 ps TT at the root's loads; unshared_clock passes; flat setup +13.77 ps SS; flat hold +7.45 ps FF (func and shift); not signed off
+t65,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t65 views,chixoy_dpr,views,19.8,0.0,4.4,30 edges over adjusted capacity; all with free tracks,0,8738.2,60273,t64 + a second root for the spine taps + repeaters on gates' wires over 40 um + the last cell of each branch sized to its target; own checks: SS skew 35.9 ps; boundary -17.0 to +22.2 ps; FF skew 30.1 ps; slew 66.6 ps SS and 61.2 ps TT at the north arm; unshared at most 220.7 ps; flat setup +14.59 ps; flat hold +6.05 ps FF; not signed off
+t66,working tree of the commit that records it (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t66 views,chixoy_dpr,views,19.0,0.0,7.1,42 edges over adjusted capacity; all with free tracks,0,8747.5,60360,t65 without the sizing (the flow as committed); own checks: clock_tree fails (SS skew 33.1 ps; insertion 457.4 ps; pins 229.8 to 237.8 ps; boundary -10.9 to +18.2 ps; axi 437.4 ps; FF skew 35.3 ps); clock slew 64.7 ps SS and 60.5 ps TT at the north arm; unshared_clock passes (at most 226.2 ps SS); flat setup +14.59 ps SS; flat hold +7.42 ps FF (func and shift); cell count fails; not signed off
+t67,t66 + twice the width and spacing on the roots' and arms' nets (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t67 views,chixoy_dpr,views,n/r (folder removed),n/r,n/r,not read (folder removed),n/r,n/r,61934,north arm slew unchanged at 64.7 ps SS (60.2 ps TT); SS skew 33.7 ps; boundary -9.4 to +21.6 ps; flat setup +5.08 ps SS; flat hold +6.58 ps FF; figures from its own checks only
+t68,t66 + the shift-mode hold repair of the ECO (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t68 views,chixoy_dpr,views,18.4,0.0,-4.0,42 edges over adjusted capacity; all with free tracks,0,8762.8,60596,ECO hold -4.0 ps with both modes; flat hold -3.89 ps at FF in func and shift; SS skew 31.9 ps; slew 64.2 ps SS and 60.0 ps TT; the shift-mode repair was taken out again

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl   Clock roots, partition branches and trees of the top
+# clock.tcl   Clock trunk, taps and register trees of the top
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -7,25 +7,7 @@ set die   [$block getDieArea]
 set spine_axis [flow_dbu_to_um [expr {([$die xMin] + [$die xMax]) / 2}]]
 set centreline [flow_dbu_to_um [expr {([$die yMin] + [$die yMax]) / 2}]]
 
-# A buffer of the given cell near a point. The tool may add a number to the
-# names given, so the output net is taken from the new buffer.
-proc clock_buffer {net cell name location {loads {}}} {
-    set options [list -buffer_cell $cell -buffer_name $name -net_name ${name}_net -location $location]
-    if {[llength $loads]} {
-        lappend options -load_pins $loads
-    } else {
-        lappend options -net $net
-    }
-    set buffer [get_full_name [insert_buffer {*}$options]]
-    set inst [[ord::get_db_block] findInst $buffer]
-    lappend ::clock_structure $buffer
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            [$iterm getNet] setSigType CLOCK
-            return [[$iterm getNet] getName]
-        }
-    }
-}
+source $flow_root/flow/chixoy_dpr/clock_branches.tcl
 
 # The buffers are legalized where they were put and then fixed, and repairs
 # keep them as built.
@@ -37,46 +19,9 @@ proc clock_fix_structure {} {
     set_dont_touch [get_cells $::clock_structure]
 }
 
-# Mean register latency of a clock at the slow corner
-proc clock_mean_latency {clock} {
-    mean_clock_arrival $clock slow
-}
-
-# Latest arrival of the clock's rising edge at a pin at the slow corner
-proc clock_pin_latency {pin} {
-    sta::with_output_to_variable report [list report_arrival -scene slow -digits 1 $pin]
-    regexp {\(core_clk \^\) r [0-9.]+:([0-9.]+)} $report -> late
-    return $late
-}
-
-# Input pins on a net, as names for insert_buffer
-proc clock_loads {net_name {except {}}} {
-    set loads {}
-    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        if {$pin ni $except} {
-            lappend loads $pin
-        }
-    }
-    return $loads
-}
-
-# The net behind the channel repeaters that the floorplan put on a clock port
-proc clock_after_channel {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    while 1 {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match "channel_*" [[$iterm getInst] getName]]} {
-                set next [[[$iterm getInst] findITerm Y] getNet]
-            }
-        }
-        if {$next eq ""} {
-            return [$net getName]
-        }
-        set net $next
-    }
+proc clock_pin_y {pin} {
+    lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] found x y
+    flow_dbu_to_um $y
 }
 
 # ----------------------------------------------------------------------------
@@ -92,89 +37,249 @@ foreach name [list $core_entry_net $axi_entry_net] {
 }
 
 # The core clock's last channel repeater drives about 120 um to the spine
-# centre, where the root and the partition branch buffer (both BUFx24) load
-# it. In run t28, with no partition delay buffer in between, the two roots'
-# inputs read 63.3 ps at SS against the 60 ps limit (r1, with a BUFx4 there,
-# 57.5 ps). A repeater halfway along that wire holds the slew whatever the
-# balancing below puts at the centre; both sides share it.
+# centre. In run t28, with no repeater on that wire, the roots' inputs read
+# 63.3 ps at SS against the 60 ps limit; a repeater halfway holds the slew.
 set channel_end [[[[$block findNet $core_entry_net] getFirstOutput] getInst] getLocation]
 set core_entry_net [clock_buffer $core_entry_net $clock_partition_buffer clock_core_entry_repeater \
     [list [expr {([flow_dbu_to_um [lindex $channel_end 0]] + $spine_axis) / 2}] $centreline]]
 
 # ----------------------------------------------------------------------------
-# Core root and partition branches
+# Sinks by partition
 # ----------------------------------------------------------------------------
 
-# Both the spine's root and the partitions' branch buffer sit at the spine
-# centre, side by side on the clock's entry net, so that the tree builder
-# sees the spine's registers alone. The branches form an H: the branch
-# buffer, one buffer on the spine axis at the height of each pair of
-# partition clock pins, and one beside each pin. Mirrored placements put
-# the pins at mirrored points, so the four branches are equal.
 set partition_pins {}
 foreach inst [flow_insts_of $partition] {
     lappend partition_pins [$inst getName]/clk
 }
-set branch_net [clock_buffer $core_entry_net $clock_root_buffer clock_partitions \
-    [list $spine_axis [expr {$centreline - 1.08}]] $partition_pins]
-set branch_buffer [[[[$block findNet $branch_net] getFirstOutput] getInst] getName]
-set core_root_net [clock_buffer $core_entry_net $clock_root_buffer clock_core_root \
-    [list $spine_axis $centreline] [clock_loads $core_entry_net [list $branch_buffer/A]]]
 
+# Registers of the spine in the fan-in of a partition's inputs or the
+# fan-out of its outputs, scan pins left out
+proc clock_boundary_registers {inst} {
+    set name  [$inst getName]
+    set block [ord::get_db_block]
+    set pins  {}
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        set port [get_property $pin lib_pin_name]
+        if {$port ne "clk" && ![string match scan_* $port]} { lappend pins $pin }
+    }
+    set inputs  [get_pins $pins -filter "direction == input"]
+    set outputs [get_pins $pins -filter "direction == output"]
+    set ends [concat [get_fanin -to $inputs -flat -startpoints_only] \
+                     [get_fanout -from $outputs -flat -endpoints_only]]
+    set found {}
+    foreach pin $ends {
+        if {[get_property $pin is_port]} continue
+        set register [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$register eq "NULL" || $register eq $inst} continue
+        if {[regexp {^(SDF|DFF)} [[$register getMaster] getName]]} { lappend found $register }
+    }
+    return [lsort -unique $found]
+}
+
+# A boundary register on the entry net moves itself; one behind a clock
+# gate on the entry net moves with its gate. A sink found for two
+# partitions stays on the spine's taps.
+set station_owner [dict create]
+foreach pin $partition_pins {
+    set inst [$block findInst [lindex [split $pin /] 0]]
+    foreach register [clock_boundary_registers $inst] {
+        set clock_net [[$register findITerm CLK] getNet]
+        if {$clock_net eq "NULL"} continue
+        if {[$clock_net getName] eq $core_entry_net} {
+            set sink [$register getName]/CLK
+        } else {
+            set driver [$clock_net getFirstOutput]
+            if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+            set gate [$driver getInst]
+            if {[[[$gate findITerm CLK] getNet] getName] ne $core_entry_net} continue
+            set sink [$gate getName]/CLK
+        }
+        if {[dict exists $station_owner $sink] && [dict get $station_owner $sink] ne $pin} {
+            dict set station_owner $sink shared
+        } else {
+            dict set station_owner $sink $pin
+        }
+    }
+}
+
+set stations [dict create]
+foreach pin $partition_pins { dict set stations $pin {} }
+set spine_sinks [dict create north {} south {}]
+foreach sink [clock_loads $core_entry_net $partition_pins] {
+    if {[dict exists $station_owner $sink] && [dict get $station_owner $sink] ne "shared"} {
+        dict lappend stations [dict get $station_owner $sink] $sink
+    } else {
+        dict lappend spine_sinks [expr {[clock_pin_y $sink] > $centreline ? "north" : "south"}] $sink
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and taps
+# ----------------------------------------------------------------------------
+
+# An H from the spine centre: one buffer on the axis at the height of each
+# pair of partition clock pins, and one beside each pin. Mirrored placements
+# put the pins at mirrored points, so the four branches are equal. Each
+# net of the H drives buffers only, so the two sides of each stay equal.
+#
+# A partition's registers are clocked about 205 ps after its pin, while a
+# spine register behind a clock gate is about 280 ps behind the tap of its
+# branch. The spine's own sinks therefore take their clock at the root,
+# two stages ahead of the pins. The stations that exchange data with a
+# partition take theirs behind the partition's pin buffer, so that the
+# unshared clock path on the partition's side is the pin's wire and the
+# partition's own tree.
+set core_root_net [clock_buffer $core_entry_net $clock_root_buffer clock_core_root \
+    [list $spine_axis $centreline] [clock_loads $core_entry_net]]
+
+proc clock_centroid {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + [flow_dbu_to_um $pin_x] / [llength $pins]}]
+        set y [expr {$y + [flow_dbu_to_um $pin_y] / [llength $pins]}]
+    }
+    list $x $y
+}
+
+# One row off the pin of a gate, toward the core's centre
+proc clock_beside {pin} {
+    lassign [[[ord::get_db_block] findITerm $pin] getAvgXY] found x y
+    list [flow_dbu_to_um $x] [expr {[flow_dbu_to_um $y] + ($y > [flow_um $::centreline] ? -1.08 : 1.08)}]
+}
+
+# A head buffer at a point, fed from a net's driver over repeaters at most
+# the repeater distance apart, on a straight line
+proc clock_feed {net name location loads} {
+    set head_net [clock_buffer $net $::clock_partition_buffer $name $location $loads]
+    set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
+    lassign [$driver getAvgXY] found x0 y0
+    set x0 [flow_dbu_to_um $x0]
+    set y0 [flow_dbu_to_um $y0]
+    lassign $location x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count  [expr {int(ceil($length / $::clock_repeater_distance)) - 1}]
+    set next [clock_driver $head_net]/A
+    for {set index $count} {$index > 0} {incr index -1} {
+        set share [expr {double($index) / ($count + 1)}]
+        set repeater_net [clock_buffer $net $::clock_partition_buffer ${name}_repeater_$index \
+            [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] [list $next]]
+        set next [clock_driver $repeater_net]/A
+    }
+    return $head_net
+}
+
+set tap_nets       {}
+set pin_buffers    {}
 foreach half {north south} {
     set pins {}
     foreach pin $partition_pins {
-        lassign [[$block findITerm $pin] getAvgXY] found pin_x pin_y
-        if {($pin_y > [flow_um $centreline]) == ($half eq "north")} {
+        if {([clock_pin_y $pin] > $centreline) == ($half eq "north")} {
             lappend pins $pin
-            set row_y [flow_dbu_to_um $pin_y]
+            set row_y [clock_pin_y $pin]
         }
     }
-    set half_net [clock_buffer $branch_net $clock_partition_buffer clock_partitions_$half \
-        [list $spine_axis $row_y] $pins]
+    set arm_sinks {}
+    foreach pin $pins {
+        lappend arm_sinks $pin {*}[dict get $stations $pin]
+    }
+    set arm_net [clock_buffer $core_root_net $clock_root_buffer clock_trunk_$half \
+        [list $spine_axis $row_y] $arm_sinks]
 
-    # A repeater halfway along the spine axis: on the full 100 um the
-    # north half buffer's input reached 65.3 ps of slew at SS (run t16).
-    set half_buffer [[[[$block findNet $half_net] getFirstOutput] getInst] getName]
-    clock_buffer $branch_net $clock_partition_buffer clock_partitions_${half}_repeater \
-        [list $spine_axis [expr {($centreline + $row_y) / 2}]] [list $half_buffer/A]
     foreach pin $pins {
         lassign [[$block findITerm $pin] getAvgXY] found pin_x pin_y
         set pin_x [flow_dbu_to_um $pin_x]
         set side  [expr {$pin_x < $spine_axis ? 1 : -1}]
-        clock_buffer $half_net $clock_partition_buffer clock_[lindex [split $pin /] 0] \
-            [list [expr {$pin_x + $side * $partition_branch_gap}] $row_y] [list $pin]
+        set name  [lindex [split $pin /] 0]
+        set pin_net [clock_buffer $arm_net $clock_root_buffer clock_$name \
+            [list [expr {$pin_x + $side * $partition_branch_gap}] $row_y] [list $pin {*}[dict get $stations $pin]]]
+        lappend pin_buffers [clock_driver $pin_net]
+
+        # Each station gate gets a buffer of its own beside it, and the
+        # station registers one at their centre, each fed straight from the
+        # pin buffer. The gates lie up to 130 um from the pin (the burst
+        # stations of the north partitions sit toward the south edge), so a
+        # tree from one station buffer reached them 30 to 60 ps after the
+        # partition's registers (run t58).
+        set registers {}
+        foreach sink [dict get $stations $pin] {
+            if {[clock_is_gate $sink]} {
+                clock_feed $pin_net clock_stations_[lindex [split $sink /] 0] [clock_beside $sink] [list $sink]
+            } else {
+                lappend registers $sink
+            }
+        }
+        if {[llength $registers]} {
+            set direct_net [clock_feed $pin_net clock_direct_stations_$name [clock_centroid $registers] $registers]
+            lappend tap_nets $direct_net
+        }
+    }
+
+    set sinks [dict get $spine_sinks $half]
+    if {[llength $sinks]} {
+        lappend tap_nets [clock_buffer $core_root_net $clock_partition_buffer clock_spine_$half \
+            [clock_centroid $sinks] $sinks]
     }
 }
+
+# The spine taps' wires to the centres of their sinks and the two arms
+# loaded one root to 77 to 80 ps of slew at SS at the arms and taps (run
+# t64). The taps get a root of their own beside it, on the same entry net,
+# so that both stand at the same depth.
+set spine_taps {}
+foreach net $tap_nets {
+    if {[string match clock_spine_* [clock_driver $net]]} {
+        set iterm [$block findITerm [clock_driver $net]/A]
+        $iterm disconnect
+        $iterm connect [$block findNet $core_entry_net]
+        lappend spine_taps [clock_driver $net]/A
+    }
+}
+clock_buffer $core_entry_net $clock_root_buffer clock_spine_root \
+    [list $spine_axis [expr {$centreline + 1.08}]] $spine_taps
+
+
+# The tree builder balances each net that it is given on its own, and a
+# tap's tree ends at the clock gates as early as at the registers that it
+# reaches directly. A tap's own registers therefore go behind one buffer,
+# so that every branch of a tap starts at a gate or that buffer.
+foreach net [lsearch -all -inline -not $tap_nets *clock_direct_stations_*] {
+    set registers {}
+    foreach pin [clock_loads $net] {
+        if {![clock_is_gate $pin]} {
+            lappend registers $pin
+        }
+    }
+    if {[llength $registers]} {
+        set driver [$block findInst [clock_driver $net]]
+    lassign [$driver getLocation] x y
+        set direct_net [clock_buffer $net $clock_partition_buffer [string map {clock_ clock_direct_} [clock_driver $net]] \
+            [list [flow_dbu_to_um $x] [expr {[flow_dbu_to_um $y] + 1.08}]] $registers]
+        lappend tap_nets $direct_net
+    }
+}
+
+# A gate of the smallest drive gave the first buffer behind it 39 to 45 ps
+# of slew at SS (build r5), and each gate drives a tree of 536 or 567
+# registers.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [flow_insts_of ICG*] {
+    $inst swapMaster $gate_master
+}
+
+clock_fix_structure
 
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
 
-# The tree builder balances each net that it is given on its own, and the
-# root's tree ends at the clock gates as early as at the registers that it
-# reaches directly, some 150 ps before the registers behind the gates. The
-# root's own registers therefore go behind one buffer, so that every branch
-# of the root starts at a gate or that buffer, and the branches are brought
-# to the latest after the build.
-set gate_pins {}
-foreach inst [flow_insts_of ICG*] {
-    set pin [$inst findITerm CLK]
-    if {[[$pin getNet] getName] eq $core_root_net} {
-        lappend gate_pins [$inst getName]/CLK
-    }
-}
-set direct_net [clock_buffer $core_root_net $clock_partition_buffer clock_core_direct \
-    [list $spine_axis [expr {$centreline + 1.08}]] [clock_loads $core_root_net $gate_pins]]
-set direct_buffer [[[[$block findNet $direct_net] getFirstOutput] getInst] getName]
-lappend gate_pins $direct_buffer/A
-
-clock_fix_structure
-
-# The tree builder works below the fixed roots only, so it neither buffers
-# the branches again nor balances the partitions against the spine's flops.
-# The nets behind clock gates get a tree only when they are listed.
-set tree_nets [list $core_root_net $axi_entry_net $direct_net]
+# The tree builder works below the fixed taps only, so it neither buffers
+# the trunk again nor balances the partitions against the spine's flops.
+# The nets behind clock gates get a tree only when they are listed. It
+# builds to the skew bound and spends none of it on the data paths, and no
+# tree waits for another; the taps are balanced below.
+set tree_nets [concat $tap_nets [list $axi_entry_net]]
 foreach inst [flow_insts_of ICG*] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
@@ -184,134 +289,81 @@ clock_tree_synthesis \
     -clk_nets      $tree_nets \
     -root_buf      $clock_root_buffer \
     -buf_list      $clock_buffers \
-    -sink_clustering_enable \
-    -balance_levels \
-    -repair_clock_nets
+    -max_slew      $clock_tree_slew \
+    -max_skew      $clock_tree_skew \
+    -no_timing \
+    -no_tree_balance
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A gate left where its enable logic is can stand far from the root of the
+# tree behind it: on run t64 the burst inner gate of u_bo0_inner drove 58 um
+# to its tree and the root's input slewed 63.8 ps at SS. Such a wire gets
+# a repeater halfway.
+foreach inst [flow_insts_of ICG*] {
+    set net [[$inst findITerm GCLK] getNet]
+    set loads [clock_loads [$net getName]]
+    if {[llength $loads] != 1} continue
+    lassign [[$inst findITerm GCLK] getAvgXY] found x0 y0
+    lassign [[$block findITerm [lindex $loads 0]] getAvgXY] found x1 y1
+    if {[flow_dbu_to_um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] > $clock_gate_reach} {
+        clock_buffer [$net getName] $clock_partition_buffer clock_gate_repeater \
+            [list [flow_dbu_to_um [expr {($x0 + $x1) / 2}]] [flow_dbu_to_um [expr {($y0 + $y1) / 2}]]] $loads
+    }
+}
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
-# Root branches balanced to the latest
+# Branches balanced to the partitions' registers
 # ----------------------------------------------------------------------------
 
-# A register at the end of a branch, the nearest found by following the
-# branch's buffers and inverters level by level
-proc clock_branch_register {head_pin} {
-    set block [ord::get_db_block]
-    set inst  [$block findInst [lindex [split $head_pin /] 0]]
-    set nets  {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { lappend nets [$iterm getNet] }
-    }
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set master [[$iterm getInst] getMaster]
-                if {[string match SDFH* [$master getName]]} {
-                    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-                }
-                if {![regexp {^(BUF|INV|HB)} [$master getName]]} continue
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal]} { lappend next [$output getNet] }
-                }
-            }
-        }
-        set nets $next
-    }
-    error "clock: no register behind $head_pin"
+# Each head earlier than its target by more than half a delay buffer gets
+# one each step. Where a spine branch is later, every pin buffer
+# gets one instead, as long as the pins stay under their limit; a station
+# moves with its partition's pin. The targets are aimed early by the
+# routing allowance.
+set partition_latency [string trim [read [open $partition_views/dpr_pipe.latency]]]
+set branch_sinks [dict create]
+set head_owner   [dict create]
+foreach pin [clock_branch_heads] {
+    dict set branch_sinks $pin [clock_branch_sinks $pin]
+    dict set head_owner $pin [clock_head_owner $pin]
 }
+set pin_buffers [lmap pin $partition_pins { clock_driver [[[$block findITerm $pin] getNet] getName] }]
 
-# Branches earlier than the latest by more than the tolerance get one delay
-# buffer at their head each step. The aim is the latest branch as built,
-# since the delay buffers load the root's leaves and move every branch a
-# little later.
-set branch_leaves [dict create]
-foreach pin $gate_pins {
-    dict set branch_leaves $pin [clock_branch_register $pin]
-}
-set arrivals [dict map {pin leaf} $branch_leaves { clock_pin_latency $leaf }]
-set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
 for {set step 0} {$step < $clock_balance_steps} {incr step} {
-    set arrivals [dict map {pin leaf} $branch_leaves { clock_pin_latency $leaf }]
-    set early [dict filter $arrivals script {pin arrival} {
-        expr {$latest - $arrival > $clock_balance_tolerance}
+    set gaps [dict map {pin sinks} $branch_sinks {
+        expr {[clock_head_target $pin $clock_route_allowance] - [clock_branch_mean $sinks]}
     }]
-    if {![dict size $early]} break
-    foreach pin [dict keys $early] {
-        set head [get_cells [lindex [split $pin /] 0]]
-        set net  [[[$block findITerm $pin] getNet] getName]
-        unset_dont_touch $head
-        clock_buffer $net $clock_delay_buffer clock_branch_delay_[llength $::clock_structure] \
-            [lmap value [lrange [[$block findITerm $pin] getAvgXY] 1 2] { flow_dbu_to_um $value }] [list $pin]
-        set_dont_touch $head
+    if {$step == 0} {
+        dict for {pin gap} $gaps {
+            puts [format "clock: branch %s %+.1f ps from its target as built" $pin [expr {-$gap}]]
+        }
     }
-    estimate_parasitics -placement
-}
-puts [format "clock: %d root branches from %.1f to %.1f ps after %d steps" \
-    [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] \
-    [tcl::mathfunc::max {*}[dict values $arrivals]] $step]
-
-# ----------------------------------------------------------------------------
-# Partitions balanced to the spine
-# ----------------------------------------------------------------------------
-
-# A partition's registers are clocked its own mean insertion delay after its
-# clock pin. Delay buffers go in front of the partition branches, or in
-# front of the spine's register tree, until the two means meet. Without the
-# partition's figure the branches stay as built.
-set latency_file $partition_views/dpr_pipe.latency
-if {[file exists $latency_file]} {
-    set partition_latency [string trim [read [open $latency_file]]]
-    set spine_net $core_root_net
-    set side ""
-    for {set step 0} {$step < $clock_balance_steps} {incr step} {
-        set pin_mean 0.0
-        foreach pin $partition_pins {
-            set pin_mean [expr {$pin_mean + [clock_pin_latency $pin] / [llength $partition_pins]}]
-        }
-        set gap [expr {[clock_mean_latency core_clk] - $pin_mean - $partition_latency}]
-        if {$side eq ""} {
-            set side [expr {$gap > 0 ? "partitions" : "spine"}]
-        }
-
-        # One side only is delayed, and a step of about one buffer may pass
-        # the other mean by less than the step.
-        if {abs($gap) < $clock_balance_tolerance || ($side eq "partitions") != ($gap > 0)} break
-        if {$side eq "partitions"} {
-            unset_dont_touch [get_cells $branch_buffer]
-            clock_buffer $core_entry_net $clock_delay_buffer clock_partition_delay_$step \
-                [list [expr {$spine_axis + 2.0 * ($step + 1)}] $centreline] [list $branch_buffer/A]
-            set_dont_touch [get_cells $branch_buffer]
-        } else {
-            set spine_net [clock_buffer $spine_net $clock_delay_buffer clock_spine_delay_$step \
-                [list [expr {$spine_axis - 2.0 * ($step + 1)}] $centreline] \
-                [clock_loads $spine_net [list $branch_buffer/A]]]
-        }
+    set spine_gaps [dict filter $gaps script {pin gap} { expr {[dict get $head_owner $pin] eq ""} }]
+    set pin_latest [tcl::mathfunc::max {*}[lmap pin $partition_pins { clock_pin_latency $pin }]]
+    if {[tcl::mathfunc::min {*}[dict values $spine_gaps]] < -$clock_balance_tolerance &&
+        $pin_latest + $clock_delay_step < $clock_pin_latency_max} {
+        foreach buffer $pin_buffers { clock_delay_head $buffer/A }
         estimate_parasitics -placement
+        continue
     }
-    puts [format "clock: partition insertion %s ps, spine less partitions %.1f ps" $partition_latency $gap]
-}
-
-# ----------------------------------------------------------------------------
-# AXI tree balanced to the core tree
-# ----------------------------------------------------------------------------
-
-# Transfers between the two domains are timed at the core period, so the AXI
-# registers are brought to the spine's mean core latency by delay buffers at
-# the AXI root.
-
-set axi_net $axi_entry_net
-for {set step 0} {$step < $clock_balance_steps} {incr step} {
-    set gap [expr {[clock_mean_latency core_clk] - [clock_mean_latency axi_clk]}]
-    if {$gap < $clock_balance_tolerance} break
-    set axi_net [clock_buffer $axi_net $clock_delay_buffer clock_axi_delay_$step \
-        [list [expr {$spine_axis - 2.0 * ($step + 1)}] [expr {$centreline - 1.08}]] [clock_loads $axi_net]]
+    set early [dict filter $gaps script {pin gap} { expr {$gap > $clock_delay_step / 2} }]
+    if {![dict size $early]} break
+    foreach pin [dict keys $early] { clock_delay_head $pin }
     estimate_parasitics -placement
 }
+set gaps [dict map {pin sinks} $branch_sinks {
+    expr {[clock_head_target $pin $clock_route_allowance] - [clock_branch_mean $sinks]}
+}]
+dict for {pin gap} $gaps {
+    puts [format "clock: branch %s %+.1f ps from its target" $pin [expr {-$gap}]]
+}
+puts [format "clock: %d branches within %+.1f to %+.1f ps of their targets after %d steps" \
+    [dict size $gaps] [expr {-[tcl::mathfunc::max {*}[dict values $gaps]]}] \
+    [expr {-[tcl::mathfunc::min {*}[dict values $gaps]]}] $step]
 clock_fix_structure
 
 # The design repairs after the tree would buffer the fixed branches and the
@@ -326,8 +378,6 @@ foreach net [$block getNets] {
 set_dont_touch [get_nets $clock_nets]
 puts "clock: [llength $clock_nets] clock nets kept as built"
 
-puts [format "clock: core mean %.1f ps, axi mean %.1f ps" \
-    [clock_mean_latency core_clk] [clock_mean_latency axi_clk]]
 foreach pin $partition_pins {
     puts [format "clock: %s %s ps" $pin [clock_pin_latency $pin]]
 }

@@ -3,6 +3,13 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Clock branches on the extracted wires
+# ----------------------------------------------------------------------------
+
+source $flow_root/flow/chixoy_dpr/clock_branches.tcl
+clock_balance_routed $clock_balance_tolerance $clock_pin_limit
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -13,46 +20,6 @@
 # held BUFx4, 364 endpoints late). Clock ports enter the clock structure.
 source $flow_root/flow/lib/port_buffers.tcl
 eco_port_buffers BUFx4_ASAP7_75t_R {clk axi_clk}
-
-# ----------------------------------------------------------------------------
-# Shift mode
-# ----------------------------------------------------------------------------
-
-# The earlier stages repair hold in the functional mode alone, which times
-# the AXI inputs from axi_clk. The shift constraints time them from the
-# scan_clk register nearest the mean arrival into scan_axi_clk, across the
-# 20 ps of pin skew between the two clocks: on build r5, s_axi_wdata[3]
-# read +24.9 ps of hold at FF in functional mode, +3.2 ps in shift mode
-# here and +3.01 ps flat. Every repair of this stage therefore times both
-# modes, so that hold is mended in shift too and the functional setup
-# margin still holds. Naming the session's first mode drops the
-# constraints read so far, so they are read again. The shift port delays
-# are read once the shift scenes have their wires, since they count from
-# the register nearest the mean.
-set_mode func
-flow_read_constraints
-set_mode shift
-foreach corner {slow fast} {
-    set name  [dict get {slow SS fast FF} $corner]
-    set files [concat [liberty_files $name] [memory_liberty_files] [dict get $level_libraries $name]]
-    define_scene shift_$corner -mode shift -liberty $files
-}
-set_mode func
-flow_extract
-set_mode shift
-read_sdc $flow_root/constraints/$design_name.shift.sdc
-set_propagated_clock [all_clocks]
-
-# Run t75 read s_axi_wdata[19] at +7.8 ps here, above the hold margin, and
-# the flat timing of its final layout at +5.16 ps: the ECO's routing
-# delayed the AXI tree by 1 ps, and the final wires chose another
-# reference register, 1.5 ps earlier. The hold repairs of this stage take
-# 3 ps more on the transfers between the shift clocks, until the
-# constraints are read again at the end.
-foreach {launch capture} {scan_clk scan_axi_clk scan_axi_clk scan_clk} {
-    set_clock_uncertainty -from $launch -to $capture -hold [expr {8 + 20 + 3}]
-}
-set_mode func
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -164,8 +131,4 @@ foreach {pin way delay} $aims {
 }
 
 # The constraints as written, for the routing and reports that follow
-set_mode shift
-read_sdc $flow_root/constraints/$design_name.shift.sdc
-set_propagated_clock [all_clocks]
-set_mode func
 flow_read_constraints

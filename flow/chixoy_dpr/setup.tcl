@@ -194,7 +194,31 @@ set clock_wire_layer  M5
 set clock_partition_buffer  BUFx12f_ASAP7_75t_L
 set partition_branch_gap    3.0
 
-# AXI tree balance: delay buffers at its root, within this gap in ps
+# Clock gates of the top
+set clock_gate_cell         ICGx4_ASAP7_75t_R
+
+# Trees below the taps: slew aim and skew bound at SS, in ps
+set clock_tree_slew         40.0
+set clock_tree_skew         20.0
+
+# Branch balance: delay buffers at the branch heads, of about the given
+# delay at SS (27.2 ps on run t63, where a BUFx2 gave 24.9 ps), against a
+# spine branch later than the partitions by the tolerance, in ps; the
+# targets are aimed early by the allowance for routing
 set clock_delay_buffer      BUFx4_ASAP7_75t_L
-set clock_balance_tolerance 10.0
+set clock_delay_step        27.0
+set clock_balance_tolerance 6.0
 set clock_balance_steps     24
+set clock_route_allowance   0.0
+
+# Partition pins are delayed for a late spine branch only up to the pin
+# limit of the plan (section 4.1), the second figure, on routed wires. On
+# placement estimates the tree stage allows the first, since the pins read
+# 14 ps earlier once routed (build r5 and run t60).
+set clock_pin_latency_max   260.0
+set clock_pin_limit         250.0
+
+# Station feeds: repeaters at most this far apart, and a gate's wire to
+# its tree at most this long without one, in um
+set clock_repeater_distance 100.0
+set clock_gate_reach        40.0

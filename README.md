@@ -18,8 +18,10 @@ release 1.1's power and area goals included), and `signoff run --release`
 then gives SIGNOFF PASS on both (29 and 30, with the record of
 `runs/signoff.csv`). `make signoff` still fails, on the top's own checks:
 the clock tree against the plan's limits per level and the placed cells
-against release 1.1's 58,000. The top's clock tree is open. Both stand in
-`signoff/pending` with their figures. Release 1.0 is commit 549ad5b (build
+against release 1.1's 58,000. The top's clock tree is open. The current commit's
+flow carries a new, unreleased clock structure whose layouts have not been
+signed off (see Work toward release 1.2, figures from run t66 of the
+commit that records it); its misses stand in `signoff/pending`. Release 1.0 is commit 549ad5b (build
 r2, `runs/release_1.0.rst`). Releases are named by commit. The RTL is
 frozen at commit f23312e. The requirements' rate for alternating 16-node
 tenants cannot be met by four single-port graph memories and is recorded
@@ -55,6 +57,38 @@ records give the sign-off reports as printed.
 | Size | about 315,000 cells and 84 SRAMs placed | 352,160 cells (4 x 68,838 + 76,808), 84 SRAMs | 327,733 cells (4 x 67,163 + 59,081), 84 SRAMs |
 | Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 28 / 20 | both levels pass (sign-off's mutants check) |
 
+## Work toward release 1.2
+
+The flow of the current commit carries a new clock structure at the top
+(plan, section 4.1): a fixed trunk from the spine's centre to the four
+partition pins, spine taps on a root of their own, the stations that
+exchange data with a partition fed from behind its pin buffer, trees built
+below the taps to a skew bound without looking at the data paths, and a
+balance of every branch at the tree stage and again on the routed wires
+in the ECO. It is not yet released, and its layouts have not been signed
+off. The following table gives the top's own checks on run t66, the
+committed flow's layout (scratch, r5's partitions), against r5
+(`runs/chixoy_dpr/t57_t68_clock_structure.rst`).
+
+| Item (top, SS unless marked) | Limit | 1.1 (r5) | t66 | Met on t66 |
+|---|---|---|---|---|
+| `core_clk` skew, SS / FF | 30 ps | 44.2 / 22.5 ps | 33.1 / 35.3 ps | no |
+| Insertion to the top's registers | 470 ps | 516.1 ps | 457.4 ps | yes |
+| Insertion to the partition pins | 250 ps | 254.4 to 256.4 ps | 229.8 to 237.8 ps | yes |
+| Boundary skew against the partitions | 15 ps | 12.1 to 55.5 ps | -10.9 to +18.2 ps | no |
+| `axi_clk` insertion | 470 ps | 492.6 ps | 437.4 ps | yes |
+| Unshared clock path, each side, SS and FF | 250 ps | 426.5 ps | at most 226.2 ps | yes |
+| Clock-tree slew, SS / TT | 60 ps | 59.1 ps at SS | 64.7 / 60.5 ps | no |
+| Flat setup, func, SS | 10 ps | +14.59 ps | +14.59 ps | yes |
+| Flat hold at FF, func / shift | 5 ps | +6.45 / +3.01 ps | +7.42 / +7.42 ps | yes |
+| Top cells placed | 58,000 | 59,081 | 60,360 | no |
+
+With this flow, `make signoff` fails on the top's clock tree, clock-tree
+slew and cell count (`signoff/pending`), and its slew of 60.5 ps at TT is
+over the limit that sign-off applies at the typical corner, so the top's
+sign-off is expected to fail until that is mended. Release 1.1 stays the
+release.
+
 ## Targets of release 1.1
 
 The targets of release 1.1 take back area and power without giving away
@@ -73,10 +107,12 @@ margin. The following table gives them against r2 and r5.
 
 ## Open items
 
-- Top clock tree: skew 44.2 ps, insertion 516.1 ps, 254.4 to 256.4 ps at the partition pins and boundary skew 12.1 to 55.5 ps at SS on r5, against the plan's limits per level (`signoff/pending`), so `make signoff` fails on the top's own checks. The figures are worse than release 1.0's (35.2, 481.1, 223.2 ps): the tree builder of the top times the data paths and spent more skew with the port budgets counted by corner and the partition views of release 1.1 (runs t33 and t34). Three attempts on the trunk in release 1.0 missed (`runs/chixoy_dpr/clock_trunk_trials.rst`).
+- Top clock tree: skew 44.2 ps, insertion 516.1 ps, 254.4 to 256.4 ps at the partition pins and boundary skew 12.1 to 55.5 ps at SS on r5, against the plan's limits per level (`signoff/pending`). The new clock structure of the current flow meets the insertion, pin, AXI and unshared-path limits on run t66, but misses the skew at SS (33.1 ps) and FF (35.3 ps) and the boundary skew (-10.9 to +18.2 ps): a delay buffer moves a branch by 25 to 28 ps, and the burst inner stations of u_pipe1 and u_pipe3 end after their partitions' registers. The review of the structure (`doc/design_review.rst`, section 8) lists what stays open.
+- Clock-tree slew on the current flow: 64.7 ps at SS and 60.5 ps at TT at the north arm's input on run t66, over the 60 ps limit (`signoff/pending`); r5 read 59.1 ps at SS.
 - Top cells: 59,081 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow. Without the placement's repairs (run t51) or with setup repair aimed 5 ps past zero (run t52) the top had more cells (`runs/chixoy_dpr/t30_t33_recovery.rst`, `runs/chixoy_dpr/t50_t56_power.rst`).
 - Crosstalk is neither analysed nor repaired at either level. Sign-off times the extracted wires in OpenROAD's timer, which counts each coupling capacitance as a plain load, and neither `signoff help timing` nor `signoff/*.toml` offers or sets an analysis of switching neighbours. The router's noise repair of nets into and over the partitions is turned off (`tools/layout_hooks.tcl`). Crosstalk delay and glitches are therefore unchecked, above all on the spine buses: four PHV links of 569 bits and four burst links of 539 bits, whose nets run up to 173 um at minimum width, and at minimum spacing where two lie on neighbouring tracks. What limits the coupling is their layer and spacing plan (`doc/plan.rst`, section 6.1). On r5 the track beside their long wires is empty along 78.5% of the length on M3, 57.3% on M5 and 56.4% on M7.
-- Flat hold at FF in shift mode: +3.01 ps from the AXI input `s_axi_wdata[3]` to `u_axi_slave.w_data[3]`, across the 28 ps of uncertainty between the shift clocks, against release 1.1's 5 ps (r4: +3.69 ps). The top's own sign-off reads +5.3 ps at FF in both modes. No attempt has been made on this path.
+- Flat hold at FF in shift mode: +3.01 ps on r5 from the AXI input `s_axi_wdata[3]` to `u_axi_slave.w_data[3]`, across the 28 ps of uncertainty between the shift clocks, against release 1.1's 5 ps. No repair of the flow reads the shift constraints. An ECO that times both modes gave +6.45 ps on r5's layout (run t76) but -3.89 ps with the new clock structure (run t68), so it was taken out; the current flow reads +7.42 ps on run t66 (`runs/chixoy_dpr/t75_shift_hold.rst`).
+- The flow reads the top's port paths up to 8 ps better than sign-off for setup and the partition 7.4 ps worse, so setup repair aims 10 ps past zero; the cause has not yet been found path by path.
 - Clock-tree slew at SS reads 59.1 ps at the top and 52.0 ps in the partition, within the 60 ps limit but over release 1.0's 54.4 and 50.6 ps: the top's clock nets route on M5 to M7 since a level-one net behind a burst station's gate read 60.7 ps from M4 up (run t46).
 - The partition's SLVT share is 6.7% against 6.5% in release 1.0; the ECO's power recovery (`flow/lib/recover_power.tcl`) runs at the top only.
 - A sign-off run of the top alone (`--only`) has no partition sign-off beside it, so it leaves the partitions' power out, and its static drop omits their current: run t50 read VSS 1.41% where build r5, with the partitions, read 1.87% at `u_pipe2`.
@@ -98,7 +134,7 @@ may be a link to a folder elsewhere.
 | `make views LEVEL=chixoy_dpr PARTITION_BUILD=0` | The subsystem from RTL to GDS on the partition's views, with its netlist, SPEF and SDC per mode |
 | `make handoff HANDOFF_RUN=NAME` | Both levels' views, checked and collected in `build/handoff/` with a manifest (`doc/integration.rst`, section 1) |
 | `make signoff` | Every level rebuilt, then `signoff run --record` whole and the project's own checks for each, and `make handoff`; run it in a fresh clone |
-| `make checks LEVEL=...` | The project's own checks of one level: utilization, outline, channels and keep-out, SLVT share, clock skew and insertion delay per level, clock-tree slew at every corner and mode, flat timing with per-bank read slack, scan flush, four-state reset, and at the top the partition port budgets and the placed cells of both levels |
+| `make checks LEVEL=...` | The project's own checks of one level: utilization, outline, channels and keep-out, SLVT share, clock skew and insertion delay per level, the unshared clock path of the boundary register paths (top), clock-tree slew at every corner and mode, flat timing with per-bank read slack, scan flush, four-state reset, and at the top the partition port budgets and the placed cells of both levels |
 | `make cell_mix LEVEL=...`, `make hold_spread LEVEL=...` | Cells of each stage by class, and the hold slack of the routed level on each wire estimate against extraction at FF and SS, in `build/LEVEL/reports/` |
 
 A stage reruns when the content of its inputs changes. `signoff/pending` lists
