@@ -88,7 +88,8 @@ ECO_INPUTS_chixoy_dpr = $(SETUP)/budgets.tcl constraints/dpr_pipe.budget.tcl
 
 eco: route
 	$(call stage,eco,$(BUILD_DIR)/route.odb $(LIB)/stage_eco.tcl $(SETUP)/eco.tcl \
-	    $(LIB)/give_back.tcl $(LIB)/port_buffers.tcl $(ECO_INPUTS_$(LEVEL)) $(COMMON),$(PNR_RUN) $(LIB)/stage_eco.tcl)
+	    $(LIB)/give_back.tcl $(LIB)/port_buffers.tcl $(LIB)/recover_power.tcl $(ECO_INPUTS_$(LEVEL)) $(COMMON), \
+	    $(PNR_RUN) $(LIB)/stage_eco.tcl)
 
 final: eco
 	$(call stage,final,$(BUILD_DIR)/eco.odb $(LIB)/stage_final.tcl $(LIB)/merge_gds.py \

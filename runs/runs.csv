@@ -79,3 +79,8 @@ t54,t53 + changes taken back under 25 ps (scratch; not kept),make LEVEL=chixoy_d
 t55,t54 + smaller drives kept only up to 60 ps of output slew at SS (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t55 views,chixoy_dpr,views,22.1,0.0,6.8,48 edges over adjusted capacity; all with free tracks,0,8643.8,59080,sign-off --only slack electrical power ir: setup +18.7 ps SS and hold +5.8 ps FF; VSS 1.35% and VDD 1.46%; 4821 of 6706 smaller drives taken back; top's own power 34.22 mW (961.74 mW with four partitions of r4; over the goal)
 t56,t54 + smaller drives kept only up to 100 ps of output slew at SS (scratch; the candidate of build r5),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t56 views,chixoy_dpr,views,24.5,0.0,7.1,48 edges over adjusted capacity; all with free tracks,0,8618.9,59081,sign-off --only slack electrical power: setup +17.3 ps SS and hold +5.3 ps FF; top's own power 33.51 mW (961.03 mW with four partitions of r4); own checks: SLVT 12.5%; clock slew 59.1 ps SS; flat setup +14.59 ps SS; flat hold +6.45 ps FF func and +3.01 ps FF shift; clock tree and cell count fail (59081)
 r5,d285274 (fresh clone),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r5,both,sign-off and checks,17.3,0.0,5.3,top 48 edges over adjusted capacity and partition 132; all with free tracks,0,8618.9,59081,partition SIGNOFF PASS (28; setup +21.0 ps SS; hold +8.7 ps FF; power 231.88 mW) and top SIGNOFF PASS (29; setup +17.3 ps SS; hold +5.3 ps FF; power 961.03 mW; VDD 1.90% and VSS 1.87%); DEFs equal p20 and t56; top checks fail on clock_tree and cell_count (59081); SLVT 12.5%; flat hold +6.45 ps func and +3.01 ps shift at FF; hand-off passed; --release PASS on both levels (29 and 30 with record); release 1.1
+p25,9e40625 + partition ECO power recovery: one drive down and SLVT to LVT from 60 ps of setup slack; taken back under 10 ps; smaller drives kept up to 100 ps of slew; port paths held; report-only line in the ECO (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p25 views,dpr_pipe,views,12.2,0.0,9.9,132 edges over adjusted capacity; all with free tracks,0,10472.0,67164,sign-off --only slack electrical power: setup +21.2 ps SS and hold +8.8 ps FF; power 231.78 mW; 3277 of 4062 smaller drives taken back for slew; largest move through a change 12.3 ps; SLVT 5.84%; clock slew 52.1 ps SS (runs/dpr_pipe/p25_power.rst)
+p26,p25 + taken back under 23 ps; smaller drives kept up to 150 ps of slew (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p26 views,dpr_pipe,views,9.5,0.0,9.9,132 edges over adjusted capacity; all with free tracks,0,10442.8,67164,sign-off --only slack electrical power: setup +13.3 ps SS at row[491] to g_lane[7].u_lane.xa_byte[3] and hold +9.5 ps FF; power 231.64 mW; largest move through a change 32.3 ps on crossbar lanes
+p27,p26 + taken back under 43 ps (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p27 views,dpr_pipe,views,12.4,0.0,10.3,132 edges over adjusted capacity; all with free tracks,0,10445.1,67164,crossbar lane g_lane[7].u_lane.xa_byte[3] at +48.3 ps before the ECO's routing and +13.6 ps after (move 34.7 ps); not signed off
+p28,p25 with no prefixes (SLVT to LVT only) from 60 ps; taken back under 10 ps (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p28 views,dpr_pipe,views,13.1,0.0,10.0,132 edges over adjusted capacity; all with free tracks,0,10486.6,67163,sign-off --only slack electrical power: setup +20.9 ps SS and hold +8.7 ps FF; power 231.72 mW; 2151 cells to LVT; largest move through a change 6.5 ps; one change slowed its path by at most 18.0 ps
+p29,9e40625 + SLVT to LVT from 35 ps of setup slack; taken back under 17 ps; port paths held (the scripts of this commit; scratch),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p29 views,dpr_pipe,views,12.4,0.0,10.2,132 edges over adjusted capacity; all with free tracks,0,10486.6,67163,sign-off --only slack electrical power: setup +20.9 ps SS and hold +8.7 ps FF; power 231.65 mW against 231.88; --only ir: VDD 0.60% and VSS 0.52%; 3113 cells to LVT; SLVT 2.08% against 6.71%; clock slew 51.9 ps SS; make checks passes; eqcheck passes; abstract equal to p20's; the top not run on its views

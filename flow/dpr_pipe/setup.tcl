@@ -71,3 +71,12 @@ set eco_port_margin   12
 # +28.3 to -1.5 ps. Hold repair and the last setup pass keep this much.
 set eco_setup_margin  10
 set eco_hold_give_back 30
+# The ECO's power recovery moves a cell from SLVT to LVT where its setup
+# slack at SS is at least the first figure, and takes a change back where
+# it leaves a path under the second (flow/lib/recover_power.tcl). The
+# ECO's routing moved a path through such a change by at most 6.5 ps (run
+# p28), so the second figure is the ECO's setup margin and those 6.5 ps,
+# rounded up. One change slowed its path by at most 18 ps (run p28), so
+# the first figure is the second and those 18 ps.
+set eco_power_slack    35.0
+set eco_power_keep     17.0
