@@ -96,3 +96,8 @@ t65,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_d
 t66,working tree of the commit that records it (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t66 views,chixoy_dpr,views,19.0,0.0,7.1,42 edges over adjusted capacity; all with free tracks,0,8747.5,60360,t65 without the sizing (the flow as committed); own checks: clock_tree fails (SS skew 33.1 ps; insertion 457.4 ps; pins 229.8 to 237.8 ps; boundary -10.9 to +18.2 ps; axi 437.4 ps; FF skew 35.3 ps); clock slew 64.7 ps SS and 60.5 ps TT at the north arm; unshared_clock passes (at most 226.2 ps SS); flat setup +14.59 ps SS; flat hold +7.42 ps FF (func and shift); cell count fails; not signed off
 t67,t66 + twice the width and spacing on the roots' and arms' nets (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t67 views,chixoy_dpr,views,n/r (folder removed),n/r,n/r,not read (folder removed),n/r,n/r,61934,north arm slew unchanged at 64.7 ps SS (60.2 ps TT); SS skew 33.7 ps; boundary -9.4 to +21.6 ps; flat setup +5.08 ps SS; flat hold +6.58 ps FF; figures from its own checks only
 t68,t66 + the shift-mode hold repair of the ECO (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t68 views,chixoy_dpr,views,18.4,0.0,-4.0,42 edges over adjusted capacity; all with free tracks,0,8762.8,60596,ECO hold -4.0 ps with both modes; flat hold -3.89 ps at FF in func and shift; SS skew 31.9 ps; slew 64.2 ps SS and 60.0 ps TT; the shift-mode repair was taken out again
+p25,9e40625 + partition ECO power recovery: one drive down and SLVT to LVT from 60 ps of setup slack; taken back under 10 ps; smaller drives kept up to 100 ps of slew; port paths held; report-only line in the ECO (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p25 views,dpr_pipe,views,12.2,0.0,9.9,132 edges over adjusted capacity; all with free tracks,0,10472.0,67164,sign-off --only slack electrical power: setup +21.2 ps SS and hold +8.8 ps FF; power 231.78 mW; 3277 of 4062 smaller drives taken back for slew; largest move through a change 12.3 ps; SLVT 5.84%; clock slew 52.1 ps SS (runs/dpr_pipe/p25_power.rst)
+p26,p25 + taken back under 23 ps; smaller drives kept up to 150 ps of slew (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p26 views,dpr_pipe,views,9.5,0.0,9.9,132 edges over adjusted capacity; all with free tracks,0,10442.8,67164,sign-off --only slack electrical power: setup +13.3 ps SS at row[491] to g_lane[7].u_lane.xa_byte[3] and hold +9.5 ps FF; power 231.64 mW; largest move through a change 32.3 ps on crossbar lanes
+p27,p26 + taken back under 43 ps (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p27 views,dpr_pipe,views,12.4,0.0,10.3,132 edges over adjusted capacity; all with free tracks,0,10445.1,67164,crossbar lane g_lane[7].u_lane.xa_byte[3] at +48.3 ps before the ECO's routing and +13.6 ps after (move 34.7 ps); not signed off
+p28,p25 with no prefixes (SLVT to LVT only) from 60 ps; taken back under 10 ps (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p28 views,dpr_pipe,views,13.1,0.0,10.0,132 edges over adjusted capacity; all with free tracks,0,10486.6,67163,sign-off --only slack electrical power: setup +20.9 ps SS and hold +8.7 ps FF; power 231.72 mW; 2151 cells to LVT; largest move through a change 6.5 ps; one change slowed its path by at most 18.0 ps
+p29,9e40625 + SLVT to LVT from 35 ps of setup slack; taken back under 17 ps; port paths held (the scripts of this commit; scratch),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p29 views,dpr_pipe,views,12.4,0.0,10.2,132 edges over adjusted capacity; all with free tracks,0,10486.6,67163,sign-off --only slack electrical power: setup +20.9 ps SS and hold +8.7 ps FF; power 231.65 mW against 231.88; --only ir: VDD 0.60% and VSS 0.52%; 3113 cells to LVT; SLVT 2.08% against 6.71%; clock slew 51.9 ps SS; make checks passes; eqcheck passes; abstract equal to p20's; the top not run on its views
