@@ -19,6 +19,15 @@ proc flow_tool_settings {} {
     set_signoff_parts -noise_cures 0
 }
 
+# On extracted wires, inputs of one gate that carry one signal are timed one
+# by one, as sign-off times them. Timed as switching together, they slowed
+# an OA33x2 of the partition of release 1.1 by 6.6 ps on its way to
+# beat_lane_base[31], whose setup the flow read 7.1 ps worse than sign-off
+# (run p20). The estimates of placement and global routes keep the default.
+proc flow_wire_timing {} {
+    set_joint_inputs 0
+}
+
 # Hold repair to a margin, with no padding of the ends that meet it
 # (RSZ-9495 pads ends that meet hold narrowly, whatever the margin). The
 # repair also slows cells that setup paths share, and it leaves them the

@@ -16,6 +16,11 @@ export LAYOUT_HOOKS := $(FLOW_ROOT)/tools/layout_hooks.tcl
 PICTURE_RUN  = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 GDS_RUN      = klayout -zz -r
 
+# Routed wires are extracted by the extractor that sign-off uses, on a DEF
+# that a layout session writes (flow/lib/extract_wires.tcl)
+EXTRACT_RUN  = $(NICE) openroad -no_splash -no_init -threads $(THREADS) -exit
+export EXTRACT_RUN
+
 # Flat timing of both levels with extracted parasitics
 TIMER        = laypnr -no_init -threads 4 -exit
 
