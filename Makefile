@@ -54,8 +54,8 @@ define stage
 	fi
 endef
 
-COMMON     := $(LIB)/platform.tcl $(LIB)/util.tcl $(SETUP)/setup.tcl $(CONSTRAINTS) tools/tools.mk \
-              tools/layout_hooks.tcl
+COMMON     := $(LIB)/platform.tcl $(LIB)/util.tcl $(LIB)/extract_wires.tcl $(SETUP)/setup.tcl \
+              $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl
 
 # The level's floorplan scripts: all but those of the clock tree and the ECO
 LEVEL_FLOORPLAN := $(filter-out $(SETUP)/clock.tcl $(SETUP)/eco.tcl,$(wildcard $(SETUP)/*.tcl))

@@ -47,7 +47,7 @@ set budget_groups {
 # through the partition's gates (no port accepts a transfer in reset), so
 # its budget and theirs share one period: 709 - 21 - 170 - 395 (phv_ready)
 # leaves 123 ps inside the partition for that gate, and 189 ps beside
-# bo_valid. The top's ECO aims every partition pin at its budget less 12 ps.
+# bo_valid. The top's ECO aims every partition pin at its budget less 3 ps.
 #
 # Groups that the top does not time in a mode (its functional constraints
 # cut setup through the scan pins and hold the test controls constant) keep

@@ -164,7 +164,7 @@ budgets serves every placement. Each budget is the time outside the
 partition, counted from the mean clock arrival at its registers, that the
 partition's constraints leave for the spine: ``constraints/dpr_pipe.budget.tcl``
 holds them, and the plan, section 5.4, derives them. The top's ECO aims each
-partition pin at its group's budget less 12 ps, and ``make LEVEL=chixoy_dpr
+partition pin at its group's budget less 3 ps, and ``make LEVEL=chixoy_dpr
 budget_check`` measures what the top takes in each placement and fails over
 a budget. The functional budgets are the following; in shift mode the
 functional groups keep 3 ns and the scan groups 6 ns of the 10 ns period.

@@ -355,14 +355,16 @@ size the driver (an INVx1); aimed, it took 162 ps (t26), the least that its
 reset register, clocked 9 ps after the partition's mean, gives. The reset's
 budget is 170 ps, and 709 - 21 - 170 - 395 (``phv_ready``) leaves 123 ps
 inside the partition for that gate, which the partition meets (p12). The
-top's ECO aims each partition pin at its group's budget less 12 ps, and the
-partition's ECO aims its ports 12 ps tighter than their budgets, since
-sign-off reads the mean clock arrival at each corner and read the PHV
-inputs 8 ps later than the flow (p08). Groups that the top does not time in
-a mode keep 30% of the period: its functional constraints cut setup through
-the partitions' scan pins, whose paths reach only the chains (section 5.3).
-In shift mode the chains pass the top's lockup latches, which open half a
-scan period late, so the scan groups keep 60% of the period.
+top's ECO aims each partition pin at its group's budget less 3 ps, and the
+partition's ECO aims its ports 1 ps tighter than their budgets. The flow
+reads the routed wires as sign-off extracts them, and then reads the paths
+from the PHV, burst and partition inputs within 1 ps of sign-off, so these
+margins keep what the ECO's own routing takes (runs t71 and p22). Groups
+that the top does not time in a mode keep 30% of the period: its
+functional constraints cut setup through the partitions' scan pins, whose
+paths reach only the chains (section 5.3). In shift mode the chains pass
+the top's lockup latches, which open half a scan period late, so the scan
+groups keep 60% of the period.
 
 ``make LEVEL=chixoy_dpr budget_check`` measures what the top takes, by group
 and placement, in both modes, writes the table to

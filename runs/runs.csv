@@ -79,3 +79,11 @@ t54,t53 + changes taken back under 25 ps (scratch; not kept),make LEVEL=chixoy_d
 t55,t54 + smaller drives kept only up to 60 ps of output slew at SS (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t55 views,chixoy_dpr,views,22.1,0.0,6.8,48 edges over adjusted capacity; all with free tracks,0,8643.8,59080,sign-off --only slack electrical power ir: setup +18.7 ps SS and hold +5.8 ps FF; VSS 1.35% and VDD 1.46%; 4821 of 6706 smaller drives taken back; top's own power 34.22 mW (961.74 mW with four partitions of r4; over the goal)
 t56,t54 + smaller drives kept only up to 100 ps of output slew at SS (scratch; the candidate of build r5),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t56 views,chixoy_dpr,views,24.5,0.0,7.1,48 edges over adjusted capacity; all with free tracks,0,8618.9,59081,sign-off --only slack electrical power: setup +17.3 ps SS and hold +5.3 ps FF; top's own power 33.51 mW (961.03 mW with four partitions of r4); own checks: SLVT 12.5%; clock slew 59.1 ps SS; flat setup +14.59 ps SS; flat hold +6.45 ps FF func and +3.01 ps FF shift; clock tree and cell count fail (59081)
 r5,d285274 (fresh clone),make signoff THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r5,both,sign-off and checks,17.3,0.0,5.3,top 48 edges over adjusted capacity and partition 132; all with free tracks,0,8618.9,59081,partition SIGNOFF PASS (28; setup +21.0 ps SS; hold +8.7 ps FF; power 231.88 mW) and top SIGNOFF PASS (29; setup +17.3 ps SS; hold +5.3 ps FF; power 961.03 mW; VDD 1.90% and VSS 1.87%); DEFs equal p20 and t56; top checks fail on clock_tree and cell_count (59081); SLVT 12.5%; flat hold +6.45 ps func and +3.01 ps shift at FF; hand-off passed; --release PASS on both levels (29 and 30 with record); release 1.1
+p21,9e40625 + wires as sign-off extracts them and joint inputs one by one in every stage (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p21 views,dpr_pipe,views,5.7,0.0,8.9,130 edges over adjusted capacity; all with free tracks,0,10437.3,67251,sign-off --only slack: setup +5.6 ps SS and hold +8.8 ps FF; placement differed from r5 and setup fell 15.4 ps
+p22,9e40625 + wires as sign-off extracts them; joint inputs one by one on routed wires (scratch),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p22 views,dpr_pipe,views,14.2,0.0,10.1,132 edges over adjusted capacity; all with free tracks,0,10486.8,67169,"sign-off --only slack: setup +21.0 ps SS and hold +10.1 ps FF; flow +21.1 ps without output ports (phv_ready at +14.2 ps, sign-off +46.3 ps); route database equal to r5"
+p23,p22 + ECO port margin 1 ps (scratch),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p23 views,dpr_pipe,views,14.2,0.0,10.1,132 edges over adjusted capacity; all with free tracks,0,10486.8,67169,sign-off --only slack: setup +21.0 ps SS and hold +10.1 ps FF; two cells sized otherwise than in p22
+t70,9e40625 + wires as sign-off extracts them and joint inputs one by one in every stage (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t70 views,chixoy_dpr,views,11.1,0.0,7.2,52 edges over adjusted capacity; all with free tracks,0,8762.1,60768,1687 cells more than t56; placement differed from r5; not signed off
+t71,9e40625 + wires as sign-off extracts them; joint inputs one by one on routed wires (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t71 views,chixoy_dpr,views,17.5,0.0,4.6,48 edges over adjusted capacity; all with free tracks,0,8633.6,59170,sign-off --only slack: setup +17.3 ps SS and hold +4.5 ps FF; route database equal to r5; the ECO routing took 5.3 ps of hold from u_phv1_pin.main_data[231]
+t72,t71 + margins: setup 1 ps; ECO setup and port 3 ps; hold 8 ps; power recovery floor 16 ps (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t72 views,chixoy_dpr,views,5.5,0.0,4.0,23 edges over adjusted capacity; all with free tracks,0,8584.4,58682,sign-off --only slack: setup +6.2 ps SS and hold +4.0 ps FF (under release 1.1's 5 ps)
+t73,t72 + hold margin 10 ps (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t73 views,chixoy_dpr,views,6.7,0.0,8.0,36 edges over adjusted capacity; all with free tracks,0,8626.9,59342,sign-off --only slack: setup +6.5 ps SS and hold +8.0 ps FF
+t74,t72 + hold margin 9.5 ps (scratch; the margins committed),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t74 views,chixoy_dpr,views,5.1,0.0,8.3,28 edges over adjusted capacity; all with free tracks,0,8606.9,58933,"sign-off --only slack: setup +5.7 ps SS and hold +8.3 ps FF; --only electrical,power pass; top's own power 33.83 mW (961.35 mW with four partitions of r5); 148 cells fewer than t56; not run: whole sign-off and own checks"

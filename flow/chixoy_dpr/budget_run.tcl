@@ -22,7 +22,7 @@ set uncertainty  21.0
 flow_open $stage slow
 flow_clock_tree_built
 if {$stage in {route eco final}} {
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    flow_read_wires
 } else {
     estimate_parasitics -placement
 }

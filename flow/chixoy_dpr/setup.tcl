@@ -152,20 +152,27 @@ set route_port_buffer  {BUFx4_ASAP7_75t_R {clk axi_clk} 12.0}
 # the global-route estimate over extraction at FF is 3.7 ps for nine ends
 # in ten under 30 ps on the routed top of release 1.0 (make hold_spread),
 # so both repairs aim at the same margin and the ECO mends what extraction
-# leaves under it. The margin is the 5 ps of hold that release 1.1 aims
-# at, and 2.5 ps that sign-off read worse than this flow at FF on the PHV
-# inputs (run t46: +6.1 ps here, +3.8 ps in sign-off). Setup repair after
-# the tree aims 10 ps past zero, since sign-off read the spine's long port
-# nets up to 8 ps slower (runs t34 and t38). The ECO's last setup pass aims
-# past zero by its own setup margin and tightens the north and south port
-# budgets by the port margin, and it gives back a hold buffer only where
-# the hold slack through it at FF is above the last figure
+# leaves under it. The flow reads the routed wires as sign-off does, and
+# then reads setup at SS and hold at FF within 0.9 ps of sign-off on every
+# register and input path but the scan lockup latches (run t56,
+# runs/chixoy_dpr/t70_t74_agreement.rst), so the margins keep what the
+# ECO's own routing takes after its last repairs. The hold margin is the
+# 5 ps of hold that release 1.1 aims at, and 4.5 ps that the ECO's routing
+# took from the end that finished worst (runs t72 to t74: 4.4, 2.6 and 4.5
+# ps; 5.3 ps in t71). Setup repair after the tree aims past zero by the 0.8
+# ps that sign-off reads worse on the north inputs, whose budgets count
+# from another register near the mean, rounded up. The ECO's last setup
+# pass aims past zero by its own setup margin and tightens the north and
+# south port budgets by the port margin, each those 0.8 ps and the 2.0 ps
+# that the ECO's routing took from setup ends under 30 ps (run t71),
+# rounded up; it gives back a hold buffer only where the hold slack
+# through it at FF is above the last figure
 # (runs/chixoy_dpr/t30_t33_recovery.rst).
-set hold_margin        7.5
-set hold_route_margin  7.5
-set setup_margin       10.0
-set eco_setup_margin   12.0
-set eco_port_margin    12.0
+set hold_margin        9.5
+set hold_route_margin  9.5
+set setup_margin       1.0
+set eco_setup_margin   3.0
+set eco_port_margin    3.0
 set eco_hold_give_back 30.0
 # The ECO's power recovery steps cells down where setup slack at SS is at
 # least the first figure, and takes a change back where it leaves a path
@@ -179,7 +186,7 @@ set eco_hold_give_back 30.0
 # few steps to meet release 1.1's power goal, below release 1.0's 961.8 mW
 # (run t55: 961.74 mW; t56 with 100 ps: 961.03 mW).
 set eco_power_slack    60.0
-set eco_power_keep     25.0
+set eco_power_keep     16.0
 set eco_power_max_slew 100.0
 
 # ----------------------------------------------------------------------------

@@ -62,10 +62,12 @@ set clock_wire_layer  M5
 set hold_margin       10
 set hold_route_margin 11.1
 set setup_margin      0
-# The ECO's last setup pass aims the port budgets this much tighter, since
-# sign-off reads the registers' mean clock arrival by corner and read the
-# PHV inputs 8 ps later than the flow did (run p08).
-set eco_port_margin   12
+# The ECO's last setup pass aims the port budgets this much tighter. The
+# flow reads the wires as sign-off does, and then reads the input port
+# paths within 0.6 ps of sign-off at SS (runs p20 and p22,
+# runs/dpr_pipe/p21_p23_agreement.rst); the ECO's routing took at most
+# 0.3 ps from a setup end under 30 ps (run p22).
+set eco_port_margin   1
 # Hold repair in the ECO slows cells that setup paths share, and the ECO's
 # routing then moves their wires: on run p16 that took an inner path from
 # +28.3 to -1.5 ps. Hold repair and the last setup pass keep this much.

@@ -43,7 +43,7 @@ proc ci_read_constraints {file} {
 # constraints are read, and without wires that was a register 6.4 ps later
 # than the routed mean (CI of 100bd64: -1.5 ps at phv_hv[10], where the
 # flow's report read +4.9 ps and sign-off +1.2 ps on the same layout).
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+flow_read_wires
 set ::clock_tree_built 1
 ci_read_constraints $main_sdc
 set_propagated_clock [all_clocks]

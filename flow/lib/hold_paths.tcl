@@ -12,7 +12,7 @@ set report $build_dir/reports/hold_paths_${stage}_$corner.txt
 # corner's. The port budgets then take that corner's reference register.
 flow_open $stage [list $corner]
 if {$stage in {route eco final}} {
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    flow_read_wires
 } else {
     estimate_parasitics -placement
 }

@@ -37,7 +37,7 @@ global_route
 estimate_parasitics -global_routing
 set routes [hold_slacks]
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+flow_read_wires
 set extracted [hold_slacks]
 
 # ----------------------------------------------------------------------------

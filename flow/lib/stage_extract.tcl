@@ -16,8 +16,7 @@ set physical_only [lsort -unique [concat $tap_master $filler_masters]]
 write_verilog -remove_cells $physical_only $out_dir/$design_name.v
 
 if {$stage in {route eco}} {
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
-    write_spef $out_dir/${design_name}_SS.spef
+    flow_read_wires $out_dir/${design_name}_SS.spef
 } else {
     estimate_parasitics -placement -spef_file $out_dir/$design_name.spef
     file rename -force $out_dir/${design_name}_slow.spef $out_dir/${design_name}_SS.spef

@@ -25,7 +25,7 @@ flow_read_lefs
 flow_read_libraries {slow typical fast}
 read_db $build_dir/final.odb
 source $rc_script
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+flow_read_wires
 
 # Sign-off's case analysis follows SIGNOFF_MODE.
 set ::env(SIGNOFF_MODE) $mode

@@ -47,8 +47,7 @@ source $rc_script
 
 # The kit has one set of extraction rules, so the corners differ in their
 # cells alone.
-extract_parasitics -for_timing -ext_model_file $rcx_rules
-write_spef $final_dir/${design_name}_$view_corner.spef
+flow_read_wires $final_dir/${design_name}_$view_corner.spef
 write_timing_model -library_name ${design_name}_$view_corner \
     $views_dir/${design_name}_$view_corner.lib
 

@@ -34,12 +34,16 @@ proc flow_read_libraries {{corners {slow fast}}} {
     suppress_message STA 1212
 }
 
-proc flow_read_lefs {} {
+proc flow_lef_files {} {
     set files [lef_files]
     if {[info exists ::level_lefs]} {
         lappend files {*}$::level_lefs
     }
-    foreach file $files { read_lef $file }
+    return $files
+}
+
+proc flow_read_lefs {} {
+    foreach file [flow_lef_files] { read_lef $file }
 }
 
 # ----------------------------------------------------------------------------
@@ -70,13 +74,42 @@ proc flow_read_constraints {} {
     set_wire_rc -clock -layer $clock_wire_layer
 }
 
+# Routed wires are extracted as sign-off extracts them, by its extractor and
+# rules with the kit's via resistances (flow/lib/extract_wires.tcl), on a
+# DEF of the layout as it stands. The layout tool's own extraction gave the
+# partition of release 1.1 9% more capacitance than sign-off at the median
+# net, and on its wires the flow read setup up to 12.7 ps worse in the
+# partition and up to 11.5 ps better at the top's PHV inputs (runs p20 and
+# t56, runs/chixoy_dpr/t70_t74_agreement.rst). One SPEF serves every
+# corner, as in sign-off. With a file name the SPEF is kept there.
+proc flow_read_wires {{keep ""}} {
+    global build_dir design_name flow_root
+    if {![info exists ::env(EXTRACT_RUN)]} {
+        error "flow_read_wires: EXTRACT_RUN names no extractor (tools/tools.mk)"
+    }
+    set dir $build_dir/extract/wires_[pid]
+    file delete -force $dir
+    file mkdir $dir
+    write_def $dir/$design_name.def
+    set ::env(WIRES_LEFS) [flow_lef_files]
+    set ::env(WIRES_DEF)  $dir/$design_name.def
+    set ::env(WIRES_SPEF) $dir/$design_name.spef
+    exec {*}$::env(EXTRACT_RUN) $flow_root/flow/lib/extract_wires.tcl >@ stdout 2>@ stderr
+    read_spef $dir/$design_name.spef
+    flow_wire_timing
+    if {$keep ne ""} {
+        file rename -force $dir/$design_name.spef $keep
+    }
+    file delete -force $dir
+}
+
 # The port budgets count from the register nearest the mean clock arrival,
 # which the constraints choose when they are read. They are read again on
 # each new extraction, so that the reports of a layout agree with each other
 # (on the partition of release 1.0 the final report read setup -1.5 ps
 # against +4.9 ps in the ECO stage on the same layout).
 proc flow_extract {} {
-    extract_parasitics -for_timing -ext_model_file $::rcx_rules
+    flow_read_wires
     flow_read_constraints
 }
 
