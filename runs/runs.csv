@@ -101,3 +101,11 @@ p26,p25 + taken back under 23 ps; smaller drives kept up to 150 ps of slew (scra
 p27,p26 + taken back under 43 ps (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p27 views,dpr_pipe,views,12.4,0.0,10.3,132 edges over adjusted capacity; all with free tracks,0,10445.1,67164,crossbar lane g_lane[7].u_lane.xa_byte[3] at +48.3 ps before the ECO's routing and +13.6 ps after (move 34.7 ps); not signed off
 p28,p25 with no prefixes (SLVT to LVT only) from 60 ps; taken back under 10 ps (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p28 views,dpr_pipe,views,13.1,0.0,10.0,132 edges over adjusted capacity; all with free tracks,0,10486.6,67163,sign-off --only slack electrical power: setup +20.9 ps SS and hold +8.7 ps FF; power 231.72 mW; 2151 cells to LVT; largest move through a change 6.5 ps; one change slowed its path by at most 18.0 ps
 p29,9e40625 + SLVT to LVT from 35 ps of setup slack; taken back under 17 ps; port paths held (the scripts of this commit; scratch),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p29 views,dpr_pipe,views,12.4,0.0,10.2,132 edges over adjusted capacity; all with free tracks,0,10486.6,67163,sign-off --only slack electrical power: setup +20.9 ps SS and hold +8.7 ps FF; power 231.65 mW against 231.88; --only ir: VDD 0.60% and VSS 0.52%; 3113 cells to LVT; SLVT 2.08% against 6.71%; clock slew 51.9 ps SS; make checks passes; eqcheck passes; abstract equal to p20's; the top not run on its views
+p21,9e40625 + wires as sign-off extracts them and joint inputs one by one in every stage (scratch; not kept),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p21 views,dpr_pipe,views,5.7,0.0,8.9,130 edges over adjusted capacity; all with free tracks,0,10437.3,67251,sign-off --only slack: setup +5.6 ps SS and hold +8.8 ps FF; placement differed from r5 and setup fell 15.4 ps
+p22,9e40625 + wires as sign-off extracts them; joint inputs one by one on routed wires (scratch),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p22 views,dpr_pipe,views,14.2,0.0,10.1,132 edges over adjusted capacity; all with free tracks,0,10486.8,67169,"sign-off --only slack: setup +21.0 ps SS and hold +10.1 ps FF; flow +21.1 ps without output ports (phv_ready at +14.2 ps, sign-off +46.3 ps); route database equal to r5"
+p23,p22 + ECO port margin 1 ps (scratch),make LEVEL=dpr_pipe THREADS=4 BUILD_DIR=build/dpr_pipe_p23 views,dpr_pipe,views,14.2,0.0,10.1,132 edges over adjusted capacity; all with free tracks,0,10486.8,67169,sign-off --only slack: setup +21.0 ps SS and hold +10.1 ps FF; two cells sized otherwise than in p22
+t70,9e40625 + wires as sign-off extracts them and joint inputs one by one in every stage (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t70 views,chixoy_dpr,views,11.1,0.0,7.2,52 edges over adjusted capacity; all with free tracks,0,8762.1,60768,1687 cells more than t56; placement differed from r5; not signed off
+t71,9e40625 + wires as sign-off extracts them; joint inputs one by one on routed wires (scratch),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t71 views,chixoy_dpr,views,17.5,0.0,4.6,48 edges over adjusted capacity; all with free tracks,0,8633.6,59170,sign-off --only slack: setup +17.3 ps SS and hold +4.5 ps FF; route database equal to r5; the ECO routing took 5.3 ps of hold from u_phv1_pin.main_data[231]
+t72,t71 + margins: setup 1 ps; ECO setup and port 3 ps; hold 8 ps; power recovery floor 16 ps (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t72 views,chixoy_dpr,views,5.5,0.0,4.0,23 edges over adjusted capacity; all with free tracks,0,8584.4,58682,sign-off --only slack: setup +6.2 ps SS and hold +4.0 ps FF (under release 1.1's 5 ps)
+t73,t72 + hold margin 10 ps (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t73 views,chixoy_dpr,views,6.7,0.0,8.0,36 edges over adjusted capacity; all with free tracks,0,8626.9,59342,sign-off --only slack: setup +6.5 ps SS and hold +8.0 ps FF
+t74,t72 + hold margin 9.5 ps (scratch; the margins committed),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t74 views,chixoy_dpr,views,5.1,0.0,8.3,28 edges over adjusted capacity; all with free tracks,0,8606.9,58933,"sign-off --only slack: setup +5.7 ps SS and hold +8.3 ps FF; --only electrical,power pass; top's own power 33.83 mW (961.35 mW with four partitions of r5); 148 cells fewer than t56; not run: whole sign-off and own checks"
