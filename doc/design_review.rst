@@ -556,15 +556,25 @@ test that shows it are listed below.
      - Build r5 fails: top side 412.4 to 426.5 ps and partition side
        377.2 to 379.4 ps at SS, 246.9 to 252.3 ps and 236.1 to 237.2 ps
        at FF, all 7,204 pairs parting at the west channel's entry
-       repeater. Run t65 of the new clock structure passes: at most
-       217.1 ps on the top side and 220.7 ps on the partition side at SS.
+       repeater. Run t86 of the new clock structure passes: at most
+       223.5 ps a side at SS.
    * - RV-16
-     - The flow reads the top's port paths up to 8 ps better than sign-off
+     - The flow read the top's port paths up to 8 ps better than sign-off
        for setup and 1 to 3 ps better for hold at FF, and the partition
-       7.4 ps worse, so setup repair aims 10 ps past zero.
-     - Open. The paths have not yet been compared one by one, and the
-       repair margins are unchanged.
-     - None.
+       7.4 ps worse (p20: +13.6 against +21.0 ps), so setup repair aimed
+       10 to 12 ps past zero to cover the difference.
+     - Routed wires are extracted by sign-off's extractor and rules, where
+       the layout tool's own extraction read the partition's median net
+       9% heavier, and on them the inputs of a gate that carry one signal
+       are timed one by one, as sign-off times them. The flow then reads
+       every register and input path within 0.9 ps of sign-off, and the
+       margins are the goals of release 1.2 and what the ECO's routing
+       takes. Paths to output ports still read worse in the flow, since the
+       two count an output's reference register differently.
+     - t56 and p20 read again: top +17.8/+5.2 ps against sign-off
+       +17.3/+5.3 ps; partition +21.1/+10.1 ps against +21.0/+10.1 ps
+       (``runs/chixoy_dpr/t70_t74_agreement.rst``,
+       ``runs/dpr_pipe/p21_p23_agreement.rst``).
    * - RV-17
      - Release 1.1 asked for +5 ps of flat hold at FF in every mode, and
        the shift mode's +3.01 ps (``s_axi_wdata[3]`` to
@@ -579,7 +589,7 @@ test that shows it are listed below.
        which stays open.
      - Run t76 (``runs/chixoy_dpr/t75_shift_hold.rst``): +6.45 ps on r5's
        layout. Run t68: -3.89 ps at FF with the new clock structure. Run
-       t66, as committed: +7.42 ps at FF in shift mode.
+       t86, as committed: +5.97 ps at FF in shift mode.
    * - RV-18
      - Section 6 named build r4 of b5f9878 as the candidate of release 1.1,
        which is commit d285274 (build r5). ``flow/lib/recover_power.tcl``
@@ -606,7 +616,7 @@ station feeds, balance at the tree and again on routed wires) was worked
 through from the requirements and that section alone, before it was
 built into a release. Each finding, its answer and the run that shows it
 are listed below. Runs t57 to t68 are recorded in
-``runs/chixoy_dpr/t57_t68_clock_structure.rst``.
+``runs/chixoy_dpr/t57_t86_clock_structure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -624,19 +634,18 @@ are listed below. Runs t57 to t68 are recorded in
      - Open. The limits stand as the plan sets them. The flat breakdown
        reports each boundary pair's skew and derate cost, and no check
        holds that cost against the allowance yet.
-     - Run t64: skew and derate cost of a boundary pair at most 47.6 ps
-       at SS; flat setup +13.77 ps at SS, so no boundary path fails.
+     - Run t86: skew and derate cost of a boundary pair at most 43.6 ps at SS (r5: 90.4 ps); flat setup +7.67 ps
+       at SS on a north port path, not on a boundary pair.
    * - CR-2
      - A station gate clocks as many registers as a spine gate, so its
        branch is no shorter, and a late station cannot be mended, since
        delaying the pins delays the stations behind them too (high).
-     - Partly answered. Each station gate has a feed of its own (run t59
-       on), the top's gates are ICGx4, and the last cell of each branch is
-       sized to its target (run t65). Stations whose gated tree spans up
-       to 91 um still end late.
-     - Run t65: the burst inner stations of u_pipe1 and u_pipe3 end 17.8
-       and 17.9 ps after their partitions' registers at the tree stage,
-       and u_pipe3's 18.4 ps after on routed wires.
+     - Answered. Each station gate is fed from the pin buffer over
+       repeaters only, with no buffer of its own, and the last cell of
+       each branch is sized to its target. No station ends late.
+     - Run t66: two stations 13 to 18 ps late. Run t86: every branch
+       within -12.1 to +4.0 ps of its target after the routed trim;
+       boundary skew -14.2 to +5.9 ps at SS.
    * - CR-3
      - Sinks shared by two partitions hang on a spine tap, so their
        boundary paths part at the root and each side exceeds 250 ps
@@ -646,54 +655,53 @@ are listed below. Runs t57 to t68 are recorded in
        to clock gates and ten top-to-top paths through the partitions'
        reset gating are not paired, and lockup latches are timed for hold
        only in functional mode.
-     - Run t65: ``unshared_clock`` passes in all four placements at SS
-       (at most 220.7 ps) and FF (at most 141.9 ps).
+     - Run t86: ``unshared_clock`` passes in all four placements at SS and
+       FF, at most 223.5 ps a side at SS.
    * - CR-4
      - The boundary skew is taken against the partition's mean from its
        own constraints (206.2 ps), while the flat mean is about 8 ps later
        and single registers lie up to 26 ps from the mean (high).
      - Open. ``make clock_tree`` keeps the model mean. The flat breakdown
        gives the skew of each pair.
-     - Run t64: ``clock_tree`` reads -9.5 to +15.4 ps against the model
-       mean; the flat pairs read -21.2 to +17.3 ps.
+     - Run t86: ``clock_tree`` reads -14.2 to +5.9 ps against the model
+       mean; the flat pairs read -15.0 to +25.5 ps.
    * - CR-5
      - Branches within 6 ps of their target and trees with 20 ps of skew
        give up to 32 ps between two branches, over the 30 ps limit
        (medium).
-     - Confirmed. A delay buffer moves a branch by 25 to 28 ps, so a
-       branch ends up to half of that from its target. The size trim of
-       run t65 brought most branches within 2 ps at the tree stage.
-     - Run t64: skew 29.5 ps at SS and 37.5 ps at FF; run t65: 35.9 and
-       30.1 ps.
+     - Answered. Each branch is sized to its target after the delay
+       buffers, at the tree stage and again on routed wires.
+     - Run t66: skew 33.1 ps at SS and 35.3 ps at FF. Run t86: 26.7 and
+       24.2 ps.
    * - CR-6
      - The smallest delay step is about 28 ps, so a branch 7 to 22 ps
        early cannot come within 6 ps, and the pins have 5 ps of room
        (high).
-     - Confirmed and partly answered. BUFx2 and BUFx4 measured 24.9 and
-       27.2 ps on run t63. The tree stage and the ECO now try each size of
-       the last cell of a branch (run t65).
-     - Runs t63 to t65, ``cts.log`` and ``eco.log``: branches within
-       -13.4 to +11.7 ps (t64) and -13.8 to +17.7 ps (t65) after the
-       routed balance.
+     - Confirmed and answered in part. BUFx2 and BUFx4 measured 24.9 and
+       27.2 ps (run t63). The last cell of a branch is tried in each size,
+       and the ECO routes and extracts the balance's nets before it
+       trims. A branch up to about 13 ps early with no delay buffer still
+       stays early.
+     - Run t86: branches within -12.1 to +4.0 ps of their targets.
    * - CR-7
      - The trunk's cells and wires add up to 160 to 173 ps, not 150 ps,
        so the pins land at 255 to 268 ps (medium).
      - Not seen on the layouts, whose late arrivals at SS are within the
        limit.
-     - Run t64: pins 231.9 to 241.3 ps; run t65: 230.0 to 238.3 ps.
+     - Run t86: pins 229.0 to 233.6 ps.
    * - CR-8
      - Nothing bounds the skew at FF, where cells speed up more than
        wires (medium).
-     - Confirmed. ``make clock_tree`` holds the skew at FF too, and fails
-       there on both runs. The AXI tree is padded with BUFx4, not hold
-       buffers, and stays within 3 ps of its own registers at FF.
-     - Run t64: skew 37.5 ps at FF; run t65: 30.1 ps.
+     - ``make clock_tree`` holds the skew at FF too. With the branches
+       sized to their targets at SS, the FF skew stays under the limit.
+       The AXI tree is padded with BUFx4, not hold buffers.
+     - Run t66: 35.3 ps at FF. Run t86: 24.2 ps; AXI within 2.5 ps of its
+       own registers.
    * - CR-9
      - Shift mode is not specified: the two trees share no path, and a
        scan crossing between trees may miss hold at FF (medium).
      - Measured. The flat timing in shift mode holds every path.
-     - Runs t64 and t65: flat hold in shift mode at FF +7.45 and
-       +6.05 ps.
+     - Run t86: flat hold in shift mode at FF +5.97 ps.
    * - CR-10
      - The 40 ps clock allowance counts the registers' setup within a
        level but not at the boundary (medium).
@@ -704,11 +712,15 @@ are listed below. Runs t57 to t68 are recorded in
        (low).
      - None. The limit stands, since limits are not eased, and a layout
        with its pins under 250 ps meets it.
-     - Run t64: 458.7 ps at SS.
+     - Run t86: 451.5 ps at SS.
    * - CR-12
      - The trunk's slew margin is small: a root that drives both arms and
        the taps reaches about 55 to 64 ps at SS (low).
-     - Confirmed, and worse on the layout. A second root now drives the
-       spine taps (run t65). The north arm is still over.
-     - Run t64: 79.7 ps at SS at a spine tap; run t65: 66.6 ps at SS and
-       61.2 ps at TT at the north arm.
+     - Confirmed. The two arms and the spine taps now have a root each,
+       and the trunk passes. One pin of the tree of u_pipe2's station
+       registers, which lie up to 146 um apart, is over at SS. Grouping
+       those registers (runs t82, t83, t85) or a bound on the distance
+       between the trees' cells (runs t80, t81) moved the fault elsewhere
+       and was not kept.
+     - Run t64: 79.7 ps at a spine tap. Run t86: 64.4 ps at SS (59.1 ps
+       at TT) at ``clkbuf_2_2__f_clock_direct_stations_u_pipe2_*``.

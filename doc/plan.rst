@@ -169,16 +169,16 @@ Segment                      Cells                            Serves
 ===========================  ===============================  ==================================
 Entry                        Two channel repeaters, one       Everything behind it
                              repeater halfway to the centre
-Root                         BUFx24 at the spine's centre     Both arms
-Spine root                   BUFx24 beside the root           Both spine taps
+Roots                        Three BUFx24 at the spine's      The north arm, the south arm and
+                             centre                           both spine taps, one each
 Arm, north and south         BUFx24 on the spine axis at the  The two partition pin buffers of
                              height of the partition pins     its half
 Pin buffer                   BUFx24 3 um from each            The partition clock pin and the
                              partition clock pin              partition's stations
-Station feed                 A buffer beside each station     The boundary stations of one
-                             gate and one at the centre of    partition: its PHV main gate,
-                             the station registers, with      its burst inner gate and the
-                             repeaters every 100 um           registers without a gate
+Station feed                 Repeaters every 100 um to each   The boundary stations of one
+                             station gate, and a buffer at    partition: its PHV main gate,
+                             the centre of the station        its burst inner gate and the
+                             registers                        registers without a gate
 Spine tap, north and south   BUFx12f at the centre of the     Every other top register and gate
                              sinks of its half                of that half
 AXI entry                    Channel repeaters and delay      The AXI side of the slave
@@ -196,17 +196,18 @@ differ. A partition's registers are clocked about 205 ps after its clock
 pin. A spine register behind a clock gate is about 280 ps behind its tap:
 the tap's tree to the gate, the gate, and a tree of 536 or 567 registers
 over up to 90 um. The spine taps therefore hang on a root of their own
-beside the core root, two stages ahead of the pin buffers. One root that
+beside the arms' roots, two stages ahead of the pin buffers. One root that
 drove both arms and the taps' wires slewed 77 to 80 ps at SS at their
-inputs (run t64). The stations hang behind the pin buffer, so that
+inputs (run t64), and one that drove both arms 64.7 ps (run t66). The stations hang behind the pin buffer, so that
 a boundary register and the partition's registers share the trunk down to
 the pin buffer's output. The unshared clock path on the partition's side is
 then the pin's 3 um of wire and the partition's own tree, and on the top's
 side the station feed and the tree behind it, each under 250 ps. Each
-station gate is fed on its own, because a partition's two boundary gates lie
-up to 130 um apart (the burst stations of the north partitions stand toward
-the south edge), and one tree to both reached them 30 to 60 ps after the
-partition's registers (run t58). Every net of the trunk drives buffers only,
+station gate is fed on its own, over repeaters only, because a partition's
+two boundary gates lie up to 130 um apart (the burst stations of the north
+partitions stand toward the south edge): one tree to both reached them 30 to
+60 ps after the partition's registers (run t58), and a buffer beside each
+gate still left two of them 13 to 18 ps late (run t66). Every net of the trunk drives buffers only,
 so that the west and east branches of each arm see equal loads, and every
 gate of the top is an ICGx4, since the smallest gate gave its first buffer
 39 to 45 ps of slew at the slow corner. A gate more than 40 um from the root
@@ -223,12 +224,17 @@ branch to the mean over the four partitions, each to within half a delay
 buffer. Where a spine branch is later than that by more than 6 ps, the four
 pin buffers are delayed together, as long as the pins stay under their
 limit. A station that is later than its partition cannot be mended this
-way, since it hangs behind the pin buffer. The tree stage balances on placement estimates. On routed
+way, since it hangs behind the pin buffer. A delay buffer moves a branch by
+25 to 28 ps whatever its size, so the last delay buffer of each branch, or
+its gate or head buffer where it has none, is then tried in each size and
+kept in the one that brings the branch nearest its target. The tree stage
+balances on placement estimates. On routed
 wires a branch moved by up to 38 ps against them (run t62: the long station
 feeds of the east partitions came earlier, since the estimate takes the
 clock wire at the resistance of M5 and the router carried them on M6 and
 M7), so the ECO stage balances again on the extracted wires before it
-repairs timing, adding or removing delay buffers at the heads.
+repairs timing: it adds or removes delay buffers at the heads, routes and
+extracts the changed nets, and then trims the sizes as above.
 
 The ``axi_clk`` tree feeds only the AXI slave. Its root takes delay buffers
 until its registers meet the spine's target, since transfers between the

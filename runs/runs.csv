@@ -109,3 +109,10 @@ t71,9e40625 + wires as sign-off extracts them; joint inputs one by one on routed
 t72,t71 + margins: setup 1 ps; ECO setup and port 3 ps; hold 8 ps; power recovery floor 16 ps (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t72 views,chixoy_dpr,views,5.5,0.0,4.0,23 edges over adjusted capacity; all with free tracks,0,8584.4,58682,sign-off --only slack: setup +6.2 ps SS and hold +4.0 ps FF (under release 1.1's 5 ps)
 t73,t72 + hold margin 10 ps (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t73 views,chixoy_dpr,views,6.7,0.0,8.0,36 edges over adjusted capacity; all with free tracks,0,8626.9,59342,sign-off --only slack: setup +6.5 ps SS and hold +8.0 ps FF
 t74,t72 + hold margin 9.5 ps (scratch; the margins committed),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=build/chixoy_dpr_t74 views,chixoy_dpr,views,5.1,0.0,8.3,28 edges over adjusted capacity; all with free tracks,0,8606.9,58933,"sign-off --only slack: setup +5.7 ps SS and hold +8.3 ps FF; --only electrical,power pass; top's own power 33.83 mW (961.35 mW with four partitions of r5); 148 cells fewer than t56; not run: whole sign-off and own checks"
+t69,b0df907 + clock structure of the run (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t69 views,chixoy_dpr,views,13.4,0.0,6.2,23 edges over adjusted capacity; all with free tracks,0,8540.6,57563,station gates fed over repeaters only; the south arm on a root of its own; sizes trimmed at the tree stage and on routed wires in the ECO; own checks: clock_tree passes (SS skew 27.8 ps; FF 28.8 ps; insertion 442.1 ps; pins 225.4 to 227.6 ps; boundary -13.5 to +5.8 ps; axi 432.4 ps); clock slew 61.9 ps SS at u_pipe2's station register tree (56.6 ps TT); unshared at most 223.2 ps; flat setup +14.44 ps SS; flat hold +6.12 ps FF (func and shift); cell count passes; not signed off
+t80,t69 + at most 50 um between the trees' cells (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t80 views,chixoy_dpr,views,17.0,0.0,4.8,not read (folder removed),n/r,8551.0,57690,clock slew 53.3 ps SS; a burst pin station 28 ps late; SS skew 44.0 ps and FF 32.5 ps; flat setup +10.96 ps SS and hold +6.68 ps FF
+t81,t69 + at most 70 um between the trees' cells (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=$PWD/build/chixoy_dpr_t81 eco,chixoy_dpr,eco,n/r,n/r,n/r,not read (folder removed),n/r,n/r,n/r,a burst inner station 47.0 ps late at the tree stage and 42.6 ps after the routed trim; stopped
+t82,t80 without the distance bound + station registers in groups at most 60 um tall + the flow reading the wires as sign-off does (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t82 views,chixoy_dpr,views,14.4,0.0,8.8,not read (folder removed),n/r,8543.8,58369,heads on the groups' repeaters counted twice (mended); SS skew 31.0 ps; boundary -15.5 to +11.9 ps; slew 65.7 ps SS at three delay buffers; flat setup +9.08 ps; flat hold +2.00 ps FF
+t83,t82 with groups at most 100 um tall (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t83 views,chixoy_dpr,views,24.7,0.0,5.4,not read (folder removed),n/r,8582.9,58704,boundary -16.6 to +9.6 ps; slew 65.5 ps SS and 62.0 ps TT at the north spine tap; flat hold -0.33 ps FF
+t84,t69 + the flow reading the wires as sign-off does (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t84 views,chixoy_dpr,views,10.6,0.0,7.8,25 edges over adjusted capacity; all with free tracks,0,8582.1,58133,own checks: clock_tree passes (SS skew 26.7 ps; FF 24.2 ps; insertion 451.5 ps; pins 229.0 to 233.6 ps; boundary -14.2 to +5.9 ps; axi 434.4 ps); clock slew 64.4 ps SS at u_pipe2's station register tree (59.1 ps TT); unshared at most 223.5 ps; flat setup +7.67 ps SS (phv1_valid); flat hold +5.97 ps FF; 58133 cells; SLVT 11.82%
+t85,t83 with groups at most 120 um tall (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t85 views,chixoy_dpr,views,19.9,0.0,6.6,not read (folder removed),n/r,8655.5,58781,boundary -15.9 to +5.3 ps; slew 64.4 ps SS at four pins and 60.8 ps TT; flat hold +4.27 ps FF

@@ -149,10 +149,10 @@ proc clock_beside {pin} {
     list [flow_dbu_to_um $x] [expr {[flow_dbu_to_um $y] + ($y > [flow_um $::centreline] ? -1.08 : 1.08)}]
 }
 
-# A head buffer at a point, fed from a net's driver over repeaters at most
-# the repeater distance apart, on a straight line
-proc clock_feed {net name location loads} {
-    set head_net [clock_buffer $net $::clock_partition_buffer $name $location $loads]
+# Loads at a point, fed from a net's driver over repeaters at most the
+# repeater distance apart on a straight line, with a head buffer at the
+# point where the loads need one of their own
+proc clock_feed {net name location loads {head 1}} {
     set driver [[[ord::get_db_block] findNet $net] getFirstOutput]
     lassign [$driver getAvgXY] found x0 y0
     set x0 [flow_dbu_to_um $x0]
@@ -160,12 +160,16 @@ proc clock_feed {net name location loads} {
     lassign $location x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set count  [expr {int(ceil($length / $::clock_repeater_distance)) - 1}]
-    set next [clock_driver $head_net]/A
+    set head_net $net
+    if {$head} {
+        set head_net [clock_buffer $net $::clock_partition_buffer $name $location $loads]
+        set loads [list [clock_driver $head_net]/A]
+    }
     for {set index $count} {$index > 0} {incr index -1} {
         set share [expr {double($index) / ($count + 1)}]
         set repeater_net [clock_buffer $net $::clock_partition_buffer ${name}_repeater_$index \
-            [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] [list $next]]
-        set next [clock_driver $repeater_net]/A
+            [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] $loads]
+        set loads [list [clock_driver $repeater_net]/A]
     }
     return $head_net
 }
@@ -196,16 +200,18 @@ foreach half {north south} {
             [list [expr {$pin_x + $side * $partition_branch_gap}] $row_y] [list $pin {*}[dict get $stations $pin]]]
         lappend pin_buffers [clock_driver $pin_net]
 
-        # Each station gate gets a buffer of its own beside it, and the
-        # station registers one at their centre, each fed straight from the
-        # pin buffer. The gates lie up to 130 um from the pin (the burst
+        # Each station gate is fed on its own straight from the pin buffer,
+        # over repeaters only, and the station registers from a buffer at
+        # their centre. The gates lie up to 130 um from the pin (the burst
         # stations of the north partitions sit toward the south edge), so a
         # tree from one station buffer reached them 30 to 60 ps after the
-        # partition's registers (run t58).
+        # partition's registers (run t58), and with a buffer beside each
+        # gate the burst inner stations of u_pipe1 and u_pipe3 still ended
+        # 13 to 18 ps late (runs t65 and t66).
         set registers {}
         foreach sink [dict get $stations $pin] {
             if {[clock_is_gate $sink]} {
-                clock_feed $pin_net clock_stations_[lindex [split $sink /] 0] [clock_beside $sink] [list $sink]
+                clock_feed $pin_net clock_stations_[lindex [split $sink /] 0] [clock_beside $sink] [list $sink] 0
             } else {
                 lappend registers $sink
             }
@@ -225,19 +231,31 @@ foreach half {north south} {
 
 # The spine taps' wires to the centres of their sinks and the two arms
 # loaded one root to 77 to 80 ps of slew at SS at the arms and taps (run
-# t64). The taps get a root of their own beside it, on the same entry net,
-# so that both stand at the same depth.
+# t64), and with the taps on a root of their own the arms' inputs still
+# read 64.7 ps (run t66). The south arm and the spine taps therefore get
+# roots of their own beside the first, on the same entry net, so that all
+# three stand at the same depth.
+proc clock_own_root {loads name offset} {
+    set block [ord::get_db_block]
+    foreach pin $loads {
+        set iterm [$block findITerm $pin]
+        $iterm disconnect
+        $iterm connect [$block findNet $::core_entry_net]
+    }
+    clock_buffer $::core_entry_net $::clock_root_buffer $name \
+        [list $::spine_axis [expr {$::centreline + $offset}]] $loads
+}
+
 set spine_taps {}
 foreach net $tap_nets {
     if {[string match clock_spine_* [clock_driver $net]]} {
-        set iterm [$block findITerm [clock_driver $net]/A]
-        $iterm disconnect
-        $iterm connect [$block findNet $core_entry_net]
         lappend spine_taps [clock_driver $net]/A
     }
 }
-clock_buffer $core_entry_net $clock_root_buffer clock_spine_root \
-    [list $spine_axis [expr {$centreline + 1.08}]] $spine_taps
+clock_own_root $spine_taps clock_spine_root 1.08
+clock_own_root [lmap pin [clock_loads $core_root_net] {
+    expr {[string match clock_trunk_south* $pin] ? $pin : [continue]}
+}] clock_south_root -1.08
 
 
 # The tree builder balances each net that it is given on its own, and a
@@ -356,7 +374,7 @@ for {set step 0} {$step < $clock_balance_steps} {incr step} {
     estimate_parasitics -placement
 }
 set gaps [dict map {pin sinks} $branch_sinks {
-    expr {[clock_head_target $pin $clock_route_allowance] - [clock_branch_mean $sinks]}
+    clock_trim_head $pin [clock_head_target $pin $clock_route_allowance]
 }]
 dict for {pin gap} $gaps {
     puts [format "clock: branch %s %+.1f ps from its target" $pin [expr {-$gap}]]

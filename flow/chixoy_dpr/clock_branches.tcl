@@ -80,7 +80,7 @@ proc clock_branch_heads {} {
         set name [$inst getName]
         if {[string match ICG* [[$inst getMaster] getName]]} {
             lappend heads $name/CLK
-        } elseif {[string match clock_direct_* $name]} {
+        } elseif {[string match clock_direct_* $name] && ![string match *_repeater_* $name]} {
             lappend heads $name/A
         }
     }
@@ -190,6 +190,15 @@ proc clock_head_target {head {allowance 0.0}} {
 # Delay at the heads
 # ----------------------------------------------------------------------------
 
+# On a routed layout a net whose pins change loses its wire, so that the
+# ECO routes it again
+proc clock_unroute {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 # One delay buffer at a head, on the net that now drives it
 proc clock_delay_head {pin} {
     set block [ord::get_db_block]
@@ -202,6 +211,7 @@ proc clock_delay_head {pin} {
     set_dont_touch $head
     set_dont_touch [get_cells [clock_driver $new_net]]
     set_dont_touch [get_nets [list $net $new_net]]
+    clock_unroute $net
 }
 
 # Delay buffers right in front of a head, nearest first
@@ -244,6 +254,71 @@ proc clock_remove_delay {name} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
     set_dont_touch [get_nets [$input getName]]
+    clock_unroute [$input getName]
+}
+
+# ----------------------------------------------------------------------------
+# Trim by cell size
+# ----------------------------------------------------------------------------
+
+# A delay buffer moves a branch by about 27 ps, and BUFx2 to BUFx12f all
+# lie within 25 to 35 ps, so a branch ends up to half a delay buffer from
+# its target. The last delay buffer in front of a head, or the head's own
+# gate or buffer where it has none, is then tried in each size of its list
+# and kept in the one that brings the branch nearest its target.
+proc clock_trim_sizes {inst} {
+    set name [$inst getName]
+    if {[regexp {^clock_(branch|axi)_delay_} $name]} { return $::clock_trim_delays }
+    if {[string match ICG* [[$inst getMaster] getName]]} { return $::clock_trim_gates }
+    if {[string match clock_direct_* $name]} { return $::clock_trim_drivers }
+    return {}
+}
+
+proc clock_trim_head {head target} {
+    set block  [ord::get_db_block]
+    set sinks  [clock_branch_sinks $head]
+    set delays [clock_head_delays $head]
+    if {[llength $delays]} {
+        set inst [$block findInst [lindex $delays 0]]
+    } else {
+        set inst [[$block findITerm $head] getInst]
+    }
+    set start [[$inst getMaster] getName]
+    set best $start
+    set best_gap [expr {$target - [clock_branch_mean $sinks]}]
+    set sizes [clock_trim_sizes $inst]
+    if {![llength $sizes]} { return $best_gap }
+    set cell [get_cells [$inst getName]]
+    unset_dont_touch $cell
+    foreach size $sizes {
+        if {$size eq $start} continue
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        set gap [expr {$target - [clock_branch_mean $sinks]}]
+        if {abs($gap) < abs($best_gap)} {
+            set best $size
+            set best_gap $gap
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    set_dont_touch $cell
+    if {$best ne $start} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { clock_unroute [[$iterm getNet] getName] }
+        }
+    }
+    return $best_gap
+}
+
+# Once the balance's nets are routed and extracted again
+proc clock_trim_routed {} {
+    set gaps {}
+    foreach head [clock_branch_heads] {
+        set gap [clock_trim_head $head [clock_head_target $head]]
+        puts [format "clock: head %s %+.1f ps from its target after the trim" $head [expr {-$gap}]]
+        lappend gaps $gap
+    }
+    puts [format "clock: routed trim, heads from %+.1f to %+.1f ps of their targets" \
+        [expr {-[tcl::mathfunc::max {*}$gaps]}] [expr {-[tcl::mathfunc::min {*}$gaps]}]]
 }
 
 # ----------------------------------------------------------------------------

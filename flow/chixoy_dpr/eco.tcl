@@ -6,8 +6,20 @@
 # Clock branches on the extracted wires
 # ----------------------------------------------------------------------------
 
+# The delay buffers that the balance adds or takes out are routed and
+# extracted before the sizes are trimmed, since a trim on estimated wires
+# missed by up to 18 ps (run t65).
 source $flow_root/flow/chixoy_dpr/clock_branches.tcl
 clock_balance_routed $clock_balance_tolerance $clock_pin_limit
+detailed_placement
+global_route -end_incremental
+detailed_route \
+    -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer    [lindex $signal_layers 1] \
+    -output_drc $build_dir/reports/eco_clock.drc
+flow_extract
+clock_trim_routed
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Port buffers

@@ -155,24 +155,23 @@ set route_port_buffer  {BUFx4_ASAP7_75t_R {clk axi_clk} 12.0}
 # leaves under it. The flow reads the routed wires as sign-off does, and
 # then reads setup at SS and hold at FF within 0.9 ps of sign-off on every
 # register and input path but the scan lockup latches (run t56,
-# runs/chixoy_dpr/t70_t74_agreement.rst), so the margins keep what the
-# ECO's own routing takes after its last repairs. The hold margin is the
-# 5 ps of hold that release 1.1 aims at, and 4.5 ps that the ECO's routing
-# took from the end that finished worst (runs t72 to t74: 4.4, 2.6 and 4.5
-# ps; 5.3 ps in t71). Setup repair after the tree aims past zero by the 0.8
-# ps that sign-off reads worse on the north inputs, whose budgets count
-# from another register near the mean, rounded up. The ECO's last setup
-# pass aims past zero by its own setup margin and tightens the north and
-# south port budgets by the port margin, each those 0.8 ps and the 2.0 ps
-# that the ECO's routing took from setup ends under 30 ps (run t71),
-# rounded up; it gives back a hold buffer only where the hold slack
-# through it at FF is above the last figure
+# runs/chixoy_dpr/t70_t74_agreement.rst), so the margins are the goals of
+# release 1.2 and what the ECO's own routing takes after its last repairs.
+# The hold margin is the 5 ps of hold at FF, and 4.5 ps that the ECO's
+# routing took from the end that finished worst (runs t72 to t74: 4.4, 2.6
+# and 4.5 ps; 5.3 ps in t71). Setup repair after the tree aims at the
+# 10 ps of setup at SS. The ECO's last setup pass aims past zero by its own
+# setup margin and tightens the north and south port budgets by the port
+# margin, each those 10 ps and the 2.0 ps that the ECO's routing took from
+# setup ends under 30 ps (run t71); with margins of 1 and 3 ps sign-off
+# read +5.7 ps (run t74). The ECO gives back a hold buffer only where the
+# hold slack through it at FF is above the last figure
 # (runs/chixoy_dpr/t30_t33_recovery.rst).
 set hold_margin        9.5
 set hold_route_margin  9.5
-set setup_margin       1.0
-set eco_setup_margin   3.0
-set eco_port_margin    3.0
+set setup_margin       10.0
+set eco_setup_margin   12.0
+set eco_port_margin    12.0
 set eco_hold_give_back 30.0
 # The ECO's power recovery steps cells down where setup slack at SS is at
 # least the first figure, and takes a change back where it leaves a path
@@ -186,7 +185,7 @@ set eco_hold_give_back 30.0
 # few steps to meet release 1.1's power goal, below release 1.0's 961.8 mW
 # (run t55: 961.74 mW; t56 with 100 ps: 961.03 mW).
 set eco_power_slack    60.0
-set eco_power_keep     16.0
+set eco_power_keep     25.0
 set eco_power_max_slew 100.0
 
 # ----------------------------------------------------------------------------
@@ -224,6 +223,12 @@ set clock_route_allowance   0.0
 # 14 ps earlier once routed (build r5 and run t60).
 set clock_pin_latency_max   260.0
 set clock_pin_limit         250.0
+
+# Sizes tried at the last delay buffer of a branch, at its gate, or at the
+# buffer in front of its registers without a gate
+set clock_trim_delays  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_trim_gates   {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set clock_trim_drivers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Station feeds: repeaters at most this far apart, and a gate's wire to
 # its tree at most this long without one, in um

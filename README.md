@@ -20,7 +20,7 @@ then gives SIGNOFF PASS on both (29 and 30, with the record of
 the clock tree against the plan's limits per level and the placed cells
 against release 1.1's 58,000. The top's clock tree is open. The current commit's
 flow carries a new, unreleased clock structure whose layouts have not been
-signed off (see Work toward release 1.2, figures from run t66 of the
+signed off (see Work toward release 1.2, figures from scratch run t86 of the
 commit that records it); its misses stand in `signoff/pending`. Release 1.0 is commit 549ad5b (build
 r2, `runs/release_1.0.rst`). Releases are named by commit. The RTL is
 frozen at commit f23312e. The requirements' rate for alternating 16-node
@@ -59,35 +59,44 @@ records give the sign-off reports as printed.
 
 ## Work toward release 1.2
 
-The flow of the current commit carries a new clock structure at the top
-(plan, section 4.1): a fixed trunk from the spine's centre to the four
-partition pins, spine taps on a root of their own, the stations that
-exchange data with a partition fed from behind its pin buffer, trees built
-below the taps to a skew bound without looking at the data paths, and a
-balance of every branch at the tree stage and again on the routed wires
-in the ECO. It is not yet released, and its layouts have not been signed
-off. The following table gives the top's own checks on run t66, the
-committed flow's layout (scratch, r5's partitions), against r5
-(`runs/chixoy_dpr/t57_t68_clock_structure.rst`).
+The flow of the current commit is not yet released, and its layouts have not
+been signed off whole. It carries three changes against release 1.1:
 
-| Item (top, SS unless marked) | Limit | 1.1 (r5) | t66 | Met on t66 |
+- A new clock structure at the top (plan, section 4.1): a fixed trunk from
+  the spine's centre to the four partition pins, with a root each for the
+  two arms and the spine taps; the stations that exchange data with a
+  partition fed over repeaters from behind its pin buffer; trees built
+  below the taps to a skew bound without looking at the data paths; and a
+  balance of every branch by delay buffers and cell sizes, at the tree
+  stage and again on routed, extracted wires in the ECO.
+- Routed wires read as sign-off reads them (sign-off's extractor, inputs of
+  one signal timed one by one), so that the flow reads every register and
+  input path within 0.9 ps of sign-off; repair margins set to release
+  1.2's goals (`runs/chixoy_dpr/t70_t74_agreement.rst`).
+- Power recovery at the partition's ECO, SLVT to LVT only
+  (`runs/dpr_pipe/p25_power.rst`: 231.65 mW against 231.88 mW, SLVT share
+  2.08% against 6.71%).
+
+The following table gives the top's own checks on run t86, the committed
+flow's top on r5's partition views (scratch), against r5
+(`runs/chixoy_dpr/t57_t86_clock_structure.rst`).
+
+| Item (top, SS unless marked) | Limit | 1.1 (r5) | t86 | Met on t86 |
 |---|---|---|---|---|
-| `core_clk` skew, SS / FF | 30 ps | 44.2 / 22.5 ps | 33.1 / 35.3 ps | no |
-| Insertion to the top's registers | 470 ps | 516.1 ps | 457.4 ps | yes |
-| Insertion to the partition pins | 250 ps | 254.4 to 256.4 ps | 229.8 to 237.8 ps | yes |
-| Boundary skew against the partitions | 15 ps | 12.1 to 55.5 ps | -10.9 to +18.2 ps | no |
-| `axi_clk` insertion | 470 ps | 492.6 ps | 437.4 ps | yes |
-| Unshared clock path, each side, SS and FF | 250 ps | 426.5 ps | at most 226.2 ps | yes |
-| Clock-tree slew, SS / TT | 60 ps | 59.1 ps at SS | 64.7 / 60.5 ps | no |
-| Flat setup, func, SS | 10 ps | +14.59 ps | +14.59 ps | yes |
-| Flat hold at FF, func / shift | 5 ps | +6.45 / +3.01 ps | +7.42 / +7.42 ps | yes |
-| Top cells placed | 58,000 | 59,081 | 60,360 | no |
+| `core_clk` skew, SS / FF | 30 ps | 44.2 / 22.5 ps | 26.7 / 24.2 ps | yes |
+| Insertion to the top's registers | 470 ps | 516.1 ps | 451.5 ps | yes |
+| Insertion to the partition pins | 250 ps | 254.4 to 256.4 ps | 229.0 to 233.6 ps | yes |
+| Boundary skew against the partitions | 15 ps | 12.1 to 55.5 ps | -14.2 to +5.9 ps | yes |
+| `axi_clk` insertion | 470 ps | 492.6 ps | 434.4 ps | yes |
+| Unshared clock path, each side, SS and FF | 250 ps | 426.5 ps | at most 223.5 ps | yes |
+| Clock-tree slew, SS / TT | 60 ps (55 at SS aimed) | 59.1 ps at SS | 64.4 / 59.1 ps | no, at SS |
+| Flat setup, func, SS | +10 ps | +14.59 ps | +7.67 ps | no |
+| Flat hold at FF, func / shift | +5 ps | +6.45 / +3.01 ps | +5.97 / +5.97 ps | yes |
+| Top cells placed | 58,000 | 59,081 | 58,133 | no |
+| SLVT share, top | no worse than 1.1 | 12.5% | 11.82% | yes |
 
-With this flow, `make signoff` fails on the top's clock tree, clock-tree
-slew and cell count (`signoff/pending`), and its slew of 60.5 ps at TT is
-over the limit that sign-off applies at the typical corner, so the top's
-sign-off is expected to fail until that is mended. Release 1.1 stays the
-release.
+With this flow `make signoff` is expected to fail on the top's clock-tree
+slew and cell count (`signoff/pending`). Release 1.1 stays the release.
 
 ## Targets of release 1.1
 
@@ -107,12 +116,13 @@ margin. The following table gives them against r2 and r5.
 
 ## Open items
 
-- Top clock tree: skew 44.2 ps, insertion 516.1 ps, 254.4 to 256.4 ps at the partition pins and boundary skew 12.1 to 55.5 ps at SS on r5, against the plan's limits per level (`signoff/pending`). The new clock structure of the current flow meets the insertion, pin, AXI and unshared-path limits on run t66, but misses the skew at SS (33.1 ps) and FF (35.3 ps) and the boundary skew (-10.9 to +18.2 ps): a delay buffer moves a branch by 25 to 28 ps, and the burst inner stations of u_pipe1 and u_pipe3 end after their partitions' registers. The review of the structure (`doc/design_review.rst`, section 8) lists what stays open.
-- Clock-tree slew on the current flow: 64.7 ps at SS and 60.5 ps at TT at the north arm's input on run t66, over the 60 ps limit (`signoff/pending`); r5 read 59.1 ps at SS.
-- Top cells: 59,081 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow. Without the placement's repairs (run t51) or with setup repair aimed 5 ps past zero (run t52) the top had more cells (`runs/chixoy_dpr/t30_t33_recovery.rst`, `runs/chixoy_dpr/t50_t56_power.rst`).
+- Top clock tree of release 1.1: skew 44.2 ps, insertion 516.1 ps, 254.4 to 256.4 ps at the partition pins and boundary skew 12.1 to 55.5 ps at SS on r5, against the plan's limits per level. The current flow's structure passes the top's clock check at SS and FF on run t86 (above); it is not yet released or signed off. Findings CR-1 (boundary derate cost against the 40 ps allowance), CR-4 (boundary skew per pair in flat timing: -15.0 to +25.5 ps on t86) and CR-10 of its review stay open (`doc/design_review.rst`, section 8).
+- Clock-tree slew on the current flow: two pins of the tree of u_pipe2's station registers read 60.1 and 64.4 ps at SS on run t86 (59.1 ps at TT), over the 60 ps limit (`signoff/pending`).
+- Flat setup on the current flow: +7.67 ps at SS on run t86 (north port `phv1_valid`), against release 1.2's +10 ps.
+- Top cells: 59,081 on r5 and 58,133 on run t86 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow. Without the placement's repairs (run t51) or with setup repair aimed 5 ps past zero (run t52) the top had more cells (`runs/chixoy_dpr/t30_t33_recovery.rst`, `runs/chixoy_dpr/t50_t56_power.rst`).
 - Crosstalk is neither analysed nor repaired at either level. Sign-off times the extracted wires in OpenROAD's timer, which counts each coupling capacitance as a plain load, and neither `signoff help timing` nor `signoff/*.toml` offers or sets an analysis of switching neighbours. The router's noise repair of nets into and over the partitions is turned off (`tools/layout_hooks.tcl`). Crosstalk delay and glitches are therefore unchecked, above all on the spine buses: four PHV links of 569 bits and four burst links of 539 bits, whose nets run up to 173 um at minimum width, and at minimum spacing where two lie on neighbouring tracks. What limits the coupling is their layer and spacing plan (`doc/plan.rst`, section 6.1). On r5 the track beside their long wires is empty along 78.5% of the length on M3, 57.3% on M5 and 56.4% on M7.
-- Flat hold at FF in shift mode: +3.01 ps on r5 from the AXI input `s_axi_wdata[3]` to `u_axi_slave.w_data[3]`, across the 28 ps of uncertainty between the shift clocks, against release 1.1's 5 ps. No repair of the flow reads the shift constraints. An ECO that times both modes gave +6.45 ps on r5's layout (run t76) but -3.89 ps with the new clock structure (run t68), so it was taken out; the current flow reads +7.42 ps on run t66 (`runs/chixoy_dpr/t75_shift_hold.rst`).
-- The flow reads the top's port paths up to 8 ps better than sign-off for setup and the partition 7.4 ps worse, so setup repair aims 10 ps past zero; the cause has not yet been found path by path.
+- Flat hold at FF in shift mode: +3.01 ps on r5 from the AXI input `s_axi_wdata[3]`; +5.97 ps on run t86 of the current flow. No repair of the flow reads the shift constraints: an ECO that timed both modes gave +6.45 ps on r5's layout (run t76) but -3.89 ps with the new clock structure (run t68), so it was taken out (`runs/chixoy_dpr/t75_shift_hold.rst`).
+- The flow reads paths to output ports worse than sign-off (up to 47 ps at setup), since the two count an output's reference register differently; every register and input path agrees within 0.9 ps (`runs/chixoy_dpr/t70_t74_agreement.rst`).
 - Clock-tree slew at SS reads 59.1 ps at the top and 52.0 ps in the partition, within the 60 ps limit but over release 1.0's 54.4 and 50.6 ps: the top's clock nets route on M5 to M7 since a level-one net behind a burst station's gate read 60.7 ps from M4 up (run t46).
 - The partition's SLVT share is 6.7% against 6.5% in release 1.0; the ECO's power recovery (`flow/lib/recover_power.tcl`) runs at the top only.
 - A sign-off run of the top alone (`--only`) has no partition sign-off beside it, so it leaves the partitions' power out, and its static drop omits their current: run t50 read VSS 1.41% where build r5, with the partitions, read 1.87% at `u_pipe2`.
