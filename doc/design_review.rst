@@ -556,7 +556,7 @@ test that shows it are listed below.
      - Build r5 fails: top side 412.4 to 426.5 ps and partition side
        377.2 to 379.4 ps at SS, 246.9 to 252.3 ps and 236.1 to 237.2 ps
        at FF, all 7,204 pairs parting at the west channel's entry
-       repeater. Run t86 of the new clock structure passes: at most
+       repeater. Run t88 of the new clock structure passes: at most
        223.5 ps a side at SS.
    * - RV-16
      - The flow read the top's port paths up to 8 ps better than sign-off
@@ -589,7 +589,7 @@ test that shows it are listed below.
        which stays open.
      - Run t76 (``runs/chixoy_dpr/t75_shift_hold.rst``): +6.45 ps on r5's
        layout. Run t68: -3.89 ps at FF with the new clock structure. Run
-       t86, as committed: +5.97 ps at FF in shift mode.
+       t88, as committed: +6.94 ps at FF in shift mode.
    * - RV-18
      - Section 6 named build r4 of b5f9878 as the candidate of release 1.1,
        which is commit d285274 (build r5). ``flow/lib/recover_power.tcl``
@@ -616,7 +616,7 @@ station feeds, balance at the tree and again on routed wires) was worked
 through from the requirements and that section alone, before it was
 built into a release. Each finding, its answer and the run that shows it
 are listed below. Runs t57 to t68 are recorded in
-``runs/chixoy_dpr/t57_t86_clock_structure.rst``.
+``runs/chixoy_dpr/t57_t88_clock_structure.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +634,7 @@ are listed below. Runs t57 to t68 are recorded in
      - Open. The limits stand as the plan sets them. The flat breakdown
        reports each boundary pair's skew and derate cost, and no check
        holds that cost against the allowance yet.
-     - Run t86: skew and derate cost of a boundary pair at most 43.6 ps at SS (r5: 90.4 ps); flat setup +7.67 ps
+     - Run t88: skew and derate cost of a boundary pair at most 44.0 ps at SS (r5: 90.4 ps); flat setup +8.98 ps
        at SS on a north port path, not on a boundary pair.
    * - CR-2
      - A station gate clocks as many registers as a spine gate, so its
@@ -643,7 +643,7 @@ are listed below. Runs t57 to t68 are recorded in
      - Answered. Each station gate is fed from the pin buffer over
        repeaters only, with no buffer of its own, and the last cell of
        each branch is sized to its target. No station ends late.
-     - Run t66: two stations 13 to 18 ps late. Run t86: every branch
+     - Run t66: two stations 13 to 18 ps late. Run t88: every branch
        within -12.1 to +4.0 ps of its target after the routed trim;
        boundary skew -14.2 to +5.9 ps at SS.
    * - CR-3
@@ -655,7 +655,7 @@ are listed below. Runs t57 to t68 are recorded in
        to clock gates and ten top-to-top paths through the partitions'
        reset gating are not paired, and lockup latches are timed for hold
        only in functional mode.
-     - Run t86: ``unshared_clock`` passes in all four placements at SS and
+     - Run t88: ``unshared_clock`` passes in all four placements at SS and
        FF, at most 223.5 ps a side at SS.
    * - CR-4
      - The boundary skew is taken against the partition's mean from its
@@ -663,16 +663,16 @@ are listed below. Runs t57 to t68 are recorded in
        and single registers lie up to 26 ps from the mean (high).
      - Open. ``make clock_tree`` keeps the model mean. The flat breakdown
        gives the skew of each pair.
-     - Run t86: ``clock_tree`` reads -14.2 to +5.9 ps against the model
-       mean; the flat pairs read -15.0 to +25.5 ps.
+     - Run t88: ``clock_tree`` reads -14.0 to +5.9 ps against the model
+       mean; the flat pairs read -15.4 to +25.3 ps.
    * - CR-5
      - Branches within 6 ps of their target and trees with 20 ps of skew
        give up to 32 ps between two branches, over the 30 ps limit
        (medium).
      - Answered. Each branch is sized to its target after the delay
        buffers, at the tree stage and again on routed wires.
-     - Run t66: skew 33.1 ps at SS and 35.3 ps at FF. Run t86: 26.7 and
-       24.2 ps.
+     - Run t66: skew 33.1 ps at SS and 35.3 ps at FF. Run t88: 28.0 and
+       23.5 ps.
    * - CR-6
      - The smallest delay step is about 28 ps, so a branch 7 to 22 ps
        early cannot come within 6 ps, and the pins have 5 ps of room
@@ -682,26 +682,26 @@ are listed below. Runs t57 to t68 are recorded in
        and the ECO routes and extracts the balance's nets before it
        trims. A branch up to about 13 ps early with no delay buffer still
        stays early.
-     - Run t86: branches within -12.1 to +4.0 ps of their targets.
+     - Run t88: branches within -12.1 to +4.0 ps of their targets.
    * - CR-7
      - The trunk's cells and wires add up to 160 to 173 ps, not 150 ps,
        so the pins land at 255 to 268 ps (medium).
      - Not seen on the layouts, whose late arrivals at SS are within the
        limit.
-     - Run t86: pins 229.0 to 233.6 ps.
+     - Run t88: pins 229.0 to 232.3 ps.
    * - CR-8
      - Nothing bounds the skew at FF, where cells speed up more than
        wires (medium).
      - ``make clock_tree`` holds the skew at FF too. With the branches
        sized to their targets at SS, the FF skew stays under the limit.
        The AXI tree is padded with BUFx4, not hold buffers.
-     - Run t66: 35.3 ps at FF. Run t86: 24.2 ps; AXI within 2.5 ps of its
+     - Run t66: 35.3 ps at FF. Run t88: 23.5 ps; AXI within 2.0 ps of its
        own registers.
    * - CR-9
      - Shift mode is not specified: the two trees share no path, and a
        scan crossing between trees may miss hold at FF (medium).
      - Measured. The flat timing in shift mode holds every path.
-     - Run t86: flat hold in shift mode at FF +5.97 ps.
+     - Run t88: flat hold in shift mode at FF +6.94 ps.
    * - CR-10
      - The 40 ps clock allowance counts the registers' setup within a
        level but not at the boundary (medium).
@@ -712,7 +712,7 @@ are listed below. Runs t57 to t68 are recorded in
        (low).
      - None. The limit stands, since limits are not eased, and a layout
        with its pins under 250 ps meets it.
-     - Run t86: 451.5 ps at SS.
+     - Run t88: 451.7 ps at SS.
    * - CR-12
      - The trunk's slew margin is small: a root that drives both arms and
        the taps reaches about 55 to 64 ps at SS (low).
@@ -722,5 +722,5 @@ are listed below. Runs t57 to t68 are recorded in
        those registers (runs t82, t83, t85) or a bound on the distance
        between the trees' cells (runs t80, t81) moved the fault elsewhere
        and was not kept.
-     - Run t64: 79.7 ps at a spine tap. Run t86: 64.4 ps at SS (59.1 ps
+     - Run t64: 79.7 ps at a spine tap. Run t88: 64.3 ps at SS (59.1 ps
        at TT) at ``clkbuf_2_2__f_clock_direct_stations_u_pipe2_*``.

@@ -116,3 +116,6 @@ t82,t80 without the distance bound + station registers in groups at most 60 um t
 t83,t82 with groups at most 100 um tall (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t83 views,chixoy_dpr,views,24.7,0.0,5.4,not read (folder removed),n/r,8582.9,58704,boundary -16.6 to +9.6 ps; slew 65.5 ps SS and 62.0 ps TT at the north spine tap; flat hold -0.33 ps FF
 t84,t69 + the flow reading the wires as sign-off does (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t84 views,chixoy_dpr,views,10.6,0.0,7.8,25 edges over adjusted capacity; all with free tracks,0,8582.1,58133,own checks: clock_tree passes (SS skew 26.7 ps; FF 24.2 ps; insertion 451.5 ps; pins 229.0 to 233.6 ps; boundary -14.2 to +5.9 ps; axi 434.4 ps); clock slew 64.4 ps SS at u_pipe2's station register tree (59.1 ps TT); unshared at most 223.5 ps; flat setup +7.67 ps SS (phv1_valid); flat hold +5.97 ps FF; 58133 cells; SLVT 11.82%
 t85,t83 with groups at most 120 um tall (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t85 views,chixoy_dpr,views,19.9,0.0,6.6,not read (folder removed),n/r,8655.5,58781,boundary -15.9 to +5.3 ps; slew 64.4 ps SS at four pins and 60.8 ps TT; flat hold +4.27 ps FF
+t86,a08a5b5 (working tree of the commit; scratch from a copy of its files),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t86 views,chixoy_dpr,views,10.6,0.0,7.8,25 edges over adjusted capacity; all with free tracks,0,8582.1,58133,t84 made again from the committed files (ECO DEF equal to t84's); own checks: clock_tree passes at SS and FF; unshared_clock passes; clock slew 60.1 and 64.4 ps SS at u_pipe2's station register tree (59.1 ps TT); flat setup +7.67 ps SS; flat hold +5.97 ps FF; cell count fails (58133); SLVT 11.82%; breakdown: pins 230.5 to 235.2 ps; top 424.8 to 451.5 ps; boundary pairs -15.0 to +25.5 ps; skew and derate cost at most 43.6 ps
+t87,t86 + targets 5.4 ps later for the partitions' flat mean + the first global route accepting overflow + a resized branch cell legalized (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t87 views,chixoy_dpr,views,18.1,0.0,8.0,21 edges over adjusted capacity; all with free tracks,0,8605.8,58747,flat setup +14.59 ps SS and boundary skew -5.1 to +10.6 ps; but SS skew 31.1 ps; clock slew 65.8 ps SS and 60.4 ps TT; flat hold +3.66 ps FF (u_phv0_inner skid to main: the station gates arrive later at FF in flat timing than the spine's); 58747 cells; SLVT 9.62%
+t88,working tree of the commit that records it (scratch from a copy of its files),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t88 views,chixoy_dpr,views,12.2,0.0,8.2,25 edges over adjusted capacity; all with free tracks,0,8582.8,58143,t86 + the first global route accepting overflow + a resized branch cell legalized (the flow as committed); own checks: clock_tree passes (SS skew 28.0 ps; FF 23.5 ps; insertion 451.7 ps; pins 229.0 to 232.3 ps; boundary -14.0 to +5.9 ps; axi 434.4 ps); unshared_clock passes (at most 223.5 ps); clock slew 60.1 and 64.3 ps SS at u_pipe2's station register tree (59.1 ps TT); flat setup +8.98 ps SS; flat hold +6.94 ps FF in both modes; cell count fails (58143); SLVT 11.82%; breakdown: boundary pairs -15.4 to +25.3 ps; skew and derate cost at most 44.0 ps

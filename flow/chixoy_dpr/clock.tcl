@@ -340,8 +340,7 @@ estimate_parasitics -placement
 # Each head earlier than its target by more than half a delay buffer gets
 # one each step. Where a spine branch is later, every pin buffer
 # gets one instead, as long as the pins stay under their limit; a station
-# moves with its partition's pin. The targets are aimed early by the
-# routing allowance.
+# moves with its partition's pin.
 set partition_latency [string trim [read [open $partition_views/dpr_pipe.latency]]]
 set branch_sinks [dict create]
 set head_owner   [dict create]
@@ -353,7 +352,7 @@ set pin_buffers [lmap pin $partition_pins { clock_driver [[[$block findITerm $pi
 
 for {set step 0} {$step < $clock_balance_steps} {incr step} {
     set gaps [dict map {pin sinks} $branch_sinks {
-        expr {[clock_head_target $pin $clock_route_allowance] - [clock_branch_mean $sinks]}
+        expr {[clock_head_target $pin] - [clock_branch_mean $sinks]}
     }]
     if {$step == 0} {
         dict for {pin gap} $gaps {
@@ -374,7 +373,7 @@ for {set step 0} {$step < $clock_balance_steps} {incr step} {
     estimate_parasitics -placement
 }
 set gaps [dict map {pin sinks} $branch_sinks {
-    clock_trim_head $pin [clock_head_target $pin $clock_route_allowance]
+    clock_trim_head $pin [clock_head_target $pin]
 }]
 dict for {pin gap} $gaps {
     puts [format "clock: branch %s %+.1f ps from its target" $pin [expr {-$gap}]]

@@ -171,7 +171,7 @@ proc clock_branch_mean {sinks} {
 # A station is balanced to its own partition's registers, the arrival at
 # the pin plus the partition's mean insertion delay; the spine and the AXI
 # tree to the mean over the four partitions.
-proc clock_partition_target {{pins {}} {allowance 0.0}} {
+proc clock_partition_target {{pins {}}} {
     if {![llength $pins]} {
         set pins $::partition_pins
     }
@@ -179,11 +179,11 @@ proc clock_partition_target {{pins {}} {allowance 0.0}} {
     foreach pin $pins {
         set total [expr {$total + [clock_pin_latency $pin]}]
     }
-    expr {$total / [llength $pins] + $::partition_latency - $allowance}
+    expr {$total / [llength $pins] + $::partition_latency}
 }
 
-proc clock_head_target {head {allowance 0.0}} {
-    clock_partition_target [dict get $::head_owner $head] $allowance
+proc clock_head_target {head} {
+    clock_partition_target [dict get $::head_owner $head]
 }
 
 # ----------------------------------------------------------------------------
@@ -265,7 +265,8 @@ proc clock_remove_delay {name} {
 # lie within 25 to 35 ps, so a branch ends up to half a delay buffer from
 # its target. The last delay buffer in front of a head, or the head's own
 # gate or buffer where it has none, is then tried in each size of its list
-# and kept in the one that brings the branch nearest its target.
+# and kept in the one that brings the branch nearest its target. A cell
+# that changed size is legalized by the next detailed placement.
 proc clock_trim_sizes {inst} {
     set name [$inst getName]
     if {[regexp {^clock_(branch|axi)_delay_} $name]} { return $::clock_trim_delays }
@@ -302,6 +303,7 @@ proc clock_trim_head {head target} {
     $inst swapMaster [[ord::get_db] findMaster $best]
     set_dont_touch $cell
     if {$best ne $start} {
+        $inst setPlacementStatus PLACED
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL"} { clock_unroute [[$iterm getNet] getName] }
         }

@@ -209,13 +209,11 @@ set clock_tree_skew         20.0
 
 # Branch balance: delay buffers at the branch heads, of about the given
 # delay at SS (27.2 ps on run t63, where a BUFx2 gave 24.9 ps), against a
-# spine branch later than the partitions by the tolerance, in ps; the
-# targets are aimed early by the allowance for routing
+# spine branch later than the partitions by the tolerance, in ps
 set clock_delay_buffer      BUFx4_ASAP7_75t_L
 set clock_delay_step        27.0
 set clock_balance_tolerance 6.0
 set clock_balance_steps     24
-set clock_route_allowance   0.0
 
 # Partition pins are delayed for a late spine branch only up to the pin
 # limit of the plan (section 4.1), the second figure, on routed wires. On

@@ -13,7 +13,12 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 # Global route and repair on its wires
 # ----------------------------------------------------------------------------
 
-global_route -congestion_report_file $build_dir/reports/congestion.rpt
+# The first global route only gives the repairs their wires. On CI's
+# placement of commit a08a5b5 it ended with 10 gcells over capacity at a
+# partition pin and the west channel's mouth, and stopped the stage
+# (GRT-0116), where the route after the repairs and detailed routing left
+# none and no DRC fault.
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 flow_report global_route
 

@@ -153,6 +153,6 @@ both modes.
 The change was taken out of the ECO again with the clock structure of run
 t66. On that structure's layout it left the ECO at -4.0 ps of hold and the
 flat timing at -3.89 ps at FF in both modes (run t68,
-``runs/chixoy_dpr/t57_t86_clock_structure.rst``). Without it, run t66
+``runs/chixoy_dpr/t57_t88_clock_structure.rst``). Without it, run t66
 reads +7.42 ps of flat hold at FF in shift mode. The ECO's repairs still
 read the functional constraints alone.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. t57_t86_clock_structure.rst   Top clock structure, runs t57 to t68
+.. t57_t88_clock_structure.rst   Top clock structure, runs t57 to t68
 .. ============================================================================
 
 ================================================
-Runs t57 to t86: the top's clock structure
+Runs t57 to t88: the top's clock structure
 ================================================
 
 1. Cause
@@ -92,9 +92,24 @@ records them.
   the taps and the new feeds slewed 60.9 to 65.7 ps at SS; flat hold at FF
   fell to +2.00, -0.33 and +4.27 ps. Not kept.
 - t84: t69's structure on the flow that reads the wires as sign-off does.
-- t86: t84 made again from the committed files.
+- t86: t84 made again from commit a08a5b5's files, with the same ECO
+  layout. On CI's own build of that commit (its partitions built afresh,
+  so the top's netlist and placement differ) the route stage stopped at
+  its first global route with 10 gcells over capacity (GRT-0116), and on
+  the same placement with that route accepting overflow the ECO stopped
+  on a delay buffer that the trim had grown over a tap cell (DPL-0033).
+  The first global route now accepts overflow, since the route after the
+  repairs left none and detailed routing no DRC fault there, and a cell
+  whose size the trim changes is legalized again; CI's build then passed
+  its flow check.
+- t87: targets 5.4 ps later, for the partitions' mean in flat timing
+  (210.8 against 205.4 ps). Flat setup rose to +14.59 ps, but the skew
+  read 31.1 ps and flat hold at FF +3.66 ps, on the PHV skid-to-main
+  paths, whose station gates arrive later at FF in flat timing than the
+  spine's skid gates. Not kept.
+- t88: t86 with the two mends of CI's build.
 
-The flow as committed is that of t86.
+The flow as committed is that of t88.
 
 3. Results
 ==========
@@ -108,64 +123,69 @@ ps at SS unless marked. Limits are those of plan section 4.1 and the
 targets of release 1.2. All runs use r5's partition views.
 
 ===================================  ======  ===========  ===========  ===========  ===========
-Item                                 Limit   r5           t66          t69          t86
+Item                                 Limit   r5           t66          t69          t88
 ===================================  ======  ===========  ===========  ===========  ===========
-``core_clk`` skew, SS                30      44.2         33.1         27.8         26.7
-``core_clk`` skew, FF                30      22.5         35.3         28.8         24.2
-Insertion to top registers, max      470     516.1        457.4        442.1        451.5
-Insertion to partition pins          250     254.4-256.4  229.8-237.8  225.4-227.6  229.0-233.6
-Boundary skew against the partition  15      12.1/55.5    -10.9/18.2   -13.5/5.8    -14.2/5.9
+``core_clk`` skew, SS                30      44.2         33.1         27.8         28.0
+``core_clk`` skew, FF                30      22.5         35.3         28.8         23.5
+Insertion to top registers, max      470     516.1        457.4        442.1        451.7
+Insertion to partition pins          250     254.4-256.4  229.8-237.8  225.4-227.6  229.0-232.3
+Boundary skew against the partition  15      12.1/55.5    -10.9/18.2   -13.5/5.8    -14.0/5.9
 ``axi_clk`` insertion, max           470     492.6        437.4        432.4        434.4
 Unshared clock path, worst side, SS  250     426.5        226.2        223.2        223.5
-Clock-tree slew, SS / TT             60      59.1/n/r     64.7/60.5    61.9/56.6    64.4/59.1
-Flat setup, func, SS                 10      +14.59       +14.59       +14.44       +7.67
-Flat hold, func / shift, FF          5       +6.45/+3.01  +7.42/+7.42  +6.12/+6.12  +5.97/+5.97
-Top cells placed                     58,000  59,081       60,360       57,563       58,133
+Clock-tree slew, SS / TT             60      59.1/n/r     64.7/60.5    61.9/56.6    64.3/59.1
+Flat setup, func, SS                 10      +14.59       +14.59       +14.44       +8.98
+Flat hold, func / shift, FF          5       +6.45/+3.01  +7.42/+7.42  +6.12/+6.12  +6.94/+6.94
+Top cells placed                     58,000  59,081       60,360       57,563       58,143
 SLVT share                           28%     12.5%        n/r          12.20%       11.82%
 ===================================  ======  ===========  ===========  ===========  ===========
 
-n/r: not read on that layout. t86 passes ``clock_tree`` at SS and FF and
+n/r: not read on that layout. t88 passes ``clock_tree`` at SS and FF and
 ``unshared_clock`` at SS and FF, and fails ``clock_slew`` at SS (two pins)
 and ``cell_count``.
 
 The following table gives the breakdown by segment from the flat timing of
 both levels at SS (``make LEVEL=chixoy_dpr clock_breakdown`` on the final
-files of r5 and of t86).
+files of r5 and of t88).
 
 ===========================================  ==============  ==============
-Segment (flat, SS, late arrivals)            r5              t86
+Segment (flat, SS, late arrivals)            r5              t88
 ===========================================  ==============  ==============
 ``clk`` port to the entry repeater's output  89.6            100.9
-Entry to the partition clock pins            164.0-165.7     129.6-134.3
-Port to the partition clock pins             253.6-255.3     230.5-235.2
+Entry to the partition clock pins            164.0-165.7     129.7-133.1
+Port to the partition clock pins             253.6-255.3     230.6-234.0
 Partition's own tree, mean / max             207.1 / 215.0   210.8 / 220.0
-Top registers, ``core_clk``                  471.9-516.1     424.8-451.5
+Top registers, ``core_clk``                  471.9-516.1     423.7-451.7
 Top registers, ``axi_clk``                   490.8-492.6     432.4-434.4
-Boundary pairs, skew                         -38.8 to +62.4  -15.0 to +25.5
-Boundary pairs, unshared path of both sides  716.7-749.0     396.6-407.2
+Boundary pairs, skew                         -38.8 to +62.4  -15.4 to +25.3
+Boundary pairs, unshared path of both sides  716.7-749.0     397.7-406.6
 Boundary pairs, derate cost                  54.4            30.7
-Boundary pairs, skew and derate cost         90.4            43.6
+Boundary pairs, skew and derate cost         90.4            44.0
 ===========================================  ==============  ==============
 
 The taps stand at the trunk's two depths: the spine taps behind the spine
-root, and the stations behind the pin buffers. On t86 the pins read 230.5
-to 235.2 ps, so the stations' feeds and trees take about 200 ps, as the
+root, and the stations behind the pin buffers. On t88 the pins read 230.6
+to 234.0 ps, so the stations' feeds and trees take about 200 ps, as the
 partitions' own trees take 210 ps.
 
 4. What stays open
 ==================
 
 - Clock-tree slew: two pins of the tree of u_pipe2's station registers
-  without a gate, which lie up to 146 um apart, read 60.1 and 64.4 ps at
+  without a gate, which lie up to 146 um apart, read 60.1 and 64.3 ps at
   SS (59.1 ps at TT). The attempts on it (t80 to t85) moved the fault
   elsewhere.
-- Flat setup at SS is +7.67 ps on t86, on the north port ``phv1_valid``
-  into ``u_phv1_pin``, against release 1.2's +10 ps. Its input delay counts
-  from the flat reference register, near the mean of all registers, which
-  the partitions' registers now set about 6 ps after the spine's.
-- The top places 58,133 cells against 58,000.
+- Flat setup at SS is +8.98 ps on t88, on a north port path into a PHV
+  pin station, against release 1.2's +10 ps. Its input delay counts from
+  the flat reference register, near the mean of all registers, which the
+  partitions' registers set about 5 ps after the spine's. Balancing to
+  that mean (t87) cost skew and flat hold.
+- The top places 58,143 cells against 58,000.
+- The stations hang on the partition pin's net, whose load in flat timing
+  differs from the partition's model, so the PHV skid-to-main hold paths
+  read tighter flat than in the flow (t82, t87).
 - Findings CR-1, CR-4 and CR-10 of the structure's review stay open
   (``doc/design_review.rst``, section 8).
 
-No sign-off run was made on these layouts, and their power and IR drop were
-not read.
+No sign-off run was made on these layouts but one: ``signoff run --only
+slack,electrical`` on t86 passed, with setup +10.91 ps at SS and hold
++7.95 ps at FF. Power and IR drop were not read.

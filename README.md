@@ -20,7 +20,7 @@ then gives SIGNOFF PASS on both (29 and 30, with the record of
 the clock tree against the plan's limits per level and the placed cells
 against release 1.1's 58,000. The top's clock tree is open. The current commit's
 flow carries a new, unreleased clock structure whose layouts have not been
-signed off (see Work toward release 1.2, figures from scratch run t86 of the
+signed off (see Work toward release 1.2, figures from scratch run t88 of the
 commit that records it); its misses stand in `signoff/pending`. Release 1.0 is commit 549ad5b (build
 r2, `runs/release_1.0.rst`). Releases are named by commit. The RTL is
 frozen at commit f23312e. The requirements' rate for alternating 16-node
@@ -77,22 +77,22 @@ been signed off whole. It carries three changes against release 1.1:
   (`runs/dpr_pipe/p25_power.rst`: 231.65 mW against 231.88 mW, SLVT share
   2.08% against 6.71%).
 
-The following table gives the top's own checks on run t86, the committed
+The following table gives the top's own checks on run t88, the committed
 flow's top on r5's partition views (scratch), against r5
-(`runs/chixoy_dpr/t57_t86_clock_structure.rst`).
+(`runs/chixoy_dpr/t57_t88_clock_structure.rst`).
 
-| Item (top, SS unless marked) | Limit | 1.1 (r5) | t86 | Met on t86 |
+| Item (top, SS unless marked) | Limit | 1.1 (r5) | t88 | Met on t88 |
 |---|---|---|---|---|
-| `core_clk` skew, SS / FF | 30 ps | 44.2 / 22.5 ps | 26.7 / 24.2 ps | yes |
-| Insertion to the top's registers | 470 ps | 516.1 ps | 451.5 ps | yes |
-| Insertion to the partition pins | 250 ps | 254.4 to 256.4 ps | 229.0 to 233.6 ps | yes |
-| Boundary skew against the partitions | 15 ps | 12.1 to 55.5 ps | -14.2 to +5.9 ps | yes |
+| `core_clk` skew, SS / FF | 30 ps | 44.2 / 22.5 ps | 28.0 / 23.5 ps | yes |
+| Insertion to the top's registers | 470 ps | 516.1 ps | 451.7 ps | yes |
+| Insertion to the partition pins | 250 ps | 254.4 to 256.4 ps | 229.0 to 232.3 ps | yes |
+| Boundary skew against the partitions | 15 ps | 12.1 to 55.5 ps | -14.0 to +5.9 ps | yes |
 | `axi_clk` insertion | 470 ps | 492.6 ps | 434.4 ps | yes |
 | Unshared clock path, each side, SS and FF | 250 ps | 426.5 ps | at most 223.5 ps | yes |
-| Clock-tree slew, SS / TT | 60 ps (55 at SS aimed) | 59.1 ps at SS | 64.4 / 59.1 ps | no, at SS |
-| Flat setup, func, SS | +10 ps | +14.59 ps | +7.67 ps | no |
-| Flat hold at FF, func / shift | +5 ps | +6.45 / +3.01 ps | +5.97 / +5.97 ps | yes |
-| Top cells placed | 58,000 | 59,081 | 58,133 | no |
+| Clock-tree slew, SS / TT | 60 ps (55 at SS aimed) | 59.1 ps at SS | 64.3 / 59.1 ps | no, at SS |
+| Flat setup, func, SS | +10 ps | +14.59 ps | +8.98 ps | no |
+| Flat hold at FF, func / shift | +5 ps | +6.45 / +3.01 ps | +6.94 / +6.94 ps | yes |
+| Top cells placed | 58,000 | 59,081 | 58,143 | no |
 | SLVT share, top | no worse than 1.1 | 12.5% | 11.82% | yes |
 
 With this flow `make signoff` is expected to fail on the top's clock-tree
@@ -116,12 +116,12 @@ margin. The following table gives them against r2 and r5.
 
 ## Open items
 
-- Top clock tree of release 1.1: skew 44.2 ps, insertion 516.1 ps, 254.4 to 256.4 ps at the partition pins and boundary skew 12.1 to 55.5 ps at SS on r5, against the plan's limits per level. The current flow's structure passes the top's clock check at SS and FF on run t86 (above); it is not yet released or signed off. Findings CR-1 (boundary derate cost against the 40 ps allowance), CR-4 (boundary skew per pair in flat timing: -15.0 to +25.5 ps on t86) and CR-10 of its review stay open (`doc/design_review.rst`, section 8).
-- Clock-tree slew on the current flow: two pins of the tree of u_pipe2's station registers read 60.1 and 64.4 ps at SS on run t86 (59.1 ps at TT), over the 60 ps limit (`signoff/pending`).
-- Flat setup on the current flow: +7.67 ps at SS on run t86 (north port `phv1_valid`), against release 1.2's +10 ps.
-- Top cells: 59,081 on r5 and 58,133 on run t86 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow. Without the placement's repairs (run t51) or with setup repair aimed 5 ps past zero (run t52) the top had more cells (`runs/chixoy_dpr/t30_t33_recovery.rst`, `runs/chixoy_dpr/t50_t56_power.rst`).
+- Top clock tree of release 1.1: skew 44.2 ps, insertion 516.1 ps, 254.4 to 256.4 ps at the partition pins and boundary skew 12.1 to 55.5 ps at SS on r5, against the plan's limits per level. The current flow's structure passes the top's clock check at SS and FF on run t88 (above); it is not yet released or signed off. Findings CR-1 (boundary derate cost against the 40 ps allowance), CR-4 (boundary skew per pair in flat timing: -15.4 to +25.3 ps on t88) and CR-10 of its review stay open (`doc/design_review.rst`, section 8).
+- Clock-tree slew on the current flow: two pins of the tree of u_pipe2's station registers read 60.1 and 64.3 ps at SS on run t88 (59.1 ps at TT), over the 60 ps limit (`signoff/pending`).
+- Flat setup on the current flow: +8.98 ps at SS on run t88 (a north port path into a PHV pin station), against release 1.2's +10 ps. Balancing the top to the partitions' flat mean, 5.4 ps after their own figure, gave +14.59 ps but cost skew and flat hold (run t87).
+- Top cells: 59,081 on r5 and 58,143 on run t88 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow. Without the placement's repairs (run t51) or with setup repair aimed 5 ps past zero (run t52) the top had more cells (`runs/chixoy_dpr/t30_t33_recovery.rst`, `runs/chixoy_dpr/t50_t56_power.rst`).
 - Crosstalk is neither analysed nor repaired at either level. Sign-off times the extracted wires in OpenROAD's timer, which counts each coupling capacitance as a plain load, and neither `signoff help timing` nor `signoff/*.toml` offers or sets an analysis of switching neighbours. The router's noise repair of nets into and over the partitions is turned off (`tools/layout_hooks.tcl`). Crosstalk delay and glitches are therefore unchecked, above all on the spine buses: four PHV links of 569 bits and four burst links of 539 bits, whose nets run up to 173 um at minimum width, and at minimum spacing where two lie on neighbouring tracks. What limits the coupling is their layer and spacing plan (`doc/plan.rst`, section 6.1). On r5 the track beside their long wires is empty along 78.5% of the length on M3, 57.3% on M5 and 56.4% on M7.
-- Flat hold at FF in shift mode: +3.01 ps on r5 from the AXI input `s_axi_wdata[3]`; +5.97 ps on run t86 of the current flow. No repair of the flow reads the shift constraints: an ECO that timed both modes gave +6.45 ps on r5's layout (run t76) but -3.89 ps with the new clock structure (run t68), so it was taken out (`runs/chixoy_dpr/t75_shift_hold.rst`).
+- Flat hold at FF in shift mode: +3.01 ps on r5 from the AXI input `s_axi_wdata[3]`; +6.94 ps on run t88 of the current flow. No repair of the flow reads the shift constraints: an ECO that timed both modes gave +6.45 ps on r5's layout (run t76) but -3.89 ps with the new clock structure (run t68), so it was taken out (`runs/chixoy_dpr/t75_shift_hold.rst`).
 - The flow reads paths to output ports worse than sign-off (up to 47 ps at setup), since the two count an output's reference register differently; every register and input path agrees within 0.9 ps (`runs/chixoy_dpr/t70_t74_agreement.rst`).
 - Clock-tree slew at SS reads 59.1 ps at the top and 52.0 ps in the partition, within the 60 ps limit but over release 1.0's 54.4 and 50.6 ps: the top's clock nets route on M5 to M7 since a level-one net behind a burst station's gate read 60.7 ps from M4 up (run t46).
 - The partition's SLVT share is 6.7% against 6.5% in release 1.0; the ECO's power recovery (`flow/lib/recover_power.tcl`) runs at the top only.
