@@ -65,7 +65,10 @@ proc scan_successors {net depth} {
             lappend found [list flop $inst]
         } elseif {[is_block_master $master] && [regexp {^scan_in\[(\d+)\]$} $pin -> chain]} {
             lappend found [list partition $inst $chain]
-        } elseif {$depth < 6 && [regexp {^(BUF|INV|HB|DLL)} [$master getName]] && $pin in {A D}} {
+        } elseif {$depth < 6 && [regexp {^(BUF|INV|CKINV|HB|DLL)} [$master getName]] && $pin in {A D}} {
+            # Synthesis can take a clock inverter for a heavily loaded one
+            # on a scan path (CKINVDCx16 behind u_cfg_bridge.req_addr_q[0]
+            # in CI's build of commit a08a5b5)
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[scan_successors [$output getNet] [expr {$depth + 1}]]

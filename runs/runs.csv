@@ -119,3 +119,4 @@ t85,t83 with groups at most 120 um tall (scratch; not kept),make LEVEL=chixoy_dp
 t86,a08a5b5 (working tree of the commit; scratch from a copy of its files),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t86 views,chixoy_dpr,views,10.6,0.0,7.8,25 edges over adjusted capacity; all with free tracks,0,8582.1,58133,t84 made again from the committed files (ECO DEF equal to t84's); own checks: clock_tree passes at SS and FF; unshared_clock passes; clock slew 60.1 and 64.4 ps SS at u_pipe2's station register tree (59.1 ps TT); flat setup +7.67 ps SS; flat hold +5.97 ps FF; cell count fails (58133); SLVT 11.82%; breakdown: pins 230.5 to 235.2 ps; top 424.8 to 451.5 ps; boundary pairs -15.0 to +25.5 ps; skew and derate cost at most 43.6 ps
 t87,t86 + targets 5.4 ps later for the partitions' flat mean + the first global route accepting overflow + a resized branch cell legalized (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t87 views,chixoy_dpr,views,18.1,0.0,8.0,21 edges over adjusted capacity; all with free tracks,0,8605.8,58747,flat setup +14.59 ps SS and boundary skew -5.1 to +10.6 ps; but SS skew 31.1 ps; clock slew 65.8 ps SS and 60.4 ps TT; flat hold +3.66 ps FF (u_phv0_inner skid to main: the station gates arrive later at FF in flat timing than the spine's); 58747 cells; SLVT 9.62%
 t88,working tree of the commit that records it (scratch from a copy of its files),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t88 views,chixoy_dpr,views,12.2,0.0,8.2,25 edges over adjusted capacity; all with free tracks,0,8582.8,58143,t86 + the first global route accepting overflow + a resized branch cell legalized (the flow as committed); own checks: clock_tree passes (SS skew 28.0 ps; FF 23.5 ps; insertion 451.7 ps; pins 229.0 to 232.3 ps; boundary -14.0 to +5.9 ps; axi 434.4 ps); unshared_clock passes (at most 223.5 ps); clock slew 60.1 and 64.3 ps SS at u_pipe2's station register tree (59.1 ps TT); flat setup +8.98 ps SS; flat hold +6.94 ps FF in both modes; cell count fails (58143); SLVT 11.82%; breakdown: boundary pairs -15.4 to +25.3 ps; skew and derate cost at most 44.0 ps
+t89,t88 + a repeater on every leg of a tree buffer with a leg over 60 um (scratch; not kept),make LEVEL=chixoy_dpr PARTITION_BUILD=0 THREADS=4 BUILD_DIR=/var/cache/chixoy/build/chixoy_dpr_t89 views,chixoy_dpr,views,22.7,0.0,-1.6,47 edges over adjusted capacity; all with free tracks,0,8608.6,58653,clock slew 60.1 ps SS at one pin; but a station branch 22.9 ps late at the tree stage and 28.3 ps after the routed trim; SS skew 47.3 ps; insertion 471.5 ps; boundary -15.1 to +17.3 ps; FF skew 34.3 ps; flat hold +3.40 ps FF; flow hold -1.6 ps

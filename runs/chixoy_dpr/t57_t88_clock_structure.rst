@@ -101,13 +101,20 @@ records them.
   The first global route now accepts overflow, since the route after the
   repairs left none and detailed routing no DRC fault there, and a cell
   whose size the trim changes is legalized again; CI's build then passed
-  its flow check.
+  its flow check. On that build the check of the placed scan chains
+  (``make floorplan_targets``) also stopped on chain 10 after 631 flops,
+  at a CKINVDCx16 that synthesis had taken for a heavily loaded logic
+  inverter behind ``u_cfg_bridge.req_addr_q[0]``; the check now follows
+  clock inverters too, and reads all 16 chains there within 0.05%.
 - t87: targets 5.4 ps later, for the partitions' mean in flat timing
   (210.8 against 205.4 ps). Flat setup rose to +14.59 ps, but the skew
   read 31.1 ps and flat hold at FF +3.66 ps, on the PHV skid-to-main
   paths, whose station gates arrive later at FF in flat timing than the
   spine's skid gates. Not kept.
 - t88: t86 with the two mends of CI's build.
+- t89: t88 with a repeater on every leg of a tree buffer that has a leg
+  over 60 um. The slew fell to 60.1 ps at one pin, but a station branch
+  ended 28 ps late and the skew read 47.3 ps at SS. Not kept.
 
 The flow as committed is that of t88.
 
@@ -172,8 +179,8 @@ partitions' own trees take 210 ps.
 
 - Clock-tree slew: two pins of the tree of u_pipe2's station registers
   without a gate, which lie up to 146 um apart, read 60.1 and 64.3 ps at
-  SS (59.1 ps at TT). The attempts on it (t80 to t85) moved the fault
-  elsewhere.
+  SS (59.1 ps at TT). The attempts on it (t80 to t85, t89) moved the
+  fault elsewhere or made a station late.
 - Flat setup at SS is +8.98 ps on t88, on a north port path into a PHV
   pin station, against release 1.2's +10 ps. Its input delay counts from
   the flat reference register, near the mean of all registers, which the
