@@ -14,8 +14,8 @@ set budget_groups {
     phv_data         input      {phv_data[*] phv_hv[*] phv_tenant[*] phv_tag[*]}
     phv_ready        output     {phv_ready}
     burst_credit     input      {bo_credit}
-    burst_valid      output     {bo_valid}
-    burst_data       output     {bo_last bo_bytes[*] bo_tag[*] bo_data[*] bo_up}
+    burst_valid      output     {bo_valid bo_last}
+    burst_data       output     {bo_bytes[*] bo_tag[*] bo_data[*] bo_up}
     cfg_valid        input      {cfg_req_valid}
     cfg_request      input      {cfg_req_write cfg_req_addr[*] cfg_req_wdata[*]}
     cfg_response     output     {cfg_rsp_valid cfg_rsp_rdata[*] cfg_rsp_err}
@@ -39,11 +39,11 @@ set budget_groups {
 # The reset is the exception. The top took 198.1 ps there through an INVx1
 # that its repairs had no reason to size; aimed at its budget, it took 162.3
 # ps (run t26), the least that its reset register, clocked 9 ps after the
-# partition's mean, can give. The reset also reaches phv_ready and bo_valid
-# through the partition's gates (no port accepts a transfer in reset), so
-# its budget and theirs share one period: 709 - 21 - 170 - 395 (phv_ready)
-# leaves 123 ps inside the partition for that gate, and 189 ps beside
-# bo_valid. The top's ECO aims every partition pin at its budget less 3 ps.
+# partition's mean, can give. The reset also reaches phv_ready, bo_valid and
+# bo_last through the partition's gates (no port accepts a transfer in
+# reset), so its budget and theirs share one period: 709 - 21 - 170 - 395
+# (phv_ready) leaves 123 ps inside the partition for that gate, and 189 ps
+# beside bo_valid and bo_last, which share a budget for that reason. The top's ECO aims every partition pin at its budget less 3 ps.
 #
 # Groups that the top does not time in a mode (its functional constraints
 # cut setup through the scan pins and hold the test controls constant) keep

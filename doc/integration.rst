@@ -177,9 +177,9 @@ Group              Direction  Ports                                       ps
                               ``phv_tag``
 ``phv_ready``      output     ``phv_ready``                               395
 ``burst_credit``   input      ``bo_credit``                               383
-``burst_valid``    output     ``bo_valid``                                329
-``burst_data``     output     ``bo_last``, ``bo_bytes``, ``bo_tag``,      409
-                              ``bo_data``, ``bo_up``
+``burst_valid``    output     ``bo_valid``, ``bo_last``                   329
+``burst_data``     output     ``bo_bytes``, ``bo_tag``, ``bo_data``,      409
+                              ``bo_up``
 ``cfg_valid``      input      ``cfg_req_valid``                           281
 ``cfg_request``    input      ``cfg_req_write``, ``cfg_req_addr``,        387
                               ``cfg_req_wdata``

@@ -77,8 +77,8 @@ contents of the container store and of the graph memories are not cleared by
 any reset. The tenant registers, the counters and ``ERR_INJECT`` are cleared by the core
 reset.
 
-While a partition's reset is asserted, ``phv_ready`` and ``bo_valid`` are
-low (both are gated with ``rst_n``), ``bo_up`` and ``cfg_rsp_valid`` are low
+While a partition's reset is asserted, ``phv_ready``, ``bo_valid`` and
+``bo_last`` are low (all three are gated with ``rst_n``), ``bo_up`` and ``cfg_rsp_valid`` are low
 from the first edge that samples ``rst_n`` low, and ``phv_valid``, ``bo_credit`` and
 ``cfg_req_valid`` are ignored. A PHV whose beat 0 was accepted before the reset
 is lost. A configuration request in flight at the reset gets no response from
@@ -202,8 +202,9 @@ for every burst but the last, which carries the remaining 1 to 64 bytes and has
 ``bo_last`` = 1. Bytes past ``bo_bytes`` are unspecified. ``bo_tag`` is the
 PHV's tag on every burst. Streams leave in PHV arrival order and the bursts of
 two streams never interleave. ``bo_valid`` is high for exactly one cycle per
-burst and may be high in consecutive cycles. ``bo_last`` is 0 whenever
-``bo_valid`` is 0, from the first edge of reset on.
+burst and may be high in consecutive cycles. From the first reset on,
+``bo_last`` is 0 in every cycle in which ``bo_valid`` is 0, including the
+cycles of every later reset.
 
 Each burst spends one credit. The credit counter is 0 after reset, adds one for
 each cycle with ``bo_credit`` high, and holds at most 31. A credit that would

@@ -419,8 +419,8 @@ holds for the worst of them.
 
 The ports fall into groups by function, so that pins whose paths differ
 inside the partition get budgets of their own: the PHV link's two control
-inputs, which reach the ring counter, apart from its data; ``bo_valid``, which
-the reset gates, apart from the burst's data; ``cfg_req_valid`` apart from the
+inputs, which reach the ring counter, apart from its data; ``bo_valid`` and
+``bo_last``, which the reset gates, apart from the burst's data; ``cfg_req_valid`` apart from the
 request's fields. ``constraints/dpr_pipe.budget.tcl`` holds the groups and the
 budgets in both modes, and both partition constraints read it.
 
@@ -428,7 +428,7 @@ Each budget is the most that the routed top takes over the four placements
 (``make LEVEL=chixoy_dpr budgets``: the top after its ECO, extracted wires,
 slow corner), plus a margin of 20 ps for the change between one top run and
 the next. The reset is set from the other side. ``rst_n`` reaches
-``phv_ready`` and ``bo_valid`` through the partition's gates, since no port
+``phv_ready``, ``bo_valid`` and ``bo_last`` through the partition's gates, since no port
 accepts a transfer in reset, so its budget and theirs share one period. The
 top took 198 ps at ``rst_n`` on t25 only because its repairs had no reason to
 size the driver (an INVx1); aimed, it took 162 ps (t26), the least that its

@@ -19,7 +19,7 @@ module dpr_burst_out #(
 
     // Burst link
     output wire                       bo_valid,
-    output reg                        bo_last,
+    output wire                       bo_last,
     output reg  [6:0]                 bo_bytes,
     output reg  [15:0]                bo_tag,
     output wire [511:0]               bo_data,
@@ -29,6 +29,7 @@ module dpr_burst_out #(
     localparam OVERHANG = STAGING_BYTES - 64;
 
     reg         valid;
+    reg         last;
     wire        tail_wait;
     wire [5:0]  tail_count;
     reg  [7:0]  data [0:63];
@@ -61,15 +62,15 @@ module dpr_burst_out #(
 
     // Burst valid, length and last
     // The length and last are reset so that no control output of the link is
-    // unknown after reset, and bo_last is 0 whenever bo_valid is 0.
+    // unknown after reset.
     always @(posedge clk) begin
         if (!rst_n) begin
             valid    <= 1'b0;
-            bo_last  <= 1'b0;
+            last     <= 1'b0;
             bo_bytes <= 7'd0;
         end else begin
             valid    <= burst_due | tail_wait;
-            bo_last  <= tail_wait | (burst_due & burst_last);
+            last     <= tail_wait | (burst_due & burst_last);
             bo_bytes <= tail_wait ? {1'b0, tail_count} : burst_bytes;
         end
     end
@@ -101,9 +102,10 @@ module dpr_burst_out #(
         end
     endgenerate
 
-    // The register still holds its burst in the first cycle of a reset, so
-    // bo_valid is gated with rst_n.
+    // The registers still hold their burst in the first cycle of a reset, so
+    // bo_valid and bo_last are gated with rst_n.
     assign bo_valid         = valid & rst_n;
+    assign bo_last          = last & rst_n;
     assign burst_sent_event = bo_valid;
 
 endmodule

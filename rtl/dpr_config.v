@@ -204,7 +204,7 @@ module dpr_config (
 
     always @(*) begin
         for (k = 0; k < 34; k = k + 1) begin
-            inject_mask[k] = (inject_enable_a && (inject_position_a == k)) || (inject_enable_b && (inject_position_b == k));
+            inject_mask[k] = (inject_enable_a && (inject_position_a == k)) ^ (inject_enable_b && (inject_position_b == k));
         end
     end
 

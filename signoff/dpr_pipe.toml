@@ -83,7 +83,7 @@ output_ns = [0.0, 0.329]
 [[timing.port]]
 name      = "bo_last"
 modes     = ["func"]
-output_ns = [0.0, 0.409]
+output_ns = [0.0, 0.329]
 
 [[timing.port]]
 name      = "bo_bytes*"
