@@ -137,10 +137,17 @@ equivalence-%:
 # ----------------------------------------------------------------------------
 
 # The flow through its last layout stage, the ECO on the routed database,
-# held to the landing's rules.
+# held to the landing's rules, each mode of the level's constraints in a
+# session of its own.
+CI_MODES = $(patsubst $(FLOW_ROOT)/constraints/$(LEVEL).%.sdc,%,$(wildcard $(FLOW_ROOT)/constraints/$(LEVEL).*.sdc))
+
 flow-ci: eco
-	CI_STAGE=eco $(PNR_RUN) $(LIB)/ci_check.tcl 2>&1 | tee $(BUILD_DIR)/logs/ci_check.log
-	@grep -q "^CI PASS" $(BUILD_DIR)/logs/ci_check.log
+	@status=0; for mode in $(CI_MODES); do \
+	    log=$(BUILD_DIR)/logs/ci_check_$$mode.log; \
+	    CI_STAGE=eco CI_MODE=$$mode $(PNR_RUN) $(LIB)/ci_check.tcl > $$log 2>&1; \
+	    grep "^ci: \|^CI " $$log; \
+	    grep -q "^CI PASS" $$log || status=1; \
+	done; exit $$status
 
 # STAGE names the DEF to draw, the last routed one by default.
 STAGE ?= route

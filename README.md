@@ -139,7 +139,7 @@ may be a link to a folder elsewhere.
 
 | Command | What it does |
 |---|---|
-| `make ci THREADS=8` | The test command: sign-off's source checks of both levels (lock, design, bench, coverage, mutants), both levels' flows through the ECO on the routed database, early sign-off, equivalence, and the floorplan and scan targets; ends with `N passed, N failed` |
+| `make ci THREADS=8` | The test command: sign-off's source checks of both levels (lock, design, bench, coverage, mutants), both levels' flows through the ECO on the routed database with setup and hold judged in each mode, early sign-off, equivalence, and the floorplan and scan targets; ends with `N passed, N failed` |
 | `make views LEVEL=dpr_pipe` | The partition from RTL to GDS, and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) |
 | `make views LEVEL=chixoy_dpr PARTITION_BUILD=0` | The subsystem from RTL to GDS on the partition's views, with its netlist, SPEF and SDC per mode |
 | `make handoff HANDOFF_RUN=NAME` | Both levels' views, checked and collected in `build/handoff/` with a manifest (`doc/integration.rst`, section 1) |
