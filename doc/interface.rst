@@ -68,7 +68,10 @@ The core reset's minimum of eight cycles lets it close the AXI slave's ready
 registers before it ends: two cycles of synchronizer, two of distribution, one
 of the live register, up to two for the AXI side to sample it on its half-rate
 edges, and one of the ready register. A shorter reset can let an access offered
-in the first cycle after the release be taken and end with SLVERR.
+in the first cycle after the release be taken and end with SLVERR. ``bvalid``
+and ``rvalid`` are low after the fourth ``axi_clk`` edge that samples
+``axi_aresetn`` low, so they are low before any AXI reset of the minimum
+length ends.
 
 Each asynchronous reset passes through a two-stage synchronizer in its own
 domain. The core reset is then distributed through registers to the stations
@@ -311,21 +314,25 @@ Case                                            Outcome
 ==============================================  =====================================
 Node or ``TENANT`` write to the tenant whose    The walker's copy of that graph is
 graph the walker holds or is fetching           invalidated; PHVs whose beat 1 is
-                                                accepted after the response use the
+                                                accepted at a later edge than the one
+                                                that ends the response cycle use the
                                                 new values, earlier ones the old or
                                                 the new
 ``TENANT`` write that changes ``enable``        PHVs of that tenant whose beat 1 is
-                                                accepted after the response see the
+                                                accepted at a later edge than the one
+                                                that ends the response cycle see the
                                                 new ``enable``; earlier ones may be
                                                 dropped or sent
 Counter read in the same cycle as a counter     The order is free: the read returns
 event, or ``CREDIT_LEVEL`` read with a credit   the value before or after the event
 or a burst
 Counter event and clearing write, same cycle    The write wins
-Credit return with the counter at 31            Bursts taken by a row read started in
-                                                the same cycle are subtracted first;
-                                                the return is dropped and counted only
-                                                if the level less those bursts is 31
+Credit return with the counter at 31            A credit sampled at edge n meets the
+                                                row read whose banks capture it at
+                                                edge n+3. That read's bursts are
+                                                subtracted first, and the return is
+                                                dropped and counted only if the level
+                                                less those bursts is 31
 ==============================================  =====================================
 
 The walker holds the graph of the last tenant whose fetch started. A PHV of
@@ -344,7 +351,8 @@ memories and their rate, and it is recorded, not met.
 A container row read reaches the staging register six cycles after it is
 issued, for every bank. The port latency, from the edge that accepts beat 1 to
 the edge that first shows the PHV's burst on ``bo_valid``, is fixed for an idle
-pipe with credits available, and is listed in the following table.
+pipe with credits available and a stream whose first burst one row read
+completes, and is listed in the following table.
 
 ===============================================  ===========================
 Case                                             Port latency (cycles)
@@ -357,7 +365,9 @@ A PHV is dispatched when the walker samples its tenant register and checks
 for the held graph. ``ISSUE_HELD`` is the number of cycles from the edge that
 accepts beat 1 to the edge at which the banks capture the PHV's first row
 read, with the graph held. It is 20 cycles, so the port latency of a PHV whose
-graph is held is 27 cycles.
+graph is held is 27 cycles. A stream of ``T`` bytes whose first burst needs
+``r`` row reads, ``r`` = ceil(min(``T``, 64) / ``LANES``) and at least 1, adds
+``r`` - 1 cycles, since the walker makes one row read per cycle.
 
 4. Subsystem ``chixoy_dpr``
 ===========================
@@ -417,11 +427,14 @@ the burst is at the pins
 ====================================================  ======
 
 At one burst every two cycles, the loop from the walker's issue decision to
-the return of the burst's credit into its counter is 11 cycles at the
+the return of the burst's credit into its counter is 13 cycles at the
 partition's ports, for a receiver that answers in the cycle after the burst,
-and 15 at the subsystem's pins. Full rate therefore needs at least 6 credits at
-the partition and 8 at the pins. These figures are derived from the latencies
-above and were not measured.
+and 17 at the subsystem's pins. The walker decides to issue two edges before
+the banks capture the read (edge E0 of the plan, section 2.4), and a credit
+sampled at edge n enters the counter at edge n+1. Full rate therefore needs at
+least 7 credits at the partition and 9 at the pins. With one credit and a
+receiver that answers in the cycle after each burst, the bursts are 13 cycles
+apart at the partition's ports and 17 at the pins in simulation of the RTL.
 
 A credit counts only in a cycle in which ``bo<p>_up`` is high at the pins.
 While ``bo<p>_up`` is low, ``bo<p>_credit`` is ignored and ``bo<p>_valid`` is
@@ -493,13 +506,16 @@ are each low while that channel holds an address or write data not yet
 served. A write is waiting once both its address and its data have been
 accepted.
 When a waiting write and an accepted read are both present at the start of a
-transfer, the write is served first; a read accepted while only the address
-or only the data of a write is present is served first. Address, data and
-read address are accepted independently, each while its ready is high, and no
-ready is high while a transfer is served.
+transfer, the write is served first, and a read that is accepted before both
+the address and the data of a write have been accepted is served first.
+Address, data and read address are accepted independently, each while its
+ready is high, and no ready is high while a transfer is served. A transfer is
+served from its start until its response is taken.
 
 Write strobes other than ``4'b1111`` and reads with address bit 15 set end
-with SLVERR without reaching a partition. ``rdata`` is 0 on SLVERR.
+with SLVERR without reaching a partition. ``rdata`` is 0 on SLVERR. PHVs
+whose beat 1 is taken at the pins after ``bvalid`` of a node or ``TENANT``
+write is first high see the written values (section 3.9).
 
 The slave raises its readies only while the core side reports itself live:
 ``rst_n`` released through its synchronizer and distribution, and every
