@@ -79,7 +79,8 @@
       "+test=reset_both",
       "+test=reset_held",
       "+test=random_start",
-      "+test=random_start +seed=2"
+      "+test=random_start +seed=2",
+      "+test=reset_slave +max_cycles=120000"
     ]
   },
   "spec": "doc/interface.rst",

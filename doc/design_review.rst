@@ -137,10 +137,13 @@ is in the specification's text.
      - The plan gave four cycles as the core reset's minimum; at four, an AXI
        access offered right after release is taken and ends with SLVERR.
      - medium
-     - Eight ``clk`` cycles, derived in the interface specification,
-       section 2.2.
-     - Top bench runs ``test=reset_axi`` and ``test=reset_both`` at eight
-       cycles.
+     - Four ``clk`` cycles, derived in the interface specification, section
+       2.2: the AXI slave's ready registers close on the synchronized reset,
+       at edge 3 or 4, before a reset of four cycles ends.
+     - Top bench run ``test=reset_slave``: core resets of four cycles alone,
+       in traffic, with the AXI reset, from a random start, from each cycle
+       of a transfer, and an access in the first cycle after each; runs
+       ``test=reset_axi`` and ``test=reset_both`` at eight cycles.
    * - RR-3
      - The subsystem reset order contradicted itself (pins and partitions "at
        the same edge" and also two edges apart).

@@ -126,7 +126,7 @@ trees with it, at every corner.
 =========
 
 Both resets are asynchronous inputs and may be asserted at any time. ``rst_n``
-must stay low for at least eight ``clk`` cycles and ``axi_aresetn`` for at
+must stay low for at least four ``clk`` cycles and ``axi_aresetn`` for at
 least four ``axi_clk`` cycles (interface specification, section 2.2). After
 ``rst_n`` is released, ``phv<p>_ready`` and ``bo<p>_up`` rise after a fixed
 number of ``clk`` cycles, given in the interface specification. The receiver of

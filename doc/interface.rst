@@ -57,20 +57,21 @@ length only in cycles in which ``scan_en`` and ``test_mode`` are 0.
 ==================  =========  ===================  ================  ============================
 Reset               Level      Kind                 Minimum length    Clears
 ==================  =========  ===================  ================  ============================
-``rst_n`` (top)     low        asynchronous input   8 ``clk`` cycles  Spine stations, core side of
+``rst_n`` (top)     low        asynchronous input   4 ``clk`` cycles  Spine stations, core side of
                                                                       the AXI slave, all partitions
 ``axi_aresetn``     low        asynchronous input   4 ``axi_clk``     AXI side of the slave
                                                     cycles
 ``rst_n`` (pipe)    low        synchronous to clk   2 ``clk`` cycles  The whole partition
 ==================  =========  ===================  ================  ============================
 
-The core reset's minimum of eight cycles lets it close the AXI slave's ready
-registers before it ends: two cycles of synchronizer, two of distribution, one
-of the live register, up to two for the AXI side to sample it on its half-rate
-edges, and one of the ready register. A shorter reset can let an access offered
-in the first cycle after the release be taken and end with SLVERR. ``bvalid``
-and ``rvalid`` are low after the fourth ``axi_clk`` edge that samples
-``axi_aresetn`` low, so they are low before any AXI reset of the minimum
+The core reset's minimum of four cycles lets it close the AXI slave's ready
+registers before it ends: two cycles of synchronizer, and up to two for the
+ready registers to sample the synchronized reset on their half-rate edges
+(section 4.3). A shorter reset can let an access offered in the first cycle
+after the release be taken and end with SLVERR. The AXI reset's minimum of
+four cycles clears the slave's control registers, and ``bvalid`` and
+``rvalid`` are low after the fourth ``axi_clk`` edge that samples
+``axi_aresetn`` low. They are therefore low before any reset of the minimum
 length ends.
 
 Each asynchronous reset passes through a two-stage synchronizer in its own
@@ -459,8 +460,16 @@ North and south pin stations                        4            6
 Inner stations                                      5            5
 ``phv<p>_ready`` low, or high again                 4            7
 ``bo<p>_up`` low, or high again                     4            8
-AXI side sees the core reset, or its release        4            7
+AXI side sees the core reset, or its release        4            8
+AXI readies low, or high again                      3 or 4       9 or 10
 ==================================================  ===========  ===========
+
+The readies change at the first ``axi_clk`` edge after the synchronized
+reset falls (edge 2) or after the AXI side sees the release (edge 8), so
+their entries depend on the phase of ``axi_clk``. The first value holds where
+``axi_clk`` rises at edge 1. The last address or data is accepted at edge 3
+or 4, and a transfer still outstanding after edge 4 is answered with SLVERR
+at edge 5 or 6.
 
 The pin stations take their assertion from the same register as the
 partitions, so the pins stop accepting in the cycle in which the partitions
@@ -519,9 +528,15 @@ write is first high see the written values (section 3.9).
 
 The slave raises its readies only while the core side reports itself live:
 ``rst_n`` released through its synchronizer and distribution, and every
-partition and station out of reset. A transfer accepted before the core
-reset reaches the slave, or outstanding when it does, ends with SLVERR, and
-nothing of it reaches a partition after the reset. A node write that ends so
+partition and station out of reset. The readies close at the first
+``axi_clk`` edge after the synchronized core reset falls, so no address or
+data is accepted from edge 5 of the assertion (section 4.3) until the
+release. A transfer accepted before the core reset reaches the slave, or
+outstanding when it does, ends with SLVERR, as does a write whose address or
+data is accepted before the core reset reaches the slave and the other half
+after the release, and nothing of either reaches a partition after the reset.
+This holds too for a transfer that waits in its channel through the reset
+behind another one. A node write that ends so
 may or may not have been written, since the graph memories keep their
 contents through reset. A transfer outstanding when
 ``axi_aresetn`` asserts is abandoned; a partition access already sent

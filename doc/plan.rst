@@ -336,7 +336,7 @@ two-stage synchronizer in its own domain. The synchronized core reset is then
 distributed through registers to the stations and to each partition, whose
 ``rst_n`` is therefore synchronous. Every other flop has a synchronous reset or
 none, since the kit's scan flops have no asynchronous reset. The core reset
-must last at least eight ``clk`` cycles and the AXI reset four ``axi_clk``
+must last at least four ``clk`` cycles and the AXI reset four ``axi_clk``
 cycles; the interface specification, section 2.2, derives both, and its
 section 4.3 gives the edge at which each part of the subsystem enters and
 leaves reset.

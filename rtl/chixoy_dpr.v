@@ -186,6 +186,7 @@ module chixoy_dpr (
         .req_pipe      (req_pipe),
         .req_word      (req_word),
         .req_wdata     (req_wdata),
+        .core_reset_n  (core_reset_sync_n),
         .core_live     (core_live),
         .rsp_toggle    (rsp_toggle),
         .rsp_err       (rsp_err),

@@ -35,6 +35,7 @@ module dpr_axi_slave (
     output wire [31:0]  req_wdata,
 
     // From the core side, launched on clk
+    input  wire         core_reset_n,
     input  wire         core_live,
     input  wire         rsp_toggle,
     input  wire         rsp_err,
@@ -48,6 +49,9 @@ module dpr_axi_slave (
     reg        aw_held;
     reg        w_held;
     reg        ar_held;
+    reg        aw_lost;
+    reg        w_lost;
+    reg        ar_lost;
     reg [15:2] aw_addr;
     reg [31:0] w_data;
     reg        w_strb_full;
@@ -78,7 +82,8 @@ module dpr_axi_slave (
     wire start_read  = ~serving & ~(aw_held & w_held) & ar_held;
     wire start       = start_write | start_read;
     wire local_error = start_write ? ~w_strb_full : ar_addr[15];
-    wire start_core  = start & ~local_error & core_live;
+    wire start_lost  = start_write ? (aw_lost | w_lost) : ar_lost;
+    wire start_core  = start & ~local_error & ~start_lost & core_live;
     wire start_reply = start & ~start_core;
 
     // Core answer; a core reset ends the transfer with SLVERR
@@ -93,7 +98,17 @@ module dpr_axi_slave (
     wire aw_held_next = (aw_held | aw_take) & ~b_done;
     wire w_held_next  = (w_held | w_take) & ~b_done;
     wire ar_held_next = (ar_held | ar_take) & ~r_done;
-    wire accept_next  = core_live & ~serving_next;
+
+    // The readies close on the synchronized core reset, two edges ahead of
+    // the partitions, so that no address or data is taken at or after the
+    // edge at which a partition enters reset.
+    wire accept_next  = core_reset_n & core_live & ~serving_next;
+
+    // An item held while the core side is down belongs to a transfer that
+    // the reset ended, so its transfer is answered with SLVERR when it starts.
+    wire aw_lost_next = aw_held_next & (aw_lost | ~core_live);
+    wire w_lost_next  = w_held_next & (w_lost | ~core_live);
+    wire ar_lost_next = ar_held_next & (ar_lost | ~core_live);
 
     // Reset distribution register of the AXI domain
     always @(posedge axi_clk) begin
@@ -107,6 +122,9 @@ module dpr_axi_slave (
             aw_held      <= 1'b0;
             w_held       <= 1'b0;
             ar_held      <= 1'b0;
+            aw_lost      <= 1'b0;
+            w_lost       <= 1'b0;
+            ar_lost      <= 1'b0;
             awready_q    <= 1'b0;
             wready_q     <= 1'b0;
             arready_q    <= 1'b0;
@@ -119,6 +137,9 @@ module dpr_axi_slave (
             aw_held   <= aw_held_next;
             w_held    <= w_held_next;
             ar_held   <= ar_held_next;
+            aw_lost   <= aw_lost_next;
+            w_lost    <= w_lost_next;
+            ar_lost   <= ar_lost_next;
             awready_q <= accept_next & ~aw_held_next;
             wready_q  <= accept_next & ~w_held_next;
             arready_q <= accept_next & ~ar_held_next;

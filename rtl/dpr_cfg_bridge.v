@@ -120,7 +120,9 @@ module dpr_cfg_bridge (
         end
     end
 
-    assign core_live     = live_q;
+    // The AXI side sees the reset from the edge at which it reaches the
+    // bridge, one edge before the live register clears.
+    assign core_live     = live_q & reset_n;
     assign rsp_toggle    = rsp_toggle_q;
     assign rsp_err       = rsp_err_q;
     assign rsp_rdata     = rsp_rdata_q;
