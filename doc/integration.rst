@@ -191,8 +191,8 @@ scan inputs
 ``scan_out``       output     ``scan_out``                                213
 =================  =========  ==========================================  ======
 
-The reset reaches ``phv_ready`` and ``bo_valid`` through the partition's
-gates, so a chip that places the partition itself must keep the sum of the
-reset's and the output's time outside within the two budgets. The test
+The reset reaches ``phv_ready``, ``bo_valid`` and ``bo_last`` through the
+partition's gates, so a chip that places the partition itself must keep the sum
+of the reset's and the output's time outside within the two budgets. The test
 controls and scan pins are not timed for setup in functional mode at the top
 (plan, section 5.3); the partition keeps 30% of the period on them.

@@ -34,11 +34,11 @@ flow's modes and the constraint files differ.
 3. Results
 ==========
 
-Each session was run on the ECO databases of build r6 (the layout of the RTL
-of 5c0d158, ``make LEVEL=dpr_pipe THREADS=8 views`` and ``make
-LEVEL=chixoy_dpr THREADS=8 views`` in a clean clone), with ``CI_STAGE=eco
-CI_MODE=MODE laypnr -threads 4 -no_splash -exit flow/lib/ci_check.tcl``. The
-results are given in the following table, in ps.
+Each session was run on the ECO databases of build r6, the layouts of
+commit f022d40 (``runs/r6_repairs.rst``), with ``CI_STAGE=eco CI_MODE=MODE
+laypnr -threads 4 -no_splash -exit flow/lib/ci_check.tcl``. CI's own build of
+f022d40 (``.ci/run`` in a fresh clone, 10 parts passed) read the same four
+pairs of figures. The results are given in the following table, in ps.
 
 ==========  =====  =======  ======  ============================================
 Level       Mode   Setup    Hold    Verdict

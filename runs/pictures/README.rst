@@ -7,16 +7,15 @@ Layout pictures
 =================
 
 Each picture is drawn by ``flow/lib/picture.tcl`` from a routed DEF, without
-the supply grid. Both come from build r5 (a fresh clone of commit d285274,
-``make signoff THREADS=4``), the build of release 1.1, drawn from its DEF
-after the ECO. The partition's equals that of build r4 byte for byte.
-Those of release 1.0 (build r2) and of r4 are in the history of this
+the supply grid. Both come from build r6, the layouts of commit f022d40
+(``runs/r6_repairs.rst``), drawn from its DEF after the ECO. Those of
+releases 1.0 (build r2) and 1.1 (build r5) are in the history of this
 folder. The pictures and the runs that made them are listed in the
 following table.
 
 ================  ======  ===========  ==================================================================
 Picture           Run     Commit       Command
 ================  ======  ===========  ==================================================================
-dpr_pipe.png      r5      d285274      ``PICTURE_RESOLUTION=0.4 make picture LEVEL=dpr_pipe STAGE=eco``
-chixoy_dpr.png    r5      d285274      ``PICTURE_RESOLUTION=0.9 make picture LEVEL=chixoy_dpr STAGE=eco``
+dpr_pipe.png      r6      f022d40      ``PICTURE_RESOLUTION=0.4 make picture LEVEL=dpr_pipe STAGE=eco``
+chixoy_dpr.png    r6      f022d40      ``PICTURE_RESOLUTION=0.9 make picture LEVEL=chixoy_dpr STAGE=eco``
 ================  ======  ===========  ==================================================================

@@ -11,92 +11,80 @@ AXI4-Lite slave for graph writes, readback and tenant enables.
 
 <img src="runs/pictures/chixoy_dpr.png" width="300" alt="Routed layout of chixoy_dpr">
 
-**Status.** Release 1.1 is commit d285274 (build r5): one `make signoff
-THREADS=4 SIGNOFF_CORES=4 HANDOFF_RUN=r5` in a fresh clone gives SIGNOFF
-PASS at both levels (the partition with 28 checks passed, the top with 29,
-release 1.1's power and area goals included), and `signoff run --release`
-then gives SIGNOFF PASS on both (29 and 30, with the record of
-`runs/signoff.csv`). `make signoff` still fails, on the top's own checks:
-the clock tree against the plan's limits per level and the placed cells
-against release 1.1's 58,000. The top's clock tree is open. The current commit's
-flow carries a new, unreleased clock structure whose layouts have not been
-signed off (see Work toward release 1.2, figures from scratch run t88 of the
-commit that records it); its misses stand in `signoff/pending`. Release 1.0 is commit 549ad5b (build
-r2, `runs/release_1.0.rst`). Releases are named by commit. The RTL is
-frozen at commit f23312e. The requirements' rate for alternating 16-node
-tenants cannot be met by four single-port graph memories and is recorded
-at 250 PHVs per 1,000 cycles. Each figure below names its build: r2 at
-549ad5b, r5 at d285274 (`runs/release_1.1.rst`).
+**Status.** The current layouts are build r6, made from commit f022d40; the
+partition was signed off at f022d40 and the top at 9eb49b2, which changes only
+the top's bench (`runs/r6_repairs.rst`). The figures of this file come from r6
+unless marked. Build r6 carries four repairs at the ports, each with a test
+that fails on the RTL before it: the AXI slave takes no address or data once
+the partitions are in reset, a transfer held in its channel through a core
+reset ends with SLVERR, `bo_last` is gated with the partition's reset as
+`bo_valid` is, and two equal enabled `ERR_INJECT` positions cancel. The core
+reset's minimum length is 4 `clk` cycles. Both levels give SIGNOFF PASS on r6
+(the partition with 28 checks passed, the top with 29, their power and area
+goals included). `make signoff` itself fails on the top's own checks: clock
+tree, clock-tree slew and placed cells (`signoff/pending`). `signoff run
+--release` was not run on r6. `make handoff` collected its 18 hand-off files
+(`runs/handoff_r6_manifest.rst`). Release 1.1 is commit d285274 (build r5,
+`runs/release_1.1.rst`), and release 1.0 is commit 549ad5b (build r2,
+`runs/release_1.0.rst`); releases are named by commit. The RTL frozen at
+f23312e was changed only by commits 5c0d158 (partition) and f022d40 (top), for
+the failing tests that each names. The requirements' rate for alternating
+16-node tenants cannot be met by four single-port graph memories and is
+recorded at 250 PHVs per 1,000 cycles. Each figure below names its build.
 
 ## Targets and results
 
-`runs/runs.csv` lists every run with its commit and command; the release
+`runs/runs.csv` lists every run with its commit and command; the build
 records give the sign-off reports as printed.
 
-| Target | Specification | Release 1.0 (r2) | Release 1.1 (r5) |
+| Target | Specification | Release 1.1 (r5) | Build r6 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | partition PASS (28); top PASS (29); `--release` PASS on both | partition PASS (28); top PASS (29); `--release` PASS on both (29 and 30) |
-| Core clock, setup, SS / TT / FF | 709 ps, slack >= 0 | partition +1.2 / +63.3 / +73.2 ps; top +20.7 / +117.6 / +164.2 ps | partition +21.0 / +65.1 / +75.4 ps; top +17.3 / +107.0 / +148.6 ps |
-| Hold, SS / TT / FF | slack >= 0 | partition +30.4 / +18.2 / +12.3 ps; top +13.8 / +11.5 / +5.5 ps | partition +23.4 / +16.3 / +8.7 ps; top +24.2 / +16.1 / +5.3 ps |
-| Partition port budgets | derived from the top, by group and placement | the top takes at most 309.5 of 332 ps (PHV control), 464.5 of 487 (PHV data), 157.7 of 170 (reset) | 267.6 of 332, 441.2 of 487, 154.5 of 170; every group within its budget in both modes |
-| Flat timing, both levels, four placements | slack >= 0 | setup +14.38 ps and hold +14.25 ps (func, SS); hold +10.81 ps (func, FF) | setup +14.59 ps and hold +17.40 ps (func, SS); hold +6.45 ps (func, FF) and +3.01 ps (shift, FF) |
-| Read slack per bank, flat | >= 0 | 352.4 to 407.2 ps at SS, at least 372.7 ps at FF, equal in all four placements | at least 354.1 ps (sideband bank) at SS and 384.8 ps at FF, equal in all four placements |
-| AXI4-Lite clock | 705 MHz, derived from clk | generated clock at the `axi_clk` port, 20 ps of pin skew between the domains in both modes | as r2 |
-| Scan shift | 100 MHz | met at every corner | met at every corner (partition +3.6 ns, top +562 ps at SS) |
+| Sign-off | SIGNOFF PASS at every level | partition PASS (28); top PASS (29); `--release` PASS on both (29 and 30) | partition PASS (28); top PASS (29); `--release` not run |
+| Core clock, setup, SS / TT / FF | 709 ps, slack >= 0 | partition +21.0 / +65.1 / +75.4 ps; top +17.3 / +107.0 / +148.6 ps | partition +9.1 / +55.7 / +66.8 ps; top +13.8 / +105.0 / +148.1 ps |
+| Hold, SS / TT / FF | slack >= 0 | partition +23.4 / +16.3 / +8.7 ps; top +24.2 / +16.1 / +5.3 ps | partition +23.8 / +15.8 / +10.3 ps; top +15.6 / +11.9 / +4.7 ps |
+| Partition port budgets | derived from the top, by group and placement | 267.6 of 332 ps (PHV control), 441.2 of 487 (PHV data), 154.5 of 170 (reset); every group within its budget in both modes | 257.2 of 332, 435.4 of 487, 139.8 of 170, 318.0 of 329 (`bo_valid` and `bo_last`); every group within its budget in both modes |
+| Flat timing, both levels, four placements | slack >= 0 | setup +14.59 ps and hold +17.40 ps (func, SS); hold +6.45 ps (func, FF) and +3.01 ps (shift, FF) | setup +12.87 ps and hold +13.78 ps (func, SS); hold +2.81 ps at FF in both modes |
+| Read slack per bank, flat | >= 0 | at least 354.1 ps (sideband bank) at SS and 384.8 ps at FF, equal in all four placements | at least 356.6 ps at SS and 397.6 ps at FF, equal in all four placements |
+| AXI4-Lite clock | 705 MHz, derived from clk | generated clock at the `axi_clk` port, 20 ps of pin skew between the domains in both modes | as r5 |
+| Scan shift | 100 MHz | met at every corner (partition +3.6 ns, top +562 ps at SS) | met at every corner (partition +3.6 ns, top +546 ps at SS) |
 | Port budgets N / S / W | 320 / 250 / 700 ps | as specified | as specified |
-| Outline and die area | near square, 0.9 to 1.1; at most 152,000 um2 (partition 26,500) | 371.5 x 408.2 um, 1.10; 151,669 um2; partition 26,441 um2 | as r2 |
-| Channels and monitor keep-out | at most 12 um, plain; 20 x 20 um clear | 10.8 um, repeaters only; clear | as r2 (`make channels` passes) |
-| Partition start utilization | 56% | 55.8% | 55.8% |
-| Routing layers | partition M1-M6, top M1-M7 | as specified | as specified; the top's clock nets on M5-M7 |
-| Static IR drop per rail | 1.0% partition + 2.0% top | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 1.88% | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 1.87% |
-| SLVT share | at most 28% per level | top 14.5%; partition 6.5% | top 12.5%; partition 6.7% |
-| Clock tree at SS, per level (plan 4.1) | skew 30 ps at each level; partition 240 ps; top 250 ps to the partition pins, 470 ps to its registers, boundary skew 15 ps | partition 230.9 ps, skew 16.4 ps; top skew 35.2 ps, pins 223.2 ps, registers 481.1 ps, boundary skew 20.4 to 43.6 ps (fails) | partition 229.4 ps, skew 15.5 ps (passes); top skew 44.2 ps, pins 256.4 ps, registers 516.1 ps, boundary skew 12.1 to 55.5 ps (fails) |
-| Clock-tree slew, every corner and mode | 60 ps | partition 50.6 ps, top 54.4 ps at SS | partition 52.0 ps, top 59.1 ps at SS |
+| Outline and die area | near square, 0.9 to 1.1; at most 152,000 um2 (partition 26,500) | 371.5 x 408.2 um, 1.10; 151,669 um2; partition 26,441 um2 | as r5 |
+| Channels and monitor keep-out | at most 12 um, plain; 20 x 20 um clear | 10.8 um, repeaters only; clear | as r5 (`make channels` passes) |
+| Partition start utilization | 56% | 55.8% | 55.9% |
+| Routing layers | partition M1-M6, top M1-M7 | as specified; the top's clock nets on M5-M7 | as r5 |
+| Static IR drop per rail | 1.0% partition + 2.0% top | partition VDD 0.60%, VSS 0.52%; top VDD 1.90%, VSS 1.87% | partition VDD 0.60%, VSS 0.52%; top top VDD 1.90%, VSS 1.87% |
+| SLVT share | at most 28% per level | top 12.5%; partition 6.7% | top 11.1%; partition 1.7% |
+| Clock tree at SS, per level (plan 4.1) | skew 30 ps at each level; partition 240 ps; top 250 ps to the partition pins, 470 ps to its registers, boundary skew 15 ps | partition 229.4 ps, skew 15.5 ps (passes); top skew 44.2 ps, pins 256.4 ps, registers 516.1 ps, boundary skew 12.1 to 55.5 ps (fails) | partition 239.4 ps, skew 19.7 ps (passes); top skew 32.0 ps (34.9 ps at FF), pins 228.0 to 241.4 ps, registers 457.8 ps, boundary skew -16.8 to +8.6 ps (fails) |
+| Clock-tree slew, every corner and mode | 60 ps | partition 52.0 ps, top 59.1 ps at SS | partition 53.8 ps; top 68.6 ps at SS, 65.0 ps at FF (fails) |
 | Rate, rate workload | 500 PHVs per 1,000 cycles | partition 500.3; top 500 | partition 500.3; top 500 |
 | Read latency, issue to staging | 6 cycles, equal for every bank | 6, spread 0 | 6, spread 0 |
-| Size | about 315,000 cells and 84 SRAMs placed | 352,160 cells (4 x 68,838 + 76,808), 84 SRAMs | 327,733 cells (4 x 67,163 + 59,081), 84 SRAMs |
-| Mutants | 26 of 30, 14 of 20 | partition 30 / 20; top 28 / 20 | both levels pass (sign-off's mutants check) |
+| Size | about 315,000 cells and 84 SRAMs placed | 327,733 cells (4 x 67,163 + 59,081), 84 SRAMs | 326,792 cells (4 x 66,951 + 58,988), 84 SRAMs |
+| Mutants | 26 of 30, 14 of 20 | both levels pass (sign-off's mutants check) | partition 30 / 20; top 28 / 20, the two survivors of `runs/mutants.rst` |
 
 ## Work toward release 1.2
 
-The flow of the current commit is not yet released, and its layouts have not
-been signed off whole. It carries three changes against release 1.1:
+Build r6 is the first full build of the flow that carries release 1.2's
+changes: the top's clock structure of plan section 4.1, routed wires read
+as sign-off reads them, and power recovery at the partition's ECO (SLVT to
+LVT only). Scratch run t88 built the same top on r5's partition views
+(`runs/chixoy_dpr/t57_t88_clock_structure.rst`). The following table gives
+the top's own checks of r5, t88 and r6.
 
-- A new clock structure at the top (plan, section 4.1): a fixed trunk from
-  the spine's centre to the four partition pins, with a root each for the
-  two arms and the spine taps; the stations that exchange data with a
-  partition fed over repeaters from behind its pin buffer; trees built
-  below the taps to a skew bound without looking at the data paths; and a
-  balance of every branch by delay buffers and cell sizes, at the tree
-  stage and again on routed, extracted wires in the ECO.
-- Routed wires read as sign-off reads them (sign-off's extractor, inputs of
-  one signal timed one by one), so that the flow reads every register and
-  input path within 0.9 ps of sign-off; repair margins set to release
-  1.2's goals (`runs/chixoy_dpr/t70_t74_agreement.rst`).
-- Power recovery at the partition's ECO, SLVT to LVT only
-  (`runs/dpr_pipe/p25_power.rst`: 231.65 mW against 231.88 mW, SLVT share
-  2.08% against 6.71%).
+| Item (top, SS unless marked) | Limit | 1.1 (r5) | t88 | r6 | Met on r6 |
+|---|---|---|---|---|---|
+| `core_clk` skew, SS / FF | 30 ps | 44.2 / 22.5 ps | 28.0 / 23.5 ps | 32.0 / 34.9 ps | no |
+| Insertion to the top's registers | 470 ps | 516.1 ps | 451.7 ps | 457.8 ps | yes |
+| Insertion to the partition pins | 250 ps | 254.4 to 256.4 ps | 229.0 to 232.3 ps | 228.0 to 241.4 ps | yes |
+| Boundary skew against the partitions | 15 ps | 12.1 to 55.5 ps | -14.0 to +5.9 ps | -16.8 to +8.6 ps | no |
+| `axi_clk` insertion | 470 ps | 492.6 ps | 434.4 ps | 434.9 ps | yes |
+| Unshared clock path, each side, SS and FF | 250 ps | 426.5 ps | at most 223.5 ps | at most 229.5 ps | yes |
+| Clock-tree slew, SS / TT / FF | 60 ps | 59.1 ps at SS | 64.3 / 59.1 ps / - | 68.6 / 65.7 / 65.0 ps | no |
+| Flat setup, func, SS | +10 ps | +14.59 ps | +8.98 ps | +12.87 ps | yes |
+| Flat hold at FF, func / shift | +5 ps | +6.45 / +3.01 ps | +6.94 / +6.94 ps | +2.81 / +2.81 ps | no |
+| Top cells placed | 58,000 | 59,081 | 58,143 | 58,988 | no |
+| SLVT share, top | no worse than 1.1 | 12.5% | 11.82% | 11.09% | yes |
 
-The following table gives the top's own checks on run t88, the committed
-flow's top on r5's partition views (scratch), against r5
-(`runs/chixoy_dpr/t57_t88_clock_structure.rst`).
-
-| Item (top, SS unless marked) | Limit | 1.1 (r5) | t88 | Met on t88 |
-|---|---|---|---|---|
-| `core_clk` skew, SS / FF | 30 ps | 44.2 / 22.5 ps | 28.0 / 23.5 ps | yes |
-| Insertion to the top's registers | 470 ps | 516.1 ps | 451.7 ps | yes |
-| Insertion to the partition pins | 250 ps | 254.4 to 256.4 ps | 229.0 to 232.3 ps | yes |
-| Boundary skew against the partitions | 15 ps | 12.1 to 55.5 ps | -14.0 to +5.9 ps | yes |
-| `axi_clk` insertion | 470 ps | 492.6 ps | 434.4 ps | yes |
-| Unshared clock path, each side, SS and FF | 250 ps | 426.5 ps | at most 223.5 ps | yes |
-| Clock-tree slew, SS / TT | 60 ps (55 at SS aimed) | 59.1 ps at SS | 64.3 / 59.1 ps | no, at SS |
-| Flat setup, func, SS | +10 ps | +14.59 ps | +8.98 ps | no |
-| Flat hold at FF, func / shift | +5 ps | +6.45 / +3.01 ps | +6.94 / +6.94 ps | yes |
-| Top cells placed | 58,000 | 59,081 | 58,143 | no |
-| SLVT share, top | no worse than 1.1 | 12.5% | 11.82% | yes |
-
-With this flow `make signoff` is expected to fail on the top's clock-tree
-slew and cell count (`signoff/pending`). Release 1.1 stays the release.
+The clock tree, its slew and the cell count stand in `signoff/pending`.
 
 ## Targets of release 1.1
 
@@ -116,20 +104,19 @@ margin. The following table gives them against r2 and r5.
 
 ## Open items
 
-- Top clock tree of release 1.1: skew 44.2 ps, insertion 516.1 ps, 254.4 to 256.4 ps at the partition pins and boundary skew 12.1 to 55.5 ps at SS on r5, against the plan's limits per level. The current flow's structure passes the top's clock check at SS and FF on run t88 (above); it is not yet released or signed off. Findings CR-1 (boundary derate cost against the 40 ps allowance), CR-4 (boundary skew per pair in flat timing: -15.4 to +25.3 ps on t88) and CR-10 of its review stay open (`doc/design_review.rst`, section 8).
-- Clock-tree slew on the current flow: two pins of the tree of u_pipe2's station registers read 60.1 and 64.3 ps at SS on run t88 (59.1 ps at TT), over the 60 ps limit (`signoff/pending`).
-- Flat setup on the current flow: +8.98 ps at SS on run t88 (a north port path into a PHV pin station), against release 1.2's +10 ps. Balancing the top to the partitions' flat mean, 5.4 ps after their own figure, gave +14.59 ps but cost skew and flat hold (run t87).
-- Top cells: 59,081 on r5 and 58,143 on run t88 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow. Without the placement's repairs (run t51) or with setup repair aimed 5 ps past zero (run t52) the top had more cells (`runs/chixoy_dpr/t30_t33_recovery.rst`, `runs/chixoy_dpr/t50_t56_power.rst`).
+- Top clock tree on r6: skew 32.0 ps at SS and 34.9 ps at FF, boundary skew -16.8 to +8.6 ps, against 30 and 15 ps (`signoff/pending`). The same structure passed on run t88 with r5's partition. Findings CR-1, CR-4 and CR-10 of its review stay open (`doc/design_review.rst`, section 8).
+- Clock-tree slew on r6: 68.6 ps at SS, 65.7 ps at TT and 65.0 ps at FF at the input of the north trunk repeater `clock_trunk_north15713`, over the 60 ps limit (`signoff/pending`); on run t88 the worst pins were in the tree of u_pipe2's station registers (64.3 ps at SS).
+- Top cells: 58,988 on r6 against 58,000 (`signoff/pending`). Hold at FF on the PHV inputs, counted from the fast corner's reference register as sign-off counts it, costs about 2,500 hold buffers; setup repair aims 10 ps past zero since sign-off reads the long port nets up to 8 ps slower than the flow (`runs/chixoy_dpr/t30_t33_recovery.rst`, `runs/chixoy_dpr/t50_t56_power.rst`).
+- Hold at FF on r6: +4.7 ps at the top (sign-off, `phv1_data[502]` into its pin station) and +2.81 ps flat in both modes, within the limit of 0 but under the +5 ps goal of releases 1.1 and 1.2. No repair of the flow reads the shift constraints (`runs/chixoy_dpr/t75_shift_hold.rst`).
+- The flow's landing check reads -1.5 ps of setup on the partition's path from `rst_n` to `phv_ready` on r6, where sign-off reads +33.7 ps: the layout tool derates the reference register's clock on both sides of that port-to-port path (`signoff/pending`, `runs/r6_landing_modes.rst`). More generally the flow reads paths to output ports worse than sign-off, since the two count an output's reference register differently; every register and input path agrees within 0.9 ps (`runs/chixoy_dpr/t70_t74_agreement.rst`).
 - Crosstalk is neither analysed nor repaired at either level. Sign-off times the extracted wires in OpenROAD's timer, which counts each coupling capacitance as a plain load, and neither `signoff help timing` nor `signoff/*.toml` offers or sets an analysis of switching neighbours. The router's noise repair of nets into and over the partitions is turned off (`tools/layout_hooks.tcl`). Crosstalk delay and glitches are therefore unchecked, above all on the spine buses: four PHV links of 569 bits and four burst links of 539 bits, whose nets run up to 173 um at minimum width, and at minimum spacing where two lie on neighbouring tracks. What limits the coupling is their layer and spacing plan (`doc/plan.rst`, section 6.1). On r5 the track beside their long wires is empty along 78.5% of the length on M3, 57.3% on M5 and 56.4% on M7.
-- Flat hold at FF in shift mode: +3.01 ps on r5 from the AXI input `s_axi_wdata[3]`; +6.94 ps on run t88 of the current flow. No repair of the flow reads the shift constraints: an ECO that timed both modes gave +6.45 ps on r5's layout (run t76) but -3.89 ps with the new clock structure (run t68), so it was taken out (`runs/chixoy_dpr/t75_shift_hold.rst`).
-- The flow reads paths to output ports worse than sign-off (up to 47 ps at setup), since the two count an output's reference register differently; every register and input path agrees within 0.9 ps (`runs/chixoy_dpr/t70_t74_agreement.rst`).
-- Clock-tree slew at SS reads 59.1 ps at the top and 52.0 ps in the partition, within the 60 ps limit but over release 1.0's 54.4 and 50.6 ps: the top's clock nets route on M5 to M7 since a level-one net behind a burst station's gate read 60.7 ps from M4 up (run t46).
-- The partition's SLVT share is 6.7% against 6.5% in release 1.0; the ECO's power recovery (`flow/lib/recover_power.tcl`) runs at the top only.
+- Weaknesses of the benches: the partition bench reads outputs at the falling edge, before a reset falls, so a burst gated off in the first cycle of a reset counts there as delivered (the check of `bo_last` before each rising edge covers the gate itself); in the partition bench, Verilator 5.046 evaluates `handle != null || flag` inside a function as false, so `link_busy()` ignores its beat, configuration and pending terms and `drain()` rests on its 40 quiet cycles (seen in a scratch test, not corrected); the top's slave monitor leaves unchecked a read answered at edge 4 of a 4-cycle reset, checks the exact reset edges only in 12 idle resets, and its free-running master writes only `TENANT` registers 40 to 47.
 - A sign-off run of the top alone (`--only`) has no partition sign-off beside it, so it leaves the partitions' power out, and its static drop omits their current: run t50 read VSS 1.41% where build r5, with the partitions, read 1.87% at `u_pipe2`.
 - The flow reads the top's port paths up to 8 ps better for setup and 1 to 3 ps better for hold at FF than sign-off does.
 - Two mutants of the top survive that no test at the ports can reach (`runs/mutants.rst`).
 
 ## Using the repository
+
 
 The design tools are the ones installed on the machine: `tools/README.rst`
 lists them, their versions and the step each one runs. Sign-off is the
