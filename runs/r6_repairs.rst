@@ -37,9 +37,9 @@ commit; ``make views`` at both levels at 9eb49b2 wrote them again (their
 stages alone ran) and ``make signoff-handoff HANDOFF_RUN=r6`` then passed.
 The parts took the following times (``build/signoff_parts/results``).
 
-====================  ========  =====  ==========================================
+====================  ========  =====  ==============================================
 Part                  Time, s   At     Verdict
-====================  ========  =====  ==========================================
+====================  ========  =====  ==============================================
 build-dpr_pipe        1         f022d  pass (every stage's inputs unchanged)
 build-chixoy_dpr      5         f022d  pass (every stage's inputs unchanged)
 run-dpr_pipe          2745      f022d  SIGNOFF PASS, 28 passed
@@ -47,7 +47,7 @@ run-chixoy_dpr        5926      9eb49  SIGNOFF PASS, 29 passed
 checks-dpr_pipe       207       9eb49  pass
 checks-chixoy_dpr     1143      9eb49  FAIL: clock_tree, clock_slew, cell_count
 handoff               564       9eb49  pass (18 files, runs/handoff_r6_manifest.rst)
-====================  ========  =====  ==========================================
+====================  ========  =====  ==============================================
 
 2. Sign-off of the partition
 ============================
